@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work, with only the requirements and the
+plan as input, by working concrete cases through it. A second pass took four
+more cases (C1 to C4) against the plan and the requirements. Each row gives the
+failing case, its severity, the fix now in the specification and the run that
+covers it. Run names are those of the engine bench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A flow in search whose next header lies 900 bytes into a 1,514-byte
+       packet: the search reports it about 60 cycles after the first beat left
+       with the descriptor, so no descriptor ever carries a candidate.
+     - serious
+     - Candidates travel in a tail word with the last beat, and a slice starts a
+       packet only once its tail has arrived (or its ingress buffer is full).
+     - ``resync`` (true header late in the packet, false candidates ahead)
+   * - R2
+     - Seventeen 60-byte ACKs behind a 1,448-byte segment overflow the
+       16-entry descriptor queue; 60-byte packets every 4 cycles fill the
+       128-entry order queue behind one slow segment.
+     - serious
+     - The steer sends a packet only with beat credit, descriptor credit and a
+       free order-queue entry.
+     - ``bursts``
+   * - R3
+     - Segment D1 of flow A in slot 5, then evict and install of flow B in
+       slot 5, then D3 of B: D3 sees A's write-back, or A's late write-back
+       lands on B.
+     - serious
+     - A configuration command waits until the pipeline holds no write-back,
+       and an install replaces all four context words.
+     - ``config``; context pipeline model
+   * - R4
+     - A1 (slot 5), X (another slot), A2 (slot 5): A2 reads slot 5 from the
+       SRAM before A1's write-back lands.
+     - serious
+     - A scoreboard holds every slot between context read and write-back; a
+       read of such a slot waits for the write-back.
+     - ``config`` (short packets of other slots between segments of one
+       flow); context pipeline model
+   * - R5
+     - A segment is lost while the flow waits for an answer, or a late or
+       repeated answer arrives after a second request: offload resumes at a
+       false boundary or with a wrong record number.
+     - serious
+     - A mismatch in any state returns the flow to search and cancels its
+       request; an answer carries the header's TCP sequence and applies only in
+       wait when that sequence matches, else it completes as stale.
+     - ``resync``; flow protocol model
+   * - R6
+     - A 16 KiB TLS 1.2 record in 1,448-byte segments with four switch cycles
+       each takes 10,295 cycles against 10,292 allowed.
+     - serious
+     - The next context is read while the current segment is still in the
+       tracker, and each AES slot has its own key schedule, so a segment switch
+       costs no AES cycle.
+     - ``workload_aes128`` (``aes128_gbps``)
+   * - R7
+     - Segment 2 of a TLS 1.2 record needs the explicit nonce after the header
+       has passed; the tag needs E_K(J0), which nothing stored.
+     - serious
+     - The explicit nonce stays in the state word for the whole record;
+       E_K(J0) is computed in the segment where the ciphertext ends.
+     - ``splits``
+   * - R8
+     - A beat taken with ``m_axis_tready`` high must be replaced at that same
+       edge; a registered ``tready`` repeats the beat.
+     - serious
+     - ``m_axis_tready`` drives the output register's load enable and the
+       queue pop directly, with both at the east pins (445 ps).
+     - ``ready_random``; placed timing of that path
+   * - R9
+     - The merge learned of a packet's end only at the east end and paid a
+       grant round trip per packet: 60-byte frames passed at 47% to 79% of
+       line rate.
+     - serious
+     - Grants to the next packet's slice start while the current packet's
+       last beats are still on their way (see C3 for how the end is known).
+     - ``small_packets`` (``small_packet_mpps``)
+   * - R10
+     - A 154 um column pitch puts column 1 to 3 pins off the top's M3 and M5
+       tracks, and a north row at y = 180 um puts reserved M6 tracks half a
+       pitch off.
+     - minor
+     - Column pitch a multiple of 0.144 um; slice origins and heights on the
+       0.064 um M6 grid.
+     - floorplan check in CI; reserved-track report at the top
+   * - C1
+     - A 9,014-byte frame has 282 beats against 64 beats of ingress buffer:
+       the slice waits for a tail that cannot arrive, and the steer blocks for
+       good, even for a non-resident flow.
+     - serious
+     - A slice starts a packet when its tail has arrived or its ingress buffer
+       is full; the order entry is queued at the first beat, and the merge ends
+       a packet at the beat marked last. A flow in search takes no candidate
+       from such a packet.
+     - ``jumbo``
+   * - C2
+     - A pure ACK of 54 header bytes padded to 60: the slice counts 6 padding
+       bytes as payload, expects S+6, and the next segment at S mismatches.
+     - serious
+     - ``s_axis_tuser`` carries the TCP payload length from the IP length; the
+       slice tracks only those bytes, and a zero-length payload changes
+       nothing.
+     - ``splits`` (padded ACKs, 1- to 5-byte payloads)
+   * - C3
+     - Packet A (column 0, still decrypting) heads the order; with early
+       grants, beats of packet B (column 3, ready) reach the east end before
+       A's last beat.
+     - serious
+     - Each slice reports every beat that it has made ready, with its last
+       flag; the merge grants only reported beats, a slice answers a grant after
+       exactly 4 cycles, and grants are delayed per column so that every beat
+       reaches the east end a fixed time after its grant.
+     - ``ready_random``, ``bursts``
+   * - C4
+     - The port budgets count from the clock port, so the m_axis registers
+       628 um from the clock entry lose their insertion delay from the 445 ps
+       output budget, and the receive inputs need about that much hold delay.
+     - serious
+     - Latency targets for the trunk and the slice are set before the slice is
+       hardened and the port registers sit at the pins (see the specification,
+       Clocking).
+     - placed and routed timing of the port paths (open until clock tree
+       synthesis)
+
+Changes to the plan from this review and their own check: the receive sideband
+grew from 51 to 67 bits (C2), the slice interface gained ready reports (C3), and
+the order entry moved from the last beat to the first (C1). These were worked
+through the same cases again: the credit argument of R2 still holds because the
+order entry is still taken before the first beat is sent, and R1 holds for every
+packet that fits the ingress buffer.
