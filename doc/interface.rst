@@ -351,6 +351,22 @@ Details that a checker needs:
   for an applied answer, the current state (7 if the slot is free) for a stale
   answer, and 7 for an evict and a rejected packet.
 - A packet of a free slot is kind 0 with state 7.
+- A segment with a sequence mismatch is itself searched from its first
+  payload byte, so it can supply the candidate that the flow follows.
+- ``resume`` is reported in the segment that holds the first byte of the
+  header where decryption restarts, and [45:32] give that byte's payload
+  offset.
+- A malformed packet of 64 beats or fewer passes every byte unchanged, and no
+  candidate is taken from it.
+- A packet with ``payload_length`` zero changes nothing, even if it is shorter
+  than ``payload_offset``.
+- The ``sequence`` field of a completion is bytes 4 to 7 of the command for
+  every kind, evict and rejected included; bytes missing from a short command
+  read as zero. A rejected command's ``flow_index`` is bits [8:0] of bytes 2
+  and 3.
+- Install flag bits 2 to 7 are ignored. The record number wraps at 2^64.
+- A header that is not plausible in confirm or wait moves the flow to search
+  and drops any request, as in offload.
 
 Header candidates come from the engine's search of every packet for plausible
 headers (type 20 to 23, version 0x0303, length at most 16,640) lying wholly

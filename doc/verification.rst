@@ -1,0 +1,248 @@
+Verification
+============
+
+The engine and the slice are checked against a reference model written in
+Python from the *Mangaba-TLSRX interface* document. The model turns a stream
+of input packets into the packets, status words and slice traffic that the
+design must produce. A generator builds the bench runs from it as vector
+files, and the testbenches (see Testbenches) replay those files against the
+RTL.
+
+Reference model
+---------------
+
+``model/tlsrx_model.py`` works at the level of whole packets. Packets go in
+with their sideband in arrival order, and each one comes out with its bytes,
+its status word and the number of record bytes that were decrypted. The model
+holds the 64 flow contexts of each of the ``NUM_SLICES`` slices (8 by default)
+and follows the interface document step by step: the header search with its
+first four candidates, the record tracker across segment boundaries, the flow
+states with search, confirm, request and wait, the resync answers, and the
+install, evict and answer commands with their completion records. For every
+packet it also gives the slice that handles it, the descriptor and tail word
+that the slice sees at its ingress port, and the slice's output, which is
+where the slice vectors come from.
+
+Cycle timing is not modelled. Only arrival order matters, with one exception
+that the interface makes visible: a packet of more than 64 beats is started
+before its tail arrives, so a flow in search takes no candidate from it, and a
+malformed packet of that size is handled up to its last byte.
+
+AES-128, AES-256, GHASH and GCM are written in ``model/aes_gcm.py`` and used
+on the model's path. GHASH multiplies with an 8-bit table per hash subkey.
+The model uses the hash subkey of the install command, as the design does,
+rather than computing it from the key.
+
+The self-test runs in about a second and exits non-zero on any failure:
+
+.. code-block:: sh
+
+   python3 model/test_model.py
+
+It checks AES against the FIPS 197 known answers, the table multiply against
+the bitwise one of SP 800-38D, and GCM against the ``cryptography`` package for
+both key sizes with TLS 1.2 and TLS 1.3 nonces and additional data. It then
+sends records sealed by ``cryptography`` through the model (offload over odd
+segment boundaries, a corrupted tag, a loss with search, request, answer and
+resume, and the configuration commands), and it writes the smoke run to a
+scratch folder, reads the files back and replays them through a fresh engine
+and slice model. With ``--bad-tag`` a tag bit is flipped before the comparison
+and the test must fail.
+
+Points the interface leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where the interface document is silent, the model settles the case as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome in the model
+   * - segment with a sequence mismatch
+     - the flow enters search and the segment is searched from its first byte, so it can give the candidate itself
+   * - malformed packet of at most 64 beats
+     - every byte passes and no candidate is taken from it
+   * - zero-length payload in a packet shorter than its payload offset
+     - passes unchanged and changes nothing, like any zero-length payload
+   * - ``resume``
+     - set in the segment that holds the first byte of the header where decryption restarts; ``[45:32]`` is that byte's payload offset
+   * - ``sequence`` of a completion
+     - bytes 4 to 7 of the command for every kind, evict and rejected commands included; bytes missing from a short command read as zero
+   * - ``flow_index`` of a rejected command
+     - bits [8:0] of command bytes 2 and 3
+   * - install flags bits 2 to 7
+     - ignored
+   * - record number
+     - counts modulo 2^64
+   * - slice of a non-resident packet
+     - round robin over the slices (the engine's choice depends on credit, so any slice is correct; this only shapes the slice vectors)
+   * - descriptor of a configuration packet
+     - ``tcp_seq``, ``payload_offset`` and ``payload_length`` copied from the sideband, which the slice ignores; the tail has the byte count and no candidates
+   * - tail of a data packet
+     - candidates are found for every data packet, also non-resident ones
+
+A few cases have no outcome that can be taken from the interface: a header
+that is not plausible while the flow waits, a request cancelled within the
+segment that raised it, a request and a resume in one segment, a malformed
+packet longer than the ingress buffer in confirm or wait, and a resume at a
+header that turns out not plausible. The model marks them, and the generator
+stops if a run meets one, so no vector depends on them.
+
+Vector files
+------------
+
+The generator writes every run from fixed seeds, so the files are the same on
+every machine. It takes about 6 seconds with four processes:
+
+.. code-block:: sh
+
+   python3 model/gen_vectors.py --out build/vectors
+   python3 model/gen_vectors.py --out build/vectors --runs smoke resync
+   python3 model/gen_vectors.py --trace resync
+
+``--trace`` prints one line per packet (slice, flow, sequence, status and the
+model's events) and writes nothing.
+
+The sender side builds each flow as a TLS record stream: plaintext from a
+seeded generator, sealed with the model's own AES-GCM, and cut into TCP
+segments inside Ethernet, IPv4 and TCP headers of 54 bytes, or 66 with the TCP
+timestamp option. Frames shorter than 60 bytes are padded, sometimes with
+bytes that look like a record header. The first complete record of every flow
+is also sealed by ``cryptography`` and compared. While it builds a run, the
+generator checks the model's answers as a second opinion: every segment sent
+in offload must decrypt to the sender's plaintext, every byte outside the
+payload must pass unchanged, every payload byte must be either as sent or the
+sender's plaintext, and each run must reach the cases it was written for (for
+example, the resync run fails unless an answer lands on a record boundary,
+inside a header and inside a record body).
+
+Each file starts with a line holding the number K of entry lines that follow.
+Every line is one hex word of fixed width, most significant digit first. Fields
+that have no meaning on a beat are zero, and so are bytes with a clear keep
+bit.
+
+.. list-table:: Engine input, ``<run>.in.hex``, one 384-bit word per input beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [255:0]
+     - ``tdata``
+   * - [287:256]
+     - ``tkeep``
+   * - [288]
+     - ``tlast``
+   * - [355:289]
+     - ``tuser``, on the first beat of a packet
+   * - [356]
+     - reset before this beat: ``rst_n`` low for 16 cycles, then this beat is offered in the first cycle after it rises
+   * - [383:360]
+     - earliest cycle for this beat, counted from the end of the first reset (0: no limit)
+
+.. list-table:: Engine output, ``<run>.out.hex``, one 384-bit word per output beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [255:0]
+     - ``tdata``
+   * - [287:256]
+     - ``tkeep``
+   * - [288]
+     - ``tlast``
+   * - [352:289]
+     - status word, on the last beat
+   * - [368:353]
+     - record bytes decrypted in the packet, on the last beat
+   * - [374:369]
+     - epoch: resets before the input packet, on every beat
+
+.. list-table:: Slice input, ``slice_<run>.in.hex``, one 512-bit word per ingress beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [255:0]
+     - ``ing_data``
+   * - [287:256]
+     - ``ing_keep``
+   * - [288], [289]
+     - ``ing_first``, ``ing_last``
+   * - [357:290]
+     - ``ing_desc``, on the first beat
+   * - [492:358]
+     - ``ing_tail``, on the last beat
+   * - [493]
+     - reset before this beat, as for the engine
+   * - [511:494]
+     - earliest cycle for this beat
+
+The slice output ``slice_<run>.out.hex`` has the layout of the engine output,
+with ``egr_data``, ``egr_keep``, ``egr_last`` and ``egr_status``. The slice
+files hold the traffic of slice 0 in each run, with its own reset flags and
+epochs: a slice reset is placed before the first slice 0 packet that follows
+one or more engine resets.
+
+Runs
+----
+
+Sizes are in beats (engine input and output, slice input and output) as
+generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 16 18
+
+   * - run
+     - traffic
+     - beats
+     - covers
+   * - ``smoke``
+     - Three flows (TLS 1.2 and 1.3, AES-128 and AES-256) in offload with a corrupted tag, a pure ACK, non-resident packets including a 1-byte one, a stale answer, a rejected command, an evict, and one loss with search, request, answer and resume.
+     - 482, 474, 175, 171
+     -
+   * - ``workload_aes128``
+     - 64 TLS 1.2 flows, flow f at index ((f mod 8) << 6) | (f / 8), installs first, then six 1,448-byte segments per flow in 1,514-byte frames, flows in turn, ``tvalid`` as fast as taken. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 554,069 decrypted bytes.
+     - 18,624, 18,496, 2,328, 2,312
+     - R6, R7
+   * - ``workload_aes256``
+     - The same with AES-256 keys.
+     - as above
+     - R6, R7
+   * - ``small_packets``
+     - 3,300 non-resident 64-byte frames, one every 7.1 cycles by ``start_cycle`` from cycle 64.
+     - 6,600, 6,600, 826, 826
+     - R9
+   * - ``splits``
+     - Eight flows, both versions and key sizes, records of 0 to 5,000 bytes in all four record types. Segment boundaries fall at every byte of the header, of the explicit nonce and of the tag, and at every offset inside a ciphertext block; one header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags.
+     - 10,821, 10,805, 5,386, 5,378
+     - R7, C2
+   * - ``resync``
+     - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body.
+     - 5,405, 5,393, 2,586, 2,580
+     - R1, R5
+   * - ``config``
+     - Installs in mid-traffic, 1- to 10-byte segments of other slots between the segments of one flow, evict right behind a segment, evict and reinstall of a slot whose segment is still in flight, install over an installed slot, nine rejected commands, commands to free slots, a reinstall at a later record, and an install whose sequence the next segment misses.
+     - 1,530, 1,510, 1,331, 1,313
+     - R3, R4
+   * - ``bursts``
+     - Bursts of 24 short packets to slice 0 behind a long AES-256 segment, 200 short non-resident packets behind a long segment, a slow segment heading the order in slices 0, 7, 3 and 4 with ready short packets of every other slice behind it, and long segments in all slices followed by short packets.
+     - 2,347, 2,301, 708, 690
+     - R2, C3
+   * - ``ready_random``
+     - 16 flows over all slices with random versions, key sizes, header sizes and segment lengths, pure ACKs and non-resident packets; the bench drives ``m_axis_tready`` at random.
+     - 13,804, 13,772, 1,744, 1,740
+     - R8, C3
+   * - ``reset``
+     - Three epochs. The first reset comes in mid-traffic and the first packet after it is a segment of a flow that the reset removed; the second is followed straight away by an install.
+     - 2,623, 2,605, 1,464, 1,454
+     - reset
+   * - ``jumbo``
+     - 9,014-byte frames of two resident flows and of non-resident ones, mixed with short packets, a 16,383-byte packet of each kind, a flow in search that gets its true header in a jumbo frame and must not take it, packets of 2,048 and 2,049 bytes on either side of the candidate rule, and a 5,000-byte packet that ends before its payload does.
+     - 5,541, 5,531, 4,172, 4,164
+     - C1
+
+The findings R1 to R9 and C1 to C3 are those of the design review. R10 and C4
+concern the layout and are covered by the floorplan checks and placed timing.
