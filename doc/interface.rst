@@ -155,7 +155,7 @@ packet bytes from byte 0; ``flow_index``, ``tcp_seq``, ``payload_offset`` and
      - opcode: 1 install, 2 evict, 3 resync answer
    * - 0
      - [15:8]
-     - flags (install): bit 0 AES-256, bit 1 TLS 1.3
+     - flags: install bit 0 AES-256, bit 1 TLS 1.3; answer bit 0 reject
    * - 0
      - [31:16]
      - flow index, bits [8:0] used, bits [15:9] zero
@@ -316,8 +316,14 @@ Transitions:
   record in progress passes unchanged and decryption starts at the next header
   (``resume`` in that segment's status word). The flow is in offload from the
   answer on.
-- An answer in any other state, or with another TCP sequence, is stale
-  (kind 5) and changes nothing.
+- A reject (an answer with flag bit 0 set) in wait with the requested TCP
+  sequence moves the flow to search (kind 4, state search). The driver sends
+  it when no record starts at the requested sequence, which happens when a
+  false candidate's length lands on a true header.
+- An answer or reject in any other state, or with another TCP sequence, is
+  stale (kind 5) and changes nothing.
+- The driver sends no answer for a flow after it has sent that flow's evict
+  or another install of its slot, because an answer carries no flow identity.
 - Install is accepted in every state and replaces the slot: offload, expected
   sequence and next header at the command's TCP sequence, with its record number.
 - Evict is accepted in every state (also for a slot not installed) and frees

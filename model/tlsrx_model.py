@@ -329,7 +329,13 @@ class Slice:
             status.kind = KIND_EVICT
         elif descriptor.kind == DESC_ANSWER:
             flow = self.slots[slot]
-            if flow is not None and flow.state == WAIT and flow.request_seq == tcp_seq:
+            reject = data[1] & 1 if len(data) > 1 else 0
+            if flow is not None and flow.state == WAIT and flow.request_seq == tcp_seq and reject:
+                # the driver found no record start at the requested sequence
+                flow.enter_search()
+                notes.append(("answer_reject", SEARCH))
+                status.kind = KIND_ANSWER
+            elif flow is not None and flow.state == WAIT and flow.request_seq == tcp_seq:
                 notes.append(("answer_applied", self._apply_answer(flow, number)))
                 status.kind = KIND_ANSWER
             else:
