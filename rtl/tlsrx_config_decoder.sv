@@ -1,0 +1,139 @@
+// Configuration decoder: checks configuration packets and queues their descriptor kind
+//
+// It watches the beats as they leave the pin registers, ahead of the skid buffer, so
+// its verdict never waits on the steer. An install is long enough only once a third
+// beat with byte 15 kept arrives, so its verdict can come two beats after its first
+// beat. Verdicts are queued in packet order and the steer takes one with the first
+// beat of every configuration packet.
+
+module tlsrx_config_decoder #(
+  parameter int NUM_SLICES = 8,
+  parameter int DEPTH      = 5
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         beat_valid,
+  input  logic         beat_last,
+  input  logic         beat_config,
+  input  logic         beat_keep_15,
+  input  logic [7:0]   beat_opcode,
+  input  logic [9:0]   beat_index_high,
+
+  output logic         verdict_valid,
+  output logic [2:0]   verdict_kind,
+  input  logic         verdict_pop
+);
+
+  localparam logic [2:0] KIND_INSTALL  = 3'd2;
+  localparam logic [2:0] KIND_EVICT    = 3'd3;
+  localparam logic [2:0] KIND_ANSWER   = 3'd4;
+  localparam logic [2:0] KIND_REJECTED = 3'd5;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // packet position
+  logic       expect_first;
+  logic [1:0] beat_index;
+  logic       install_pending;
+
+  // first beat checks
+  // beat_index_high holds bits [15:6] of the command's flow index.
+  logic       index_bad;
+  logic [2:0] opcode_kind;
+
+  assign index_bad = (beat_index_high[9:3] != 7'd0) || ({1'b0, beat_index_high[2:0]} >= 4'(NUM_SLICES));
+
+  always_comb begin
+    case (beat_opcode)
+      8'd1:    opcode_kind = KIND_INSTALL;
+      8'd2:    opcode_kind = KIND_EVICT;
+      8'd3:    opcode_kind = KIND_ANSWER;
+      default: opcode_kind = KIND_REJECTED;
+    endcase
+  end
+
+  // verdict
+  logic       push;
+  logic [2:0] push_kind;
+
+  always_comb begin
+    push = 1'b0;
+    push_kind = KIND_REJECTED;
+    if (beat_valid && expect_first && beat_config) begin
+      if (index_bad || (opcode_kind == KIND_REJECTED)) begin
+        push = 1'b1;
+      end else if (opcode_kind == KIND_INSTALL) begin
+        push = beat_last;
+      end else begin
+        push = 1'b1;
+        push_kind = (beat_last && !beat_keep_15) ? KIND_REJECTED : opcode_kind;
+      end
+    end else if (beat_valid && install_pending) begin
+      if (beat_index == 2'd1) begin
+        push = beat_last;
+      end else begin
+        push = 1'b1;
+        push_kind = (beat_last && !beat_keep_15) ? KIND_REJECTED : KIND_INSTALL;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      expect_first    <= 1'b1;
+      beat_index      <= 2'd0;
+      install_pending <= 1'b0;
+    end else if (beat_valid) begin
+      expect_first <= beat_last;
+      if (beat_last || expect_first) begin
+        beat_index <= expect_first ? 2'd1 : 2'd0;
+      end else if (beat_index != 2'd3) begin
+        beat_index <= beat_index + 1'b1;
+      end
+      if (expect_first) begin
+        install_pending <= beat_config && !beat_last && !index_bad && (opcode_kind == KIND_INSTALL);
+      end else if (push || beat_last) begin
+        install_pending <= 1'b0;
+      end
+    end
+  end
+
+  // verdict queue
+  logic [2:0]              kind_entry [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    pop;
+
+  assign pop = verdict_pop && verdict_valid;
+  assign verdict_valid = (count != '0);
+  assign verdict_kind = kind_entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      kind_entry[write_pointer] <= push_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+endmodule

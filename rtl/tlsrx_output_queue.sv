@@ -1,0 +1,119 @@
+// Output queue and output register at the east pins
+//
+// The merge bus writes the queue and the output register drives m_axis. m_axis_tready
+// goes straight to the output register's load enable and to the queue's read pointer,
+// because a beat that is taken must be replaced at the same edge. The pop also goes
+// straight to the merge's credit counter, which sits next to it.
+
+module tlsrx_output_queue #(
+  parameter int DEPTH = 8
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         write_valid,
+  input  logic         write_last,
+  input  logic [255:0] write_data,
+  input  logic [31:0]  write_keep,
+  input  logic [63:0]  write_status,
+
+  output logic [255:0] m_axis_tdata,
+  output logic [31:0]  m_axis_tkeep,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic [63:0]  m_axis_tuser,
+
+  output logic         freed
+);
+
+  localparam int ENTRY_BITS = 1 + 256 + 32 + 64;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer_plus;
+  logic                    write_lap;
+  logic                    read_lap;
+  logic                    empty;
+  logic [ENTRY_BITS-1:0]   entry [DEPTH];
+  logic [ENTRY_BITS-1:0]   head_entry;
+
+  // storage
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
+
+    tlsrx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_valid && (write_pointer == POINTER_BITS'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= {write_status, write_keep, write_data, write_last};
+    end
+
+    assign entry[i] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      write_lap     <= 1'b0;
+    end else if (write_valid) begin
+      if (write_pointer == POINTER_BITS'(DEPTH - 1)) begin
+        write_pointer <= '0;
+        write_lap     <= !write_lap;
+      end else begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+    end
+  end
+
+  assign empty = (write_pointer == read_pointer) && (write_lap == read_lap);
+  assign head_entry = entry[read_pointer];
+  assign read_pointer_plus = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+
+  // output register
+  logic out_valid;
+  logic load;
+  logic pop;
+
+  assign load = m_axis_tready || !out_valid;
+  assign pop = load && !empty;
+  assign freed = pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid    <= 1'b0;
+      read_pointer <= '0;
+      read_lap     <= 1'b0;
+    end else begin
+      out_valid <= !empty || !load;
+      if (pop) begin
+        read_pointer <= read_pointer_plus;
+        if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
+          read_lap <= !read_lap;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      m_axis_tlast <= head_entry[0];
+      m_axis_tdata <= head_entry[256:1];
+      m_axis_tkeep <= head_entry[288:257];
+      m_axis_tuser <= head_entry[352:289];
+    end
+  end
+
+  // The port is gated with the asynchronous reset so that no beat is offered before
+  // the synchronized reset reaches this unit.
+  assign m_axis_tvalid = out_valid & rst_n;
+
+endmodule
