@@ -79,6 +79,14 @@ the tail word into the same queue entry, and the tail is marked valid only
 after the beat's high entry is written, so a reader that sees a valid tail
 never reads an entry in its write cycle.
 
+The scheduler and the tracker see the head of the queue (descriptor, base
+slot, tail word, tail valid and the count of arrived beats) through registers
+that copy it every cycle, so they see the queue as it stood one cycle earlier.
+The read pointer is one-hot, which keeps the head multiplexer shallow. The copy
+is stale in the cycle after a pop, so the head is shown as not valid in that
+cycle. A view that lags by a cycle is safe because the tail and the beat count
+only grow while a packet is at the head.
+
 The scheduler starts the head packet when its tail is valid, or when 64 beats
 of it are in the buffer without a tail (a packet longer than the buffer). The
 second case is a streaming packet: the tracker reads only beats that are
@@ -105,7 +113,9 @@ Record tracker
 The tracker walks the packet with a byte position. Each step is chosen in one
 cycle (plan) and carried out in the next (apply), so the arithmetic of a step
 never shares a cycle with its effects. A step covers one field, or the part
-of it up to the end of the payload or of the bytes received so far:
+of it up to the end of the payload or of the bytes received so far (a limit
+that trails the ingress by up to two cycles, which is safe because it only
+grows):
 
 * Header and explicit nonce bytes are read from the ingress buffer, one
   entry per step, and collected into the state word's header and nonce
@@ -192,6 +202,15 @@ entry to the egress buffer once all its bytes are done. An operation is taken
 from the queue in the cycle after the previous one is finished, so the step
 control does not reach the queue pointers; this costs about ten cycles a
 segment, which the datapath has to spare.
+
+The step control never compares the cursor with the operation's range. When an
+operation is taken, the datapath registers whether the work entry is its first
+and its last entry and whether it is already finished, and it moves these flags
+along with the cursor. A copy, drop or end step is decided from these flags in
+the cycle in which it goes. A cipher or tag step takes two cycles: the first
+registers the byte range, rotation, fill and byte selects of the step, the second
+rotates, decrypts or compares and updates the block register. That gives at
+most 8 bytes a cycle for ciphertext and tag bytes, still far above the AES rate.
 
 Ciphertext is handled with a 16-byte block register and a fill mark. Below
 the mark the register holds the ciphertext bytes of the current block, above
@@ -330,7 +349,9 @@ with the old context, and no write-back of it reaches the new flow.
 An answer reads state word 0 and its command entry, checks that the slot is
 valid, in wait and that the requested sequence equals the answer's, and then
 writes state word 0 with offload, the resume flag and record number =
-answer's number + the counted records.
+answer's number + the counted records. The 64-bit sum is formed 16 bits a
+cycle in four steps, and state word 0 is read again before the write, so the
+answer takes seven cycles.
 
 Flow-state decisions
 --------------------
@@ -432,11 +453,12 @@ Size
 ----
 
 Yosys 0.69 (``read_slang``, ``synth -flatten``, ``abc -D 943`` on the ASAP7
-RVT SS libraries, macros as black boxes) gives 45,217 cells for the whole
-slice, of which 9,793 are flops and 52 are clock gates. The table gives each
+RVT SS libraries, macros as black boxes) gives 41,023 cells for the whole
+slice, of which 10,201 are flops and 52 are clock gates. The table gives each
 unit synthesized alone in the same way. These are cell counts before
-placement, scan insertion and repair. At 450 flops a chain the slice needs 22
-scan chains.
+placement, scan insertion and repair. The ORFS synthesis of the flow's slice
+settings gives 50,794 cells with the same 10,201 flops. At 450 flops a chain
+the slice needs 23 scan chains (``SLICE_CHAINS``).
 
 .. list-table::
    :header-rows: 1
@@ -445,33 +467,44 @@ scan chains.
      - cells
      - flops
    * - ``tlsrx_ingress``
-     - 8,267
-     - 3,953
+     - 6,690
+     - 4,184
    * - ``tlsrx_datapath``
-     - 9,089
-     - 716
+     - 7,732
+     - 834
    * - ``tlsrx_tracker``
-     - 6,189
-     - 646
+     - 6,284
+     - 693
    * - ``tlsrx_keystream``
-     - 2,907
-     - 1,158
+     - 2,056
+     - 1,162
    * - ``tlsrx_context``
      - 1,894
      - 64
    * - ``tlsrx_scheduler``
-     - 1,807
-     - 172
+     - 1,643
+     - 173
    * - ``tlsrx_egress``
-     - 1,686
-     - 740
+     - 1,427
+     - 742
    * - ``tlsrx_aes_ctr``
      - 6,838
      - 1,081
    * - ``tlsrx_ghash``
-     - 6,567
+     - 6,530
      - 517
 
 The descriptor queue dominates the ingress unit: 16 entries of 207 bits
-(descriptor, base slot and tail word) and their read multiplexer. The
-operation queue (8 entries of 93 bits) sits at the slice level.
+(descriptor, base slot and tail word), their read multiplexer and the 208-bit
+copy of the head. The operation queue (8 entries of 93 bits) sits at the slice
+level.
+
+Timing
+------
+
+The ORFS netlist above, timed with OpenSTA at the SS corner with the slice's
+functional constraints, the macros' Liberty views and an ideal clock, has a
+worst slack of 166 ps, in the S-box cycle of the AES engine. The slice's own
+logic has at least 178 ps (the ingress read address). Note that ABC relaxes
+every path towards its delay target, so a single long path anywhere in the
+slice lowers the slack of unrelated paths as well.

@@ -4,6 +4,8 @@
 // which holds the ciphertext bytes of the current block below the fill mark
 // and its unused keystream bytes above it, so a block split across segments
 // is carried as one word; during the tag bytes it holds the computed tag.
+// A cipher or tag step takes two cycles: the byte range, rotation and fill
+// of the step are registered in the first and applied in the second.
 
 module tlsrx_datapath (
   input  logic         clk,
@@ -102,6 +104,7 @@ module tlsrx_datapath (
   logic [14:0] head_end;
   logic [14:0] head_last;
   logic        positional;
+  logic        range_op;
   logic        cipher_op;
   logic        tag_op;
   logic        end_op;
@@ -129,6 +132,7 @@ module tlsrx_datapath (
 
   always_ff @(posedge clk) begin
     if (op_pop) begin
+      range_op      <= head_type == OP_CIPHER || head_type == OP_TAG;
       cipher_op     <= head_type == OP_CIPHER;
       tag_op        <= head_type == OP_TAG;
       end_op        <= head_type == OP_END;
@@ -180,99 +184,157 @@ module tlsrx_datapath (
   assign held_entries = {1'b0, entry_valid} + {1'b0, next_valid} + {1'b0, arriving} - {1'b0, entry_consumed};
   assign read_enable  = fetch_allowed && held_entries <= 2'd1;
 
-  // Position of the work entry and the range this cycle
+  // Position flags of the work entry. They are kept in registers and moved
+  // along with the cursor, so the step control never compares the cursor
+  // with the operation's range.
   logic [9:0] entry_index;
+  logic [10:0] following_index;
+  logic       at_first;
+  logic       at_last;
   logic       op_finished;
-  logic       skip_entry;
-  logic [4:0] range_start;
-  logic [4:0] range_end;
-  logic [4:0] range_count;
-  logic [15:0] range_mask;
+  logic       step_go;
+  logic       entry_done;
+
+  assign entry_index = cursor[13:4];
 
   // The end operation is finished only once a partly used last entry has
   // been written out
-  assign entry_index = cursor[13:4];
-  assign op_finished = (cursor >= op_end) && (!end_op || cursor[3:0] == 4'd0);
+  always_ff @(posedge clk) begin
+    if (op_pop) begin
+      at_first    <= op_head[17:8] == entry_index;
+      at_last     <= (head_end[3:0] == 4'd0) ? head_end[13:4] == following_index[9:0] : head_end[13:4] == entry_index;
+      op_finished <= cursor >= head_end && (head_type != OP_END || cursor[3:0] == 4'd0);
+    end else if (step_go) begin
+      if (at_last) begin
+        op_finished <= 1'b1;
+      end
+      if (entry_done) begin
+        at_first <= op_start[13:4] == following_index[9:0];
+        at_last  <= op_last_entry == following_index[9:0];
+      end
+    end
+  end
+
+  // Range of a copy, drop or end step
+  logic [4:0] range_end;
+
+  assign range_end = at_last ? op_end_offset : 5'd16;
+
+  // Range of a cipher or tag step, registered in the cycle before the step.
+  // A full or empty block register takes the next keystream block first; a
+  // range that runs past the block end completes the block.
+  logic        skip_entry;
+  logic [4:0]  range_start;
+  logic [4:0]  range_count;
+  logic        block_empty;
+  logic [4:0]  effective_fill;
+  logic [5:0]  fill_end;
+  logic        block_cross;
+  logic [3:0]  shift;
 
   always_comb begin
     skip_entry  = 1'b0;
     range_start = {1'b0, cursor[3:0]};
-    if ((cipher_op || tag_op) && !op_started) begin
-      if (op_start[13:4] == entry_index) begin
+    if (!op_started) begin
+      if (at_first) begin
         range_start = {1'b0, op_start[3:0]};
       end else begin
         skip_entry = 1'b1;
       end
     end
-    if (op_last_entry == entry_index) begin
-      range_end = op_end_offset;
+  end
+
+  assign range_count    = range_end - range_start;
+  assign block_empty    = fill == 5'd16;
+  assign effective_fill = block_empty ? 5'd0 : fill;
+  assign fill_end       = {1'b0, effective_fill} + {1'b0, range_count};
+  assign block_cross    = fill_end > 6'd16;
+  assign shift          = tag_op ? (tag_index - range_start[3:0]) : (effective_fill[3:0] - range_start[3:0]);
+
+  logic        prepared;
+  logic        step_skip;
+  logic        step_done;
+  logic [3:0]  step_end;
+  logic [3:0]  step_shift;
+  logic        step_empty;
+  logic        step_cross;
+  logic [4:0]  step_fill;
+  logic        step_tag_end;
+  logic [3:0]  step_tag_index;
+  logic [15:0] step_mask;
+  logic [15:0] key_from_block;
+  logic [15:0] complete_from_entry;
+  logic [15:0] next_from_entry;
+  logic [15:0] next_from_key;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prepared <= 1'b0;
     end else begin
-      range_end = 5'd16;
+      prepared <= current_valid && range_op && !step_go;
     end
   end
 
-  assign range_count = range_end - range_start;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      range_mask[i] = !skip_entry && (5'(i) >= range_start) && (5'(i) < range_end);
+  always_ff @(posedge clk) begin
+    step_skip      <= skip_entry;
+    step_done      <= skip_entry || range_end == 5'd16;
+    step_end       <= range_end[3:0];
+    step_shift     <= shift;
+    step_empty     <= block_empty;
+    step_cross     <= block_cross;
+    step_fill      <= block_cross ? 5'(fill_end - 6'd16) : fill_end[4:0];
+    step_tag_end   <= tag_index + range_count[3:0] == 4'd0;
+    step_tag_index <= tag_index + range_count[3:0];
+    for (int j = 0; j < 16; j++) begin
+      step_mask[j]           <= !skip_entry && (5'(j) >= range_start) && (5'(j) < range_end);
+      key_from_block[j]      <= tag_op || (5'(j) >= effective_fill && !block_empty);
+      complete_from_entry[j] <= 5'(j) >= effective_fill;
+      if (block_cross) begin
+        next_from_entry[j] <= 6'(j) < fill_end - 6'd16;
+        next_from_key[j]   <= 6'(j) >= fill_end - 6'd16;
+      end else begin
+        next_from_entry[j] <= 5'(j) >= effective_fill && 6'(j) < fill_end;
+        next_from_key[j]   <= !(5'(j) >= effective_fill && 6'(j) < fill_end) && block_empty;
+      end
     end
   end
 
-  // Cipher step: a full or empty block register takes the next keystream
-  // block first; a range that runs past the block end completes the block
-  logic         block_empty;
-  logic [4:0]   effective_fill;
-  logic [127:0] effective_block;
-  logic [5:0]   fill_end;
-  logic         block_cross;
-  logic [3:0]   shift;
+  // Rotation of the entry into block position and of the keystream into
+  // entry position
   logic [127:0] entry_in_block;
   logic [127:0] key_in_block;
   logic [127:0] key_in_entry;
   logic [127:0] completed_block;
   logic [127:0] block_next;
-  logic [4:0]   fill_next;
   logic [3:0]   source_byte;
-
-  assign block_empty     = fill == 5'd16;
-  assign effective_fill  = block_empty ? 5'd0 : fill;
-  assign effective_block = block_empty ? keystream : block;
-  assign fill_end        = {1'b0, effective_fill} + {1'b0, range_count};
-  assign block_cross     = fill_end > 6'd16;
-  assign shift           = tag_op ? (tag_index - range_start[3:0]) : (effective_fill[3:0] - range_start[3:0]);
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      source_byte              = 4'(j) - shift;
+      source_byte              = 4'(j) - step_shift;
       entry_in_block[8*j +: 8] = entry[8*source_byte +: 8];
-      if (tag_op) begin
-        key_in_block[8*j +: 8] = block[8*j +: 8];
-      end else if (5'(j) >= effective_fill) begin
-        key_in_block[8*j +: 8] = effective_block[8*j +: 8];
-      end else begin
-        key_in_block[8*j +: 8] = keystream[8*j +: 8];
-      end
+      key_in_block[8*j +: 8]   = key_from_block[j] ? block[8*j +: 8] : keystream[8*j +: 8];
     end
     for (int i = 0; i < 16; i++) begin
-      source_byte            = 4'(i) + shift;
+      source_byte            = 4'(i) + step_shift;
       key_in_entry[8*i +: 8] = key_in_block[8*source_byte +: 8];
     end
     for (int j = 0; j < 16; j++) begin
-      if (5'(j) >= effective_fill) begin
+      if (complete_from_entry[j]) begin
         completed_block[8*j +: 8] = entry_in_block[8*j +: 8];
+      end else if (step_empty) begin
+        completed_block[8*j +: 8] = keystream[8*j +: 8];
       end else begin
-        completed_block[8*j +: 8] = effective_block[8*j +: 8];
+        completed_block[8*j +: 8] = block[8*j +: 8];
       end
-      if (block_cross) begin
-        block_next[8*j +: 8] = (6'(j) < fill_end - 6'd16) ? entry_in_block[8*j +: 8] : keystream[8*j +: 8];
+      if (next_from_entry[j]) begin
+        block_next[8*j +: 8] = entry_in_block[8*j +: 8];
+      end else if (next_from_key[j]) begin
+        block_next[8*j +: 8] = keystream[8*j +: 8];
       end else begin
-        block_next[8*j +: 8] = (5'(j) >= effective_fill && 6'(j) < fill_end) ? entry_in_block[8*j +: 8] : effective_block[8*j +: 8];
+        block_next[8*j +: 8] = block[8*j +: 8];
       end
     end
   end
-
-  assign fill_next = block_cross ? 5'(fill_end - 6'd16) : fill_end[4:0];
 
   // Processed entry and tag compare
   logic [127:0] entry_out;
@@ -281,12 +343,12 @@ module tlsrx_datapath (
   always_comb begin
     byte_mismatch = 1'b0;
     for (int i = 0; i < 16; i++) begin
-      if (cipher_op && range_mask[i]) begin
+      if (cipher_op && step_mask[i]) begin
         entry_out[8*i +: 8] = entry[8*i +: 8] ^ key_in_entry[8*i +: 8];
       end else begin
         entry_out[8*i +: 8] = entry[8*i +: 8];
       end
-      if (range_mask[i] && entry[8*i +: 8] != key_in_entry[8*i +: 8]) begin
+      if (step_mask[i] && entry[8*i +: 8] != key_in_entry[8*i +: 8]) begin
         byte_mismatch = 1'b1;
       end
     end
@@ -333,22 +395,22 @@ module tlsrx_datapath (
   // Sequencer for the multi-cycle operations
   logic [2:0] sub_step;
 
-  // Positional step
-  logic entry_done;
+  // Positional step; a cipher or tag step goes only once it is prepared
   logic write_entry;
   logic needs_key;
   logic sends_block;
   logic step_ready;
-  logic step_go;
   logic processes;
+  logic skipped;
 
-  assign processes   = positional && !op_finished && !skip_entry && (cipher_op || tag_op);
-  assign entry_done  = positional && !op_finished && (skip_entry || range_end == 5'd16 || (end_op && entry_index == op_last_entry));
+  assign skipped     = range_op && step_skip;
+  assign processes   = range_op && prepared && !op_finished && !step_skip;
+  assign entry_done  = positional && !op_finished && (range_op ? step_done : (range_end == 5'd16 || (end_op && at_last)));
   assign write_entry = entry_done && !drop_op;
-  assign needs_key   = processes && cipher_op && (block_empty || block_cross);
-  assign sends_block = processes && cipher_op && ((block_empty && block_has_ct) || block_cross);
+  assign needs_key   = processes && cipher_op && (step_empty || step_cross);
+  assign sends_block = processes && cipher_op && ((step_empty && block_has_ct) || step_cross);
   assign step_ready  = entry_valid && (!needs_key || keystream_valid) && !(write_entry && !entry_index[0] && egress_full);
-  assign step_go     = current_valid && positional && !op_finished && step_ready && (!sends_block || ghash_ready);
+  assign step_go     = current_valid && positional && !op_finished && (prepared || !range_op) && step_ready && (!sends_block || ghash_ready);
 
   // Finishing a packet
   logic [10:0] entry_count;
@@ -444,11 +506,11 @@ module tlsrx_datapath (
           end else begin
             keystream_pop  = step_go && needs_key;
             ghash_valid    = current_valid && step_ready && sends_block;
-            ghash_block    = (block_empty && !block_cross) ? block : completed_block;
+            ghash_block    = (step_empty && !step_cross) ? block : completed_block;
             entry_consumed = step_go && entry_done;
             egress_alloc   = step_go && write_entry && !entry_index[0];
             free_slot      = step_go && entry_done && entry_index[0];
-            current_done   = step_go && !end_op && !skip_entry && entry_index == op_last_entry;
+            current_done   = step_go && !end_op && !skipped && at_last;
           end
         end
       endcase
@@ -608,8 +670,9 @@ module tlsrx_datapath (
     if (current_valid && op_type == OP_START) begin
       crypto       <= payload[6];
       base         <= payload[5:0];
-      cursor       <= '0;
-      decrypted    <= 1'b0;
+      cursor          <= '0;
+      following_index <= 11'd1;
+      decrypted       <= 1'b0;
       auth_fail    <= 1'b0;
       tags_checked <= '0;
       op_started   <= 1'b0;
@@ -647,7 +710,10 @@ module tlsrx_datapath (
           end
           if (step_go) begin
             if (entry_done) begin
-              cursor <= {1'b0, entry_index, 4'd0} + 15'd16;
+              cursor          <= {following_index, 4'd0};
+              following_index <= following_index + 11'd1;
+            end else if (range_op) begin
+              cursor <= {1'b0, entry_index, step_end};
             end else begin
               cursor <= {1'b0, entry_index, range_end[3:0]};
             end
@@ -657,11 +723,11 @@ module tlsrx_datapath (
             if (processes && cipher_op) begin
               decrypted    <= 1'b1;
               block        <= block_next;
-              fill         <= fill_next;
+              fill         <= step_fill;
               block_has_ct <= 1'b1;
             end
             if (processes && tag_op) begin
-              if (tag_index + range_count[3:0] == 4'd0) begin
+              if (step_tag_end) begin
                 tag_phase    <= 1'b0;
                 tag_mismatch <= 1'b0;
                 auth_fail    <= auth_fail || tag_mismatch || byte_mismatch;
@@ -671,7 +737,7 @@ module tlsrx_datapath (
               end else begin
                 tag_mismatch <= tag_mismatch || byte_mismatch;
               end
-              tag_index <= tag_index + range_count[3:0];
+              tag_index <= step_tag_index;
             end
           end
         end

@@ -20,7 +20,7 @@ module tlsrx_fifo #(
   localparam logic [ADDR_WIDTH-1:0] LAST       = ADDR_WIDTH'(DEPTH - 1);
 
   logic [ADDR_WIDTH-1:0] write_ptr;
-  logic [ADDR_WIDTH-1:0] read_ptr;
+  logic [DEPTH-1:0]      read_select;
   logic [WIDTH-1:0]      words [DEPTH];
 
   // Storage, one clock gate per word
@@ -42,24 +42,33 @@ module tlsrx_fifo #(
     assign words[i] = word;
   end
 
-  // Pointers
+  // Pointers; the read pointer is one-hot so that the head multiplexer is
+  // a single AND-OR level behind its select registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
+      write_ptr   <= '0;
+      read_select <= DEPTH'(1);
+      count       <= '0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == LAST) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == LAST) ? '0 : read_ptr + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count + {{ADDR_WIDTH{1'b0}}, push} - {{ADDR_WIDTH{1'b0}}, pop};
     end
   end
 
-  assign head  = words[read_ptr];
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_select[i]) begin
+        head = head | words[i];
+      end
+    end
+  end
+
   assign empty = (count == 0);
   assign full  = (count == DEPTH[ADDR_WIDTH:0]);
 

@@ -3,7 +3,8 @@
 // register and the cycle after that, into one 32-byte slot. Descriptors and
 // tail words wait in a 16-entry queue of clock-gated words; the tail is marked
 // valid only once the last beat's second entry is in the buffer, so a reader
-// that sees the tail never races the write. One read port serves two
+// that sees the tail never races the write. The head of the queue is seen
+// through registers one cycle behind the queue. One read port serves two
 // requesters, port A before port B.
 
 module tlsrx_ingress (
@@ -65,23 +66,24 @@ module tlsrx_ingress (
   logic [5:0]   write_slot;
 
   logic [3:0]   queue_write;
-  logic [3:0]   queue_read;
+  logic [15:0]  read_select;
   logic [4:0]   queue_count;
   logic [3:0]   tail_index;
+  logic [9:0]   beat_count;
 
   assign tail_index = in_first ? queue_write : queue_write - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid     <= 1'b0;
-      write_slot     <= '0;
-      arriving_beats <= '0;
+      hold_valid <= 1'b0;
+      write_slot <= '0;
+      beat_count <= '0;
     end else begin
       hold_valid <= in_valid;
       if (in_valid && in_first) begin
-        arriving_beats <= '0;
-      end else if (hold_valid && arriving_beats != 10'h3FF) begin
-        arriving_beats <= arriving_beats + 10'd1;
+        beat_count <= '0;
+      end else if (hold_valid && beat_count != 10'h3FF) begin
+        beat_count <= beat_count + 10'd1;
       end
       if (hold_valid) begin
         write_slot <= write_slot + 6'd1;
@@ -167,10 +169,12 @@ module tlsrx_ingress (
     assign tail_words[i] = tail_word;
   end
 
+  // The read pointer is one-hot, so each select line drives a single
+  // word of the head multiplexer.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
-      queue_read  <= '0;
+      read_select <= 16'd1;
       queue_count <= '0;
       tail_valid  <= '0;
     end else begin
@@ -182,17 +186,46 @@ module tlsrx_ingress (
         tail_valid[hold_index] <= 1'b1;
       end
       if (head_pop) begin
-        queue_read <= queue_read + 4'd1;
+        read_select <= {read_select[14:0], read_select[15]};
       end
       queue_count <= queue_count + ((in_valid && in_first) ? 5'd1 : 5'd0) - (head_pop ? 5'd1 : 5'd0);
     end
   end
 
-  assign head_valid      = (queue_count != 0);
-  assign head_desc       = desc_words[queue_read];
-  assign head_base       = base_words[queue_read];
-  assign head_tail       = tail_words[queue_read];
-  assign head_tail_valid = tail_valid[queue_read];
+  // Head registers: a copy of the head word and of the beat count as they
+  // stood one cycle earlier. The copy is stale for the cycle after a pop, so
+  // the head is shown as not valid in that cycle.
+  logic [67:0]  select_desc;
+  logic [5:0]   select_base;
+  logic [132:0] select_tail;
+
+  always_comb begin
+    select_desc = '0;
+    select_base = '0;
+    select_tail = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (read_select[i]) begin
+        select_desc = select_desc | desc_words[i];
+        select_base = select_base | base_words[i];
+        select_tail = select_tail | tail_words[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid      <= 1'b0;
+      head_tail_valid <= 1'b0;
+      arriving_beats  <= '0;
+    end else begin
+      head_valid      <= queue_count != 5'd0 && !head_pop;
+      head_tail_valid <= |(tail_valid & read_select);
+      arriving_beats  <= beat_count;
+    end
+    head_desc <= select_desc;
+    head_base <= select_base;
+    head_tail <= select_tail;
+  end
 
   // Credits
   always_ff @(posedge clk) begin

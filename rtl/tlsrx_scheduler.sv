@@ -73,6 +73,7 @@ module tlsrx_scheduler (
   logic [2:0]   step;
   logic [127:0] hold;
   logic         apply;
+  logic         sum_carry;
   logic [2:0]   answer_state;
   logic [2:0]   kind;
   logic         startable;
@@ -153,7 +154,7 @@ module tlsrx_scheduler (
   assign key1_read   = (phase == IDLE) && startable && kind == DESC_SEGMENT;
   // The answer reads the state word for its check and again before its
   // write, so the write takes a fresh copy.
-  assign state0_read = (key1_read && key1_grant) || (phase == COMMAND && kind == DESC_ANSWER && (step == 3'd1 || step == 3'd2));
+  assign state0_read = (key1_read && key1_grant) || (phase == COMMAND && kind == DESC_ANSWER && (step == 3'd0 || step == 3'd5));
 
   // Configuration writes
   always_comb begin
@@ -197,7 +198,7 @@ module tlsrx_scheduler (
           config_clear_valid = (step == 3'd1);
         end
         DESC_ANSWER: begin
-          if (step == 3'd3 && apply) begin
+          if (step == 3'd6 && apply) begin
             config_state0_write  = 1'b1;
             config_data          = state0_data;
             config_data[34:32]   = STATE_OFFLOAD;
@@ -218,7 +219,7 @@ module tlsrx_scheduler (
   always_comb begin
     case (kind)
       DESC_INSTALL: last_step = 3'd6;
-      DESC_ANSWER:  last_step = 3'd3;
+      DESC_ANSWER:  last_step = 3'd6;
       default:      last_step = 3'd1;
     endcase
   end
@@ -283,19 +284,25 @@ module tlsrx_scheduler (
             config_sequence <= command_sequence;
           end
         end
+        // The answer's number goes to hold[127:64] and the counted records
+        // to hold[63:0]. The sum is formed 16 bits a step in steps 2 to 5,
+        // both operands shifting down as the sum comes in at the top.
         DESC_ANSWER: begin
           if (step == 3'd1) begin
-            hold            <= read_data;
+            hold            <= {read_data[127:64], record_number};
+            sum_carry       <= 1'b0;
             config_sequence <= command_sequence;
-          end
-          if (step == 3'd2) begin
-            hold[127:64] <= hold[127:64] + record_number;
-            apply        <= slot_valid[slot] && stored_state == STATE_WAIT && requested_sequence == config_sequence;
+            apply           <= slot_valid[slot] && stored_state == STATE_WAIT && requested_sequence == command_sequence;
             if (slot_valid[slot]) begin
               answer_state <= stored_state;
             end else begin
               answer_state <= STATE_NONE;
             end
+          end
+          if (step >= 3'd2 && step <= 3'd5) begin
+            {sum_carry, hold[127:112]} <= {1'b0, hold[79:64]} + {1'b0, hold[15:0]} + {16'd0, sum_carry};
+            hold[111:64]               <= hold[127:80];
+            hold[63:0]                 <= {16'd0, hold[63:16]};
           end
         end
         default: begin

@@ -4,7 +4,7 @@
 // the datapath decrypts, authenticates and writes the egress buffer.
 
 module tlsrx_slice #(
-  parameter int SLICE_CHAINS = 12
+  parameter int SLICE_CHAINS = 23
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -129,6 +129,7 @@ module tlsrx_tracker (
   logic        ct_end_pending;
   logic        first_job;
   logic [16:0] payload_end;
+  logic [31:0] next_sequence;
   logic [14:0] walk_end;
   logic [14:0] known_end;
 
@@ -145,20 +146,14 @@ module tlsrx_tracker (
   assign prefix_length  = (crypto_record && !tls13) ? 15'd13 : 15'd5;
   assign minimum_length = tls13 ? 16'd17 : 16'd24;
 
-  logic [15:0] stored_length;
-
-  assign stored_length = {state0_data[82:75], state0_data[90:83]};
-
-  // Walk limits, one cycle late, which is safe because they only grow
+  // Walk limits, a cycle or two late, which is safe because they only grow
   logic [14:0] limit_now;
-  logic [14:0] end_now;
 
   assign limit_now = head_tail_valid ? {1'b0, byte_count} : {arriving_beats[9:0], 5'd0};
-  assign end_now   = (payload_end < {2'b0, limit_now}) ? payload_end[14:0] : limit_now;
 
   always_ff @(posedge clk) begin
     known_end <= limit_now;
-    walk_end  <= end_now;
+    walk_end  <= (payload_end < {2'b0, known_end}) ? payload_end[14:0] : known_end;
   end
 
   logic tracking_done;
@@ -280,12 +275,24 @@ module tlsrx_tracker (
   end
 
   // The record number changes at most every other cycle, so its increment
-  // is prepared a cycle ahead and kept off the step's path.
+  // is prepared a cycle ahead, in 16-bit parts, and kept off the step's path.
+  logic [63:0] number_part_next;
+  logic [2:0]  number_part_ones;
   logic [63:0] record_number_next;
 
   always_ff @(posedge clk) begin
-    record_number_next <= record_number + 64'd1;
+    for (int k = 0; k < 4; k++) begin
+      number_part_next[16*k +: 16] <= record_number[16*k +: 16] + 16'd1;
+    end
+    for (int k = 0; k < 3; k++) begin
+      number_part_ones[k] <= &record_number[16*k +: 16];
+    end
   end
+
+  assign record_number_next[15:0]  = number_part_next[15:0];
+  assign record_number_next[31:16] = number_part_ones[0] ? number_part_next[31:16] : record_number[31:16];
+  assign record_number_next[47:32] = &number_part_ones[1:0] ? number_part_next[47:32] : record_number[47:32];
+  assign record_number_next[63:48] = &number_part_ones[2:0] ? number_part_next[63:48] : record_number[63:48];
 
   // Counter blocks of a ciphertext step; a block already started in an
   // earlier segment comes from the carry
@@ -351,9 +358,13 @@ module tlsrx_tracker (
   assign plausible = header[7:0] >= 8'd20 && header[7:0] <= 8'd23 && header[15:8] == 8'h03 && header[23:16] == 8'h03
                      && record_length <= 16'd16640 && record_length >= minimum_length;
 
+  // The record start stays put while a header is collected, so it is
+  // taken from the cycle before the check.
   logic [14:0] header_start;
 
-  assign header_start = position - record_offset;
+  always_ff @(posedge clk) begin
+    header_start <= position - record_offset;
+  end
 
   // Segment start operation fields
   logic        start_crypto;
@@ -382,7 +393,12 @@ module tlsrx_tracker (
   logic [2:0]  reported_state;
   logic [63:0] status;
 
-  assign malformed      = track && head_tail_valid && {3'b0, byte_count} < payload_end;
+  // The packet end is final once the walk reaches FINISH, so the check can
+  // trail the tail by a cycle.
+  always_ff @(posedge clk) begin
+    malformed <= track && head_tail_valid && {3'b0, byte_count} < payload_end;
+  end
+
   assign final_state    = malformed ? SEARCH : flow_state;
   assign resync_request = track && request_raised && !malformed && flow_state == WAIT;
 
@@ -418,7 +434,7 @@ module tlsrx_tracker (
   end
 
   assign state0_slot       = slot;
-  assign state0_write_data = {5'd0, candidate_seq, record_number, explicit_nonce, header, record_offset, resume, final_state, tcp_seq + {16'd0, payload_length}};
+  assign state0_write_data = {5'd0, candidate_seq, record_number, explicit_nonce, header, record_offset, resume, final_state, next_sequence};
 
   // Operation and job words
   logic [88:0] op_payload;
@@ -589,8 +605,6 @@ module tlsrx_tracker (
           resume         <= state0_data[35];
           record_offset  <= state0_data[50:36];
           header         <= state0_data[90:51];
-          ct_end_offset  <= stored_length[14:0] - 15'd11;
-          record_total   <= stored_length[14:0] + 15'd5;
           explicit_nonce <= state0_data[154:91];
           record_number  <= state0_data[218:155];
           candidate_seq  <= state0_data[250:219];
@@ -600,6 +614,7 @@ module tlsrx_tracker (
           sequence_match <= (state0_data[31:0] == tcp_seq);
           slot_ok        <= slot_valid[slot];
           payload_end    <= {9'd0, payload_offset} + {1'b0, payload_length};
+          next_sequence  <= tcp_seq + {16'd0, payload_length};
           if (start_mode == MODE_CONFIG) begin
             candidate_seq <= config_sequence;
             status_kind   <= config_kind;
@@ -609,6 +624,8 @@ module tlsrx_tracker (
         end
       end
       DECIDE: begin
+        ct_end_offset   <= record_length[14:0] - 15'd11;
+        record_total    <= record_length[14:0] + 15'd5;
         position        <= '0;
         emitted         <= '0;
         search_position <= '0;
@@ -629,13 +646,13 @@ module tlsrx_tracker (
             write_back <= 1'b1;
             track      <= 1'b1;
             position   <= {7'd0, payload_offset};
-            if (!sequence_match || (head_tail_valid && {3'b0, byte_count} < {9'd0, payload_offset} + {1'b0, payload_length})) begin
+            if (!sequence_match || (head_tail_valid && {3'b0, byte_count} < payload_end)) begin
               flow_state    <= SEARCH;
               resume        <= 1'b0;
               record_offset <= '0;
               seq_mismatch  <= 1'b1;
             end
-            if (head_tail_valid && {3'b0, byte_count} < {9'd0, payload_offset} + {1'b0, payload_length}) begin
+            if (head_tail_valid && {3'b0, byte_count} < payload_end) begin
               parked <= 1'b1;
             end
           end
