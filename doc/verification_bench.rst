@@ -1,0 +1,216 @@
+Testbenches
+===========
+
+The engine and the slice each have a self-checking testbench in ``tb/``:
+``tlsrx_engine_tb`` and ``tlsrx_slice_tb``. Both are written from the
+*Mangaba-TLSRX interface* document and replay the vector files of the
+reference model, which gives the input beats of a run and the output beats
+that the design must return. A bench places its design once, as ``dut``, with
+default parameters, and sees only its ports. It drives the inputs, compares
+every output beat with the model's, checks the port rules as it goes, and
+prints a reason followed by ``BENCH FAIL`` at the first error. A run passes when
+its last line is ``BENCH PASS``.
+
+The vector files are generated, never committed:
+
+.. code-block:: sh
+
+   python3 model/gen_vectors.py --out build/vectors
+
+A bench is built with Verilator and run from the project root, for example:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module tlsrx_engine_tb -o bench \
+     -Mdir build/bench/engine tb/tlsrx_engine_tb.sv rtl/*.sv tb/models/*.sv \
+     icg_model.sv -Irtl
+   build/bench/engine/bench +test=smoke +period_ns=0.943
+
+Here ``icg_model.sv`` stands for a simulation model of the kit's clock gate
+cell, which the RTL instantiates.
+
+Settings
+--------
+
+A run is selected and shaped by plusargs, and the sign-off tool names a run
+after them (``+test=splits +gaps=20 +seed=2`` becomes ``test=splits,gaps=20,seed=2``). The engine bench reads
+``build/vectors/<run>.in.hex`` and ``.out.hex``, the slice bench
+``build/vectors/slice_<run>.in.hex`` and ``.out.hex``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - bench
+     - meaning
+     - default
+   * - ``+test=<run>``
+     - both
+     - run name, which selects the vector files
+     - ``smoke``
+   * - ``+period_ns=<p>``
+     - both
+     - clock period in ns (the sign-off tool appends it to every run)
+     - 0.943
+   * - ``+seed=<n>``
+     - both
+     - seed of ``$urandom``
+     - 1
+   * - ``+ready=<percent>``
+     - engine
+     - probability that ``m_axis_tready`` is high in a cycle
+     - 100
+   * - ``+gaps=<percent>``
+     - both
+     - probability of an idle cycle before an input beat, and in the slice bench before a grant
+     - 0
+   * - ``+reset_holdoff=<n>``
+     - slice
+     - idle cycles after ``rst_n`` rises before the first ingress beat
+     - 0
+   * - ``+vectors=<dir>``
+     - both
+     - folder of the vector files
+     - ``build/vectors``
+   * - ``+max_cycles=<n>``
+     - both
+     - cycle limit of the run
+     - 200,000 plus 40 (engine) or 100 (slice) per input beat, plus the last ``start_cycle``
+
+Engine testbench
+----------------
+
+The bench holds ``rst_n`` low for 16 cycles, releases it and counts cycles
+from there. It then offers the input beats in file order on ``s_axis``, each
+no earlier than its ``start_cycle``, and keeps ``tvalid`` and the beat steady
+until ``tready`` takes it. With ``+gaps`` it leaves random idle cycles between
+beats, also inside packets. A beat marked ``reset_before`` is preceded by a
+16-cycle reset and offered in the first cycle after ``rst_n`` rises. Bytes
+outside ``tkeep``, the sideband of every beat but the first and all lines of an
+idle bus carry random values, because the design must not read them.
+
+The bench drives ``m_axis_tready`` at the falling edge of the clock, at random
+with the ``+ready`` percentage and independently of ``m_axis_tvalid``. During a
+reset it holds ``m_axis_tready`` low, so nothing is taken while a reset is
+low.
+
+.. list-table:: Engine checks
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the 9th cycle of a reset to its end and in the 16 cycles after ``rst_n`` rises
+   * - output beats
+     - ``tkeep`` and ``tlast`` equal, ``tdata`` equal on the kept bytes, ``tuser`` equal on the last beat
+   * - handshake
+     - a beat offered while ``m_axis_tready`` is low stays, unchanged, until it is taken
+   * - tready independence
+     - ``m_axis_tvalid`` does not change in the half cycle in which only ``m_axis_tready`` changes
+   * - unknowns
+     - no X on ``m_axis_tvalid`` or ``s_axis_tready`` once the first reset is over
+   * - completeness
+     - no beat beyond the expected ones, during the run or in 200 cycles after the last one; every expected beat of the last epoch arrives
+   * - line rate (``small_packets``)
+     - ``s_axis_tready`` is never low when a beat is offered after the 16 cycles that follow the reset
+
+The first 8 cycles of a reset are not judged. The reset goes through a
+synchronizer and a registered tree, so the outputs can only follow it a few
+cycles later, and in a gate-level run the state before that is random.
+
+Resets split a run into epochs, and every expected beat carries the epoch of
+its input packet. What leaves the engine before a reset must be, packet by
+packet, a prefix of the expected packets of that epoch. A packet cut by the
+reset is dropped, and the scoreboard moves on to the first packet of the next
+epoch. After the last reset every expected packet must arrive.
+
+A mismatch is reported with the run, the packet number (counted over the
+expected file from zero), the beat within the packet, the field, and the
+expected and received values. A status word is also printed field by field.
+
+Slice testbench
+---------------
+
+The slice bench takes the engine's side of the slice ports and follows the
+rules of the interface exactly. It keeps 64 beat credits and 16 descriptor
+credits, sends a beat only with a beat credit and a first beat only with a
+descriptor credit as well, and sends at most one beat every two cycles. The
+descriptor rides on the first beat and the tail word on the last, and both
+carry random values on the other beats. Every ``egr_ready`` pulse is queued
+with its ``egr_ready_last``. The bench grants only reported beats, at most one
+every two cycles, with random pauses under ``+gaps``.
+
+.. list-table:: Slice checks
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - egress timing
+     - ``egr_valid`` is high exactly in the cycle from edge n+4 to n+5 for a grant captured at edge n, and low otherwise
+   * - egress beats
+     - ``egr_keep`` and ``egr_last`` equal, ``egr_data`` equal on the kept bytes, ``egr_status`` equal on the last beat
+   * - reports
+     - ``egr_last`` of a beat equals the ``egr_ready_last`` of its report
+   * - credits
+     - never more than 64 beat or 16 descriptor credits returned, and all of them back at the end of the run
+   * - completeness
+     - no beat or report beyond the expected ones; every expected beat of the last epoch arrives
+
+A beat marked ``reset_before`` is preceded by a 16-cycle reset and sent in the
+first cycle after ``rst_n`` rises, unless ``+reset_holdoff`` asks for idle
+cycles first. During a reset the bench ignores the slice's outputs and then
+restarts with full credits and no reports.
+
+Figures
+-------
+
+The workload runs measure decrypted bytes over a steady window. The window
+opens at the output packet with which the decrypted bytes received reach 20% of
+the run's total, so that warm-up stays outside. It closes at the first packet
+at or beyond 90% that completes a whole number of rounds of eight packets (one
+per slice) since the opening, which keeps the drain outside as well. The figure
+counts the bytes of the packets whose last beat falls inside the window:
+
+   rate (Gb/s) = bytes x 8 x 1.06 / cycles
+
+A window shorter than 20,000 cycles fails the run.
+
+We use whole rounds because the output keeps arrival order, so the slices'
+packets leave in bursts (gaps of up to about 1,400 cycles in the workloads). A
+window cut in mid-round counts some slices' bursts and not others'. On the
+AES-256 workload of the first complete RTL, windows with edges at 10% to 30%
+and 80% to 95% gave 9.61 to 9.79 Gb/s per slice, whereas every whole-round
+window gave 9.66 to 9.68, in line with a least-squares fit over the same
+packets (9.68). The slice bench measures one slice, whose packets leave one at
+a time, and uses the 20% and 90% packets directly. The small-packet run counts
+packets in the same way as the engine workloads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - figure
+   * - ``workload_aes128``
+     - engine
+     - ``aes128_gbps``, ``slices`` (8)
+   * - ``workload_aes256``
+     - engine
+     - ``aes256_gbps``, ``slices`` (8)
+   * - ``small_packets``
+     - engine
+     - ``small_packet_mpps``: packets x 1060 / cycles, window as above with packets in place of bytes
+   * - ``workload_aes128``
+     - slice
+     - ``slice_aes128_gbps``
+   * - ``workload_aes256``
+     - slice
+     - ``slice_aes256_gbps``
+
+Watchdog
+--------
+
+A run fails when no output beat arrives for 20,000 cycles while a packet is
+outstanding, an input beat waits or input is complete, and when it exceeds its
+cycle limit. The message names the packet that was awaited and the state of
+the input side (credits and grants in the slice bench).
