@@ -44,10 +44,10 @@ the bitwise one of SP 800-38D, and GCM against the ``cryptography`` package for
 both key sizes with TLS 1.2 and TLS 1.3 nonces and additional data. It then
 sends records sealed by ``cryptography`` through the model (offload over odd
 segment boundaries, a corrupted tag, a loss with search, request, answer and
-resume, and the configuration commands), and it writes the smoke run to a
-scratch folder, reads the files back and replays them through a fresh engine
-and slice model. With ``--bad-tag`` a tag bit is flipped before the comparison
-and the test must fail.
+resume, a reject answer, and the configuration commands), and it writes the
+smoke run to a scratch folder, reads the files back and replays them through a
+fresh engine and slice model. With ``--bad-tag`` a tag bit is flipped before
+the comparison and the test must fail.
 
 Points the interface leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,7 +94,7 @@ Vector files
 ------------
 
 The generator writes every run from fixed seeds, so the files are the same on
-every machine. It takes about 6 seconds with four processes:
+every machine. It takes about 4 seconds with four processes:
 
 .. code-block:: sh
 
@@ -189,7 +189,15 @@ Runs
 ----
 
 Sizes are in beats (engine input and output, slice input and output) as
-generated.
+generated. The sign-off tool allows the twelve engine runs of the bench list
+40 seconds of simulation together, so the runs are sized for about 170,000
+cycles in all. Most of a run's time goes into decryption in its busiest slice
+(about 1.6 bytes a cycle with AES-128 and 1.15 with AES-256), and a packet
+longer than the ingress buffer holds up the input of every slice while it
+streams in. Long segments are therefore used only where a case needs them, and
+a scripted flow stops after the first segment that it decrypts from the start
+once it has resumed. The workload runs give a steady window of about 22,000
+cycles, 10% above the bench's minimum, in the engine and in the slice bench.
 
 .. list-table::
    :header-rows: 1
@@ -204,44 +212,44 @@ generated.
      - 482, 474, 175, 171
      -
    * - ``workload_aes128``
-     - 64 TLS 1.2 flows, flow f at index ((f mod 8) << 6) | (f / 8), installs first, then six 1,448-byte segments per flow in 1,514-byte frames, flows in turn, ``tvalid`` as fast as taken. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 554,069 decrypted bytes.
-     - 18,624, 18,496, 2,328, 2,312
+     - 64 TLS 1.2 flows, flow f at index ((f mod 8) << 6) | (f / 8), installs first, then 272 segments of 1,448 bytes in 1,514-byte frames (five for flows 0 to 15, four for the others), flows in turn, ``tvalid`` as fast as taken. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 391,184 decrypted bytes.
+     - 13,248, 13,120, 1,656, 1,640
      - R6, R7
    * - ``workload_aes256``
-     - The same with AES-256 keys.
-     - as above
+     - The same with AES-256 keys and 192 segments, three per flow. 275,328 decrypted bytes.
+     - 9,408, 9,280, 1,176, 1,160
      - R6, R7
    * - ``small_packets``
-     - 3,300 non-resident 64-byte frames, one every 7.1 cycles by ``start_cycle`` from cycle 64.
-     - 6,600, 6,600, 826, 826
+     - 2,000 non-resident 64-byte frames, one every 7.1 cycles by ``start_cycle`` from cycle 64.
+     - 4,000, 4,000, 500, 500
      - R9
    * - ``splits``
-     - Eight flows, both versions and key sizes, records of 0 to 5,000 bytes in all four record types. Segment boundaries fall at every byte of the header, of the explicit nonce and of the tag, and at every offset inside a ciphertext block; one header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags.
-     - 10,821, 10,805, 5,386, 5,378
+     - Eight flows, both versions and key sizes, records of 0 to 500 bytes in the four flows of slice 0 and up to 2,000 bytes in the others, in all four record types. For each version, the slice 0 flows put a segment boundary once at every byte of the header, of the explicit nonce and of the tag and at every offset inside a ciphertext block, several to a record. The other flows are cut once a record at one of these positions. One header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags.
+     - 1,580, 1,564, 552, 544
      - R7, C2
    * - ``resync``
-     - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body.
-     - 5,405, 5,393, 2,586, 2,580
-     - R1, R5
+     - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body. After them a seventh flow in slice 0 takes a header pattern in ciphertext whose length lands on a true header, confirms it and requests it, and then a chain of two patterns that ends on a true header. The driver rejects both requests, the flow resynchronizes and resumes, and a duplicate of one of its offloaded segments then costs it exactly one more resync.
+     - 2,121, 2,107, 1,155, 1,147
+     - R1, R5, flow protocol model
    * - ``config``
-     - Installs in mid-traffic, 1- to 10-byte segments of other slots between the segments of one flow, evict right behind a segment, evict and reinstall of a slot whose segment is still in flight, install over an installed slot, nine rejected commands, commands to free slots, a reinstall at a later record, and an install whose sequence the next segment misses.
-     - 1,530, 1,510, 1,331, 1,313
-     - R3, R4
+     - Most segments carry at most 300 bytes. Installs in mid-traffic, 1- to 10-byte segments of other slots between the segments of one flow, evict right behind a segment, a segment, evict, install and a segment of the new flow of one slot back to back, install over an installed slot, nine rejected commands, commands to free slots, a reinstall at a later record, an install whose sequence the next segment misses, and a 1,448-byte segment of slot 5, a 64-byte one of slot 7 and a 1,448-byte one of slot 5 back to back. Last, a flow is evicted while its request for sequence S is pending, and the next flow of the slot, with the same record layout from the same sequence, requests S and takes its own answer.
+     - 720, 696, 665, 643
+     - R3, R4, both protocol models
    * - ``bursts``
      - Bursts of 24 short packets to slice 0 behind a long AES-256 segment, 200 short non-resident packets behind a long segment, a slow segment heading the order in slices 0, 7, 3 and 4 with ready short packets of every other slice behind it, and long segments in all slices followed by short packets.
-     - 2,347, 2,301, 708, 690
+     - 1,458, 1,412, 491, 473
      - R2, C3
    * - ``ready_random``
      - 16 flows over all slices with random versions, key sizes, header sizes and segment lengths, pure ACKs and non-resident packets; the bench drives ``m_axis_tready`` at random.
-     - 13,804, 13,772, 1,744, 1,740
+     - 2,266, 2,234, 340, 336
      - R8, C3
    * - ``reset``
      - Three epochs. The first reset comes in mid-traffic and the first packet after it is a segment of a flow that the reset removed; the second is followed straight away by an install.
-     - 2,623, 2,605, 1,464, 1,454
+     - 715, 697, 384, 374
      - reset
    * - ``jumbo``
-     - 9,014-byte frames of two resident flows and of non-resident ones, mixed with short packets, a 16,383-byte packet of each kind, a flow in search that gets its true header in a jumbo frame and must not take it, packets of 2,048 and 2,049 bytes on either side of the candidate rule, and a 5,000-byte packet that ends before its payload does.
-     - 5,541, 5,531, 4,172, 4,164
+     - 9,014-byte frames of two resident flows (one decrypted in slice 3) and of non-resident ones, mixed with short packets, a 16,383-byte packet of each kind, a flow in search that gets its true headers in a jumbo frame and must not take them, packets of 2,048 and 2,049 bytes on either side of the candidate rule, and a 2,500-byte packet that ends before its payload does.
+     - 2,509, 2,499, 1,704, 1,696
      - C1
 
 The findings R1 to R9 and C1 to C3 are those of the design review. R10 and C4

@@ -18,6 +18,7 @@ from tlsrx_model import Engine, InputPacket  # noqa: E402
 MASK32 = 0xFFFFFFFF
 MAX_PAYLOAD = {54: 1460, 66: 1448}
 SLICE_START_LIMIT = 1 << 18
+FLAG_REJECT = 1
 
 
 class GenerationError(Exception):
@@ -196,6 +197,10 @@ class TlsStream:
             number = self.record_at[offset].number
         return command_packet(model.OPCODE_ANSWER, self.index, seq, number, self.rng)
 
+    def reject(self, seq):
+        require(self.offset_of(seq) not in self.record_at, "reject of a record header at 0x%08x" % seq)
+        return command_packet(model.OPCODE_ANSWER, self.index, seq, 0, self.rng, flags=FLAG_REJECT)
+
     def evict(self):
         return command_packet(model.OPCODE_EVICT, self.index, self.seq(len(self.wire)), 0, self.rng)
 
@@ -245,9 +250,10 @@ def config_packet(data, rng, garbage_sideband=False):
     return packet
 
 
-def command_packet(opcode, index, seq, number, rng, length=16):
+def command_packet(opcode, index, seq, number, rng, length=16, flags=0):
     data = bytearray(max(length, 16))
     data[0] = opcode
+    data[1] = flags
     data[2:4] = index.to_bytes(2, "little")
     data[4:8] = (seq & MASK32).to_bytes(4, "little")
     data[8:16] = number.to_bytes(8, "little")
@@ -411,68 +417,103 @@ def run_smoke(sc):
 
 
 WORKLOAD_FLOWS = 64
-WORKLOAD_SEGMENTS = 6
 
 
-def run_workload(sc, aes256):
+def run_workload(sc, aes256, segments):
+    """segments: total count, a multiple of 8 so that every slice gets the same share."""
+    require(segments % 8 == 0, "workload: segment count")
     rng = sc.rng
-    need = WORKLOAD_SEGMENTS * 1448
+    per_flow = [segments // WORKLOAD_FLOWS + (f < segments % WORKLOAD_FLOWS) for f in range(WORKLOAD_FLOWS)]
     flows = []
     for f in range(WORKLOAD_FLOWS):
         index = ((f % 8) << 6) | (f // 8)
+        need = per_flow[f] * 1448
         stream = TlsStream(rng, index, aes256=aes256, tls13=False, header_bytes=66)
-        # the first record is cut short by a staggered amount, so record ends
-        # (and their tag checks) fall at the steady-state rate across flows
+        # The first record is cut short by a staggered amount spread over a
+        # whole 16 KiB record, so record ends (E_K(J0) and tag checks) fall at
+        # the steady-state rate of one per 16 KiB of each flow.
         stream.add_record(1 + (f * 6553 + 977) % 16384, limit=need)
         while len(stream.wire) < need:
             stream.add_record(16384, limit=need)
         flows.append(stream)
     for stream in flows:
         sc.send(stream.install(0))
-    for round_index in range(WORKLOAD_SEGMENTS):
+    for round_index in range(max(per_flow)):
         start = round_index * 1448
-        send_offload(sc, [(stream, start, start + 1448) for stream in flows])
+        send_offload(sc, [(stream, start, start + 1448) for f, stream in enumerate(flows) if per_flow[f] > round_index])
     require(all(len(o.data) == 1514 for o in sc.outputs if o.source.payload_length), "workload frames are 1514 bytes")
 
 
 def run_small_packets(sc):
     rng = sc.rng
-    for i in range(3300):
+    for i in range(2000):
         packet = foreign_packet(rng, 64)
         packet.start_cycle = 64 + (i * 71) // 10
         sc.send(packet)
 
 
-def split_points(stream, rng):
-    """Cut points that put a segment boundary at every header, nonce, tag and block position."""
-    specs = ([("header", k) for k in range(6)]
-             + ([("nonce", k) for k in range(1, 8)] if not stream.tls13 else [])
-             + [("tag", k) for k in range(17)]
-             + [("text", k) for k in range(1, 16)])
-    rng.shuffle(specs)
-    points = []
-    pending = list(specs)
+def boundary_specs(tls13):
+    """Every boundary position of a record, by field (text: offset inside a cipher block)."""
+    return ([("header", k) for k in range(6)]
+            + ([("nonce", k) for k in range(1, 9)] if not tls13 else [])
+            + [("text", k) for k in range(16)]
+            + [("tag", k) for k in range(17)])
+
+
+def boundary_of(stream, point):
+    """Fields and positions of a segment boundary (a record end is also the next header's byte 0)."""
+    names = set()
     for record in stream.records:
-        if not pending:
-            pending = list(specs)
-            rng.shuffle(pending)
-        for i, (where, k) in enumerate(pending):
-            if where == "header":
-                point = record.start + k
-            elif where == "nonce":
-                point = record.start + 5 + k
-            elif where == "tag":
-                point = record.tag_start + k
-            else:
-                blocks = record.text_length // 16
-                if record.text_length <= k:
+        if record.start <= point <= record.start + 5:
+            names.add(("header", point - record.start))
+        if not stream.tls13 and record.start + 5 < point <= record.text_start:
+            names.add(("nonce", point - record.start - 5))
+        if record.text_start < point < record.tag_start:
+            names.add(("text", (point - record.text_start) % 16))
+        if record.tag_start <= point <= record.end:
+            names.add(("tag", point - record.tag_start))
+    return names
+
+
+def split_points(stream, rng, specs):
+    """Cut points that put a segment boundary at each given position, several per record.
+
+    A record takes at most one header, nonce and tag position per pass, and its
+    text positions go to different cipher blocks.
+    """
+    pending = list(specs)
+    rng.shuffle(pending)
+    points = []
+    used_blocks = {}
+    for _ in range(4):
+        for index, record in enumerate(stream.records):
+            taken = set()
+            for spec in list(pending):
+                where, k = spec
+                if where in taken and where != "text":
                     continue
-                point = record.text_start + 16 * rng.randrange(max(1, blocks)) + k
-                if point >= record.tag_start:
-                    continue
-            points.append(point)
-            pending.pop(i)
-            break
+                if where == "header":
+                    point = record.start + k
+                    if index == 0 and k == 0:
+                        continue
+                elif where == "nonce":
+                    point = record.start + 5 + k
+                elif where == "tag":
+                    point = record.tag_start + k
+                    if index == len(stream.records) - 1 and k == 16:
+                        continue
+                else:
+                    blocks = [b for b in range((record.text_length + 15) // 16)
+                              if 0 < 16 * b + k < record.text_length and (index, b) not in used_blocks]
+                    if not blocks:
+                        continue
+                    block = rng.choice(blocks)
+                    used_blocks[(index, block)] = True
+                    point = record.text_start + 16 * block + k
+                points.append(point)
+                taken.add(where)
+                pending.remove(spec)
+    require(not pending, "splits: no room for boundaries %s" % sorted(pending))
     return points
 
 
@@ -484,7 +525,9 @@ def run_splits(sc):
     for slice_index, slot, aes256, tls13, header_bytes in layout:
         first_seq = (1 << 32) - 900 if slot == 2 else None
         stream = TlsStream(rng, (slice_index << 6) | slot, aes256, tls13, header_bytes, first_seq=first_seq)
-        sizes = [0, 0, 1, 15, 16, 17, 31, 32, 33, 100, 255, 500, 1000, 1400, 3000, 5000] * 3
+        # slice 0 takes the boundary positions and the other slices the longer records
+        sizes = [0, 0, 1, 15, 16, 17, 31, 32, 33, 100, 255, 500]
+        sizes += [] if slice_index == 0 else [1000, 2000]
         rng.shuffle(sizes)
         for i, size in enumerate(sizes):
             size = max(size, 1) if tls13 else size
@@ -493,9 +536,21 @@ def run_splits(sc):
         streams.append(stream)
         sc.send(stream.install(0))
 
+    # each boundary position once per version, shared by the slice 0 flows of that version
+    assigned = {}
+    for version in (False, True):
+        owners = [s for s in streams if s.tls13 == version and s.index >> 6 == 0]
+        specs = boundary_specs(version)
+        rng.shuffle(specs)
+        for i, stream in enumerate(owners):
+            assigned[stream.index] = specs[i::len(owners)]
+
     queues = []
     for stream in streams:
-        points = split_points(stream, rng)
+        if stream.index in assigned:
+            points = split_points(stream, rng, assigned[stream.index])
+        else:
+            points = split_points(stream, rng, [rng.choice(boundary_specs(stream.tls13)) for _ in stream.records])
         # one header delivered a byte at a time, and a few 2- to 5-byte payloads
         byte_record = stream.records[len(stream.records) // 2]
         points += [byte_record.start + k for k in range(6)]
@@ -514,29 +569,21 @@ def run_splits(sc):
     for version in (False, True):
         covered = set()
         for stream, queue in zip(streams, queues):
-            if stream.tls13 != version:
-                continue
-            for item in queue:
-                if isinstance(item, InputPacket):
-                    continue
-                for record in stream.records:
-                    if record.start <= item[1] < record.start + 5:
-                        covered.add(("header", item[1] - record.start))
-                    elif not version and record.start + 5 < item[1] < record.text_start:
-                        covered.add(("nonce", item[1] - record.start - 5))
-                    elif record.text_start < item[1] < record.tag_start:
-                        covered.add(("text", (item[1] - record.text_start) % 16))
-                    elif record.tag_start <= item[1] <= record.end:
-                        covered.add(("tag", item[1] - record.tag_start))
-        wanted = ({("header", k) for k in range(5)} | {("tag", k) for k in range(17)}
-                  | {("text", k) for k in range(1, 16)} | (set() if version else {("nonce", k) for k in range(1, 8)}))
-        require(wanted <= covered, "splits: boundaries not covered: %s" % sorted(wanted - covered))
+            if stream.tls13 == version and stream.index >> 6 == 0:
+                for item in queue:
+                    if not isinstance(item, InputPacket):
+                        covered |= boundary_of(stream, item[1])
+        missing = set(boundary_specs(version)) - covered
+        require(not missing, "splits: boundaries not covered in slice 0: %s" % sorted(missing))
 
     items = interleave(rng, queues)
     for i in range(0, len(items), 40):
         items.insert(i, foreign_packet(rng, rng.choice((60, 64, 300, 1514))))
     send_offload(sc, items)
     require(len(sc.notes("auth_fail")) >= 8, "splits: corrupted tags must fail")
+    wrapped = [o for o in sc.outputs if o.source.flow_valid and o.source.flow_index == 2
+               and o.source.tcp_seq + o.source.payload_length > 1 << 32]
+    require(any(o.status.decrypted for o in wrapped), "splits: no segment across the sequence wrap")
 
 
 class FlowScript:
@@ -550,6 +597,7 @@ class FlowScript:
         self.actions = list(actions)
         self.cursor = 0
         self.last_end = 0
+        self.last_out = None
         self.seen = 0
 
     def requests(self):
@@ -561,7 +609,7 @@ class FlowScript:
         self.cursor += 1
         self.last_end = end
         packet = self.stream.segment(start, end, padding=self.padding.get(start, b""), truncate=truncate)
-        self.sc.send(packet)
+        self.last_out = self.sc.send(packet)
 
     def step(self):
         """Send one packet; returns False when the script is done."""
@@ -584,6 +632,11 @@ class FlowScript:
                 start, end = self.segments[self.cursor - 2]
                 self.sc.send(self.stream.segment(start, end))
                 return True
+            if action == "duplicate":
+                self.actions.pop(0)
+                start, end = self.segments[self.cursor - 1]
+                self.last_out = self.sc.send(self.stream.segment(start, end))
+                return True
             if action in ("until_request", "until_request_boundary", "until_request_header"):
                 ready = len(self.requests()) > self.seen
                 if ready and action == "until_request_boundary":
@@ -596,10 +649,12 @@ class FlowScript:
                     continue
                 self.send_next()
                 return True
-            if action in ("answer", "answer_old", "answer_wrong"):
+            if action in ("answer", "answer_old", "answer_wrong", "reject"):
                 self.actions.pop(0)
                 requests = self.requests()
-                if action == "answer":
+                if action == "reject":
+                    self.sc.send(self.stream.reject(requests[-1]))
+                elif action == "answer":
                     self.sc.send(self.stream.answer(requests[-1]))
                 elif action == "answer_old":
                     self.sc.send(self.stream.answer(requests[-2]))
@@ -607,7 +662,11 @@ class FlowScript:
                     self.sc.send(self.stream.answer((requests[-1] + 1) & MASK32, 77))
                 return True
             if action == "rest":
-                if self.cursor >= len(self.segments):
+                # stop after the first segment that is decrypted from its start
+                status = None if self.last_out is None else self.last_out.status
+                done = (status is not None and status.state == model.OFFLOAD and status.decrypted
+                        and not status.resume and not status.seq_mismatch)
+                if done or self.cursor >= len(self.segments):
                     self.actions.pop(0)
                     continue
                 self.send_next()
@@ -622,6 +681,9 @@ def run_scripts(sc, scripts):
         for script in list(active):
             if not script.step():
                 active.remove(script)
+
+
+RESYNC_REJECT_PAYLOAD = 700
 
 
 def run_resync(sc):
@@ -715,6 +777,55 @@ def run_resync(sc):
         require(last.status.state == model.OFFLOAD and last.status.decrypted,
                 "resync: flow %d did not return to offload" % script.stream.index)
 
+    # G runs alone after the others. It takes a false candidate whose length
+    # lands on a true header, then a chain of two false candidates, and the
+    # driver rejects both requests. A duplicate segment then costs one resync.
+    g = TlsStream(rng, (0 << 6) | 14, aes256=False, tls13=False, header_bytes=66)
+    g.add_record(300)
+    g.add_record(700)
+    segment2 = 2 * RESYNC_REJECT_PAYLOAD
+    first_end = segment2 + 600
+    text_start = g.records[-1].end + 13
+    false_one = segment2 + 40
+    g.add_record(first_end - g.records[-1].end - 29,
+                 patches={false_one - text_start: fake_header(23, first_end - false_one - 5)})
+    segment3 = 3 * RESYNC_REJECT_PAYLOAD
+    chain_end = segment3 + 600
+    text_start = g.records[-1].end + 13
+    chain_a = segment3 + 30
+    chain_b = segment3 + 300
+    g.add_record(chain_end - g.records[-1].end - 29,
+                 patches={chain_a - text_start: fake_header(23, chain_b - chain_a - 5),
+                          chain_b - text_start: fake_header(22, chain_end - chain_b - 5)})
+    for _ in range(20):
+        g.add_record(rng.randrange(300, 700))
+    sc.send(g.install(0))
+    first = len(sc.outputs)
+    script_g = FlowScript(sc, g, g.cuts(limit=RESYNC_REJECT_PAYLOAD),
+                          ["seg", "skip", "seg", "until_request", "reject", "until_request", "reject", "until_request",
+                           "answer", "rest", "duplicate", "until_request", "answer", "rest"])
+    run_scripts(sc, [script_g])
+    story = [o for o in sc.outputs[first:] if o.source.flow_valid or o.status.flow_index == g.index]
+    require(first_end in g.record_at and chain_end in g.record_at, "resync: false candidates must land on true headers")
+    requests = [o.status.sequence for o in story if o.status.resync_request]
+    require([g.offset_of(r) for r in requests[:2]] == [false_one, chain_a], "resync: requests of flow %d at %s"
+            % (g.index, [g.offset_of(r) for r in requests]))
+    rejects = [o for o in story if o.source.cfg and o.source.data[1] & FLAG_REJECT]
+    require(len(rejects) == 2 and all(o.status.kind == model.KIND_ANSWER and o.status.state == model.SEARCH
+                                      for o in rejects), "resync: rejects must send the flow to search")
+    require(len(requests) == 4 and all(g.offset_of(r) in g.record_at for r in requests[2:]),
+            "resync: flow %d must come back with one request before and one after the duplicate" % g.index)
+    mismatches = [i for i, o in enumerate(story) if o.status.seq_mismatch]
+    require(len(mismatches) == 2 and sum(o.status.resync_request for o in story[mismatches[1]:]) == 1,
+            "resync: the duplicate costs one resync")
+    resumed = next(i for i, o in enumerate(story) if o.status.resume)
+    require(not any(o.status.auth_fail for o in story) and story[-1].status.state == model.OFFLOAD
+            and story[-1].status.decrypted and sum(o.status.resume for o in story) == 2
+            and sum(o.status.tags_checked for o in story[resumed:]) >= 3, "resync: flow %d after its answers" % g.index)
+
+
+CONFIG_PAYLOAD = 300
+
 
 def run_config(sc):
     rng = sc.rng
@@ -727,10 +838,11 @@ def run_config(sc):
             stream.add_record(rng.randrange(200, 3000))
     for _ in range(60):
         c.add_record(rng.randrange(1, 40))
-    seg_a = a.cuts()
+    # short segments keep the run short, since slice 0 decrypts nearly all of it
+    seg_a = a.cuts(limit=CONFIG_PAYLOAD)
     seg_c = c.cuts(limit=10)
-    seg_d = d.cuts()
-    seg_g = g.cuts()
+    seg_d = d.cuts(limit=CONFIG_PAYLOAD)
+    seg_g = g.cuts(limit=CONFIG_PAYLOAD)
 
     sc.send(c.install(0))
     sc.send(d.install(0))
@@ -756,22 +868,26 @@ def run_config(sc):
     out = sc.send(a.segment(*seg_a[7]))
     require(out.status.kind == model.KIND_PASS and out.status.state == model.NO_FLOW, "config: evicted flow must pass")
 
-    # evict and reinstall a slot whose segment is still in flight
-    send_offload(sc, [(d, *seg_d[2])])
-    sc.send(d.evict())
+    # evict and reinstall a slot whose segment is still in flight, all back to back
     b = TlsStream(rng, 7, aes256=True, tls13=False, header_bytes=54)
     for _ in range(10):
         b.add_record(rng.randrange(100, 2000))
-    seg_b = b.cuts()
+    seg_b = b.cuts(limit=CONFIG_PAYLOAD)
+    first = len(sc.outputs)
+    send_offload(sc, [(d, *seg_d[2])])
+    sc.send(d.evict())
     sc.send(b.install(0))
     send_offload(sc, [(b, *seg_b[0]), (c, *seg_c[ci]), (b, *seg_b[1])])
     ci += 1
+    kinds = [o.status.kind for o in sc.outputs[first:first + 4]]
+    require(kinds == [model.KIND_SEGMENT, model.KIND_EVICT, model.KIND_INSTALL, model.KIND_SEGMENT]
+            and sc.outputs[first + 3].status.decrypted, "config: segment, evict, install and segment back to back")
 
     # install over an installed slot
     c2 = TlsStream(rng, 6, aes256=False, tls13=False, header_bytes=66)
     for _ in range(10):
         c2.add_record(rng.randrange(100, 2000))
-    seg_c2 = c2.cuts()
+    seg_c2 = c2.cuts(limit=CONFIG_PAYLOAD)
     sc.send(c2.install(0, extra=rng.randbytes(16)))
     send_offload(sc, [(c2, *seg_c2[0])])
 
@@ -806,7 +922,7 @@ def run_config(sc):
     # reinstall the evicted flow at a later record
     later = next(r for r in a.records if r.start >= seg_a[9][0])
     sc.send(a.install(later.start))
-    resume = [(s, e) for s, e in a.cuts([later.start]) if s >= later.start]
+    resume = [(s, e) for s, e in a.cuts([later.start], limit=CONFIG_PAYLOAD) if s >= later.start]
     send_offload(sc, [(a, *resume[0]), (g, *seg_g[2]), (a, *resume[1]), (c2, *seg_c2[3]), (g, *seg_g[3])])
 
     # install whose sequence the next segment misses
@@ -819,13 +935,56 @@ def run_config(sc):
     for stream, segments in ((b, seg_b[3:6]), (c2, seg_c2[4:6])):
         send_offload(sc, [(stream, s, t) for s, t in segments])
 
+    # a full segment of slot 5, a short one of slot 7, then slot 5 again, back to back
+    # (a lead-in segment places a record end in the second one, so that it checks a tag)
+    position = resume[1][1]
+    record_end = next(r.end for r in a.records if r.end > position + 1448 + CONFIG_PAYLOAD)
+    lead_in = max(position + 1, record_end - 2896)
+    lead = a.cuts([position, lead_in], limit=CONFIG_PAYLOAD)
+    send_offload(sc, [(a, s, t) for s, t in lead if position <= s < lead_in])
+    first = len(sc.outputs)
+    send_offload(sc, [(a, lead_in, lead_in + 1448), (b, seg_b[5][1], seg_b[5][1] + 64),
+                      (a, lead_in + 1448, lead_in + 2896)])
+    require([o.source.flow_index for o in sc.outputs[first:]] == [5, 7, 5]
+            and sc.outputs[-1].status.tags_checked > 0, "config: slot 5, 7, 5 back to back")
+
+    # The old flow of slot 9 requests sequence S and is evicted with its request
+    # pending; the new flow has the same record layout from the same sequence, so
+    # it requests S too. Only the new flow's answer is sent.
+    old = TlsStream(rng, 9, aes256=False, tls13=False, header_bytes=54)
+    for _ in range(12):
+        old.add_record(rng.randrange(200, 500))
+    new = TlsStream(rng, 9, aes256=True, tls13=True, header_bytes=54, first_seq=old.first_seq)
+    for record in old.records:
+        new.add_record(record.length - 16)
+    require(sorted(new.record_at) == sorted(old.record_at), "config: the two flows of slot 9 differ in layout")
+    segments = old.cuts(limit=CONFIG_PAYLOAD)
+    sc.send(old.install(0))
+    run_scripts(sc, [FlowScript(sc, old, segments, ["seg", "skip", "seg", "until_request"])])
+    pending = sc.requests[old.index][-1]
+    require(sc.outputs[-1].status.resync_request, "config: the old flow of slot 9 must have a request pending")
+    sc.send(old.evict())
+    sc.send(new.install(0))
+    first = len(sc.outputs)
+    script = FlowScript(sc, new, segments, ["seg", "skip", "seg", "until_request", "answer", "rest"])
+    script.seen = len(sc.requests[new.index])
+    run_scripts(sc, [script])
+    story = sc.outputs[first:]
+    answers = [o for o in story if o.source.cfg]
+    require(sc.requests[new.index][-1] == pending and len(answers) == 1 and answers[0].status.kind == model.KIND_ANSWER
+            and answers[0].source.data[8:16] == new.record_at[new.offset_of(pending)].number.to_bytes(8, "little"),
+            "config: the new flow of slot 9 must request the same sequence and take its own answer")
+    require(any(o.status.resume for o in story) and not any(o.status.auth_fail for o in story)
+            and story[-1].status.state == model.OFFLOAD and story[-1].status.tags_checked > 0,
+            "config: the new flow of slot 9 after its answer")
+
 
 def run_bursts(sc):
     rng = sc.rng
     long_flows = []
     for slice_index in range(8):
         stream = TlsStream(rng, (slice_index << 6) | 0, aes256=True, tls13=slice_index % 2 == 1, header_bytes=66)
-        for _ in range(8):
+        for _ in range(3):
             stream.add_record(rng.randrange(3000, 12000))
         long_flows.append(stream)
         sc.send(stream.install(0))
@@ -853,15 +1012,14 @@ def run_bursts(sc):
                 sc.send(stream.answer(stream.seq(0), 1))
 
     # descriptor queue of slice 0 behind one long segment
-    for _ in range(3):
+    for _ in range(2):
         send_offload(sc, [(long_flows[0], *next(long_segments[0]))])
         short_burst(24)
 
     # order queue behind a long segment, non-resident packets dealt to every slice
-    for _ in range(2):
-        send_offload(sc, [(long_flows[0], *next(long_segments[0]))])
-        for _ in range(200):
-            sc.send(foreign_packet(rng, rng.choice((1, 60, 60, 64))))
+    send_offload(sc, [(long_flows[0], *next(long_segments[0]))])
+    for _ in range(200):
+        sc.send(foreign_packet(rng, rng.choice((1, 60, 60, 64))))
 
     # a slow head packet in one slice must not be overtaken by ready packets of other slices
     near = []
@@ -880,13 +1038,12 @@ def run_bursts(sc):
         sc.send(foreign_packet(rng, 60))
 
     # every slice busy with a long segment, then short packets to all of them
-    for _ in range(2):
-        send_offload(sc, [(s, *next(it)) for s, it in zip(long_flows, long_segments)])
-        for _ in range(40):
-            if rng.random() < 0.5:
-                short_burst(1)
-            else:
-                sc.send(foreign_packet(rng, 60, flow_valid=True, flow_index=(rng.randrange(8) << 6) | 50))
+    send_offload(sc, [(s, *next(it)) for s, it in zip(long_flows, long_segments)])
+    for _ in range(80):
+        if rng.random() < 0.5:
+            short_burst(1)
+        else:
+            sc.send(foreign_packet(rng, 60, flow_valid=True, flow_index=(rng.randrange(8) << 6) | 50))
 
 
 def run_ready_random(sc):
@@ -896,8 +1053,8 @@ def run_ready_random(sc):
         for slot in (3, 17):
             stream = TlsStream(rng, (slice_index << 6) | slot, aes256=rng.random() < 0.5, tls13=rng.random() < 0.5,
                                header_bytes=rng.choice((54, 66)))
-            for _ in range(12):
-                stream.add_record(rng.randrange(1, 4000))
+            for _ in range(4):
+                stream.add_record(rng.randrange(1, 1500))
             streams.append(stream)
             sc.send(stream.install(0))
     queues = []
@@ -906,12 +1063,15 @@ def run_ready_random(sc):
         points = []
         for start, end in sizes:
             points.append(rng.randrange(start, end))
-        queue = [(stream, s, e) for s, e in stream.cuts(points)][:24]
+        queue = [(stream, s, e) for s, e in stream.cuts(points)][:8]
         for i in range(len(queue) - 1, 0, -3):
             queue.insert(i, stream.ack(queue[i - 1][2]))
         queues.append(queue)
-    queues.append([foreign_packet(rng, rng.randrange(1, 1515)) for _ in range(60)])
+    queues.append([foreign_packet(rng, rng.randrange(1, 1515)) for _ in range(16)])
     send_offload(sc, interleave(rng, queues))
+
+
+RESET_PAYLOAD = 300
 
 
 def run_reset(sc):
@@ -921,86 +1081,80 @@ def run_reset(sc):
         streams = []
         for slice_index, slot in slots:
             stream = TlsStream(rng, (slice_index << 6) | slot, aes256=rng.random() < 0.5, tls13=rng.random() < 0.5)
-            for _ in range(20):
-                stream.add_record(rng.randrange(100, 2500))
+            for _ in range(8):
+                stream.add_record(rng.randrange(100, 1500))
             streams.append(stream)
         return streams
 
     first = epoch_flows([(0, 1), (0, 2), (1, 1), (2, 5)])
     for stream in first:
         sc.send(stream.install(0))
-    items = interleave(rng, [[(s, a, b) for a, b in s.cuts()[:6]] for s in first]
+    items = interleave(rng, [[(s, a, b) for a, b in s.cuts(limit=RESET_PAYLOAD)[:6]] for s in first]
                        + [[foreign_packet(rng, 200) for _ in range(6)]])
     send_offload(sc, items)
 
     # reset in mid-traffic; the first packet after it is a segment of a flow that no longer exists
-    send_offload(sc, [(first[0], *first[0].cuts()[6]), (first[2], *first[2].cuts()[6])])
+    send_offload(sc, [(s, *s.cuts(limit=RESET_PAYLOAD)[6]) for s in (first[0], first[2])])
     sc.reset()
-    out = sc.send(first[1].segment(*first[1].cuts()[6]))
+    out = sc.send(first[1].segment(*first[1].cuts(limit=RESET_PAYLOAD)[6]))
     require(out.status.kind == model.KIND_PASS and out.epoch == 1, "reset: slot must be cleared")
 
     second = epoch_flows([(0, 1), (0, 3), (3, 1)])
     for stream in second:
         sc.send(stream.install(0))
-    send_offload(sc, interleave(rng, [[(s, a, b) for a, b in s.cuts()[:5]] for s in second]))
+    send_offload(sc, interleave(rng, [[(s, a, b) for a, b in s.cuts(limit=RESET_PAYLOAD)[:5]] for s in second]))
 
     # reset with an install as the first packet after it
-    send_offload(sc, [(second[0], *second[0].cuts()[5])])
+    send_offload(sc, [(second[0], *second[0].cuts(limit=RESET_PAYLOAD)[5])])
     sc.reset()
     third = epoch_flows([(0, 1), (5, 2)])
     for stream in third:
         sc.send(stream.install(0))
-    send_offload(sc, interleave(rng, [[(s, a, b) for a, b in s.cuts()[:5]] for s in third]
+    send_offload(sc, interleave(rng, [[(s, a, b) for a, b in s.cuts(limit=RESET_PAYLOAD)[:5]] for s in third]
                                 + [[foreign_packet(rng, 64) for _ in range(5)]]))
 
 
 def run_jumbo(sc):
     rng = sc.rng
     j1 = TlsStream(rng, (0 << 6) | 2, aes256=False, tls13=False, header_bytes=66)
-    j2 = TlsStream(rng, (3 << 6) | 4, aes256=True, tls13=True, header_bytes=54)
+    j2 = TlsStream(rng, (3 << 6) | 4, aes256=False, tls13=True, header_bytes=54)
     for stream in (j1, j2):
-        for _ in range(10):
+        for _ in range(4):
             stream.add_record(rng.choice((16384, 9000, 3000, 700)))
     sc.send(j1.install(0))
     sc.send(j2.install(0))
-    seg1 = j1.cuts(limit=9014 - 66)
-    seg2 = j2.cuts(limit=9014 - 54)
     sc.send(foreign_packet(rng, 9014))
-    send_offload(sc, [(j1, *seg1[0]), (j2, *seg2[0])])
+    send_offload(sc, [(j2, 0, 9014 - 54)])
     sc.send(foreign_packet(rng, 64))
     sc.send(j1.ack(0))
-    send_offload(sc, [(j1, *seg1[1])])
     sc.send(foreign_packet(rng, 9014, flow_valid=True, flow_index=(0 << 6) | 30))
-    send_offload(sc, [(j2, *seg2[1]), (j1, *seg1[2])])
     sc.send(foreign_packet(rng, 16383))
     sc.send(foreign_packet(rng, 60))
 
     # longest packet of a resident flow, then a long packet that ends before its payload does
-    big = (seg1[3][0], seg1[3][0] + 16383 - 66)
+    big = (0, 16383 - 66)
     send_offload(sc, [(j1, *big)])
-    out = sc.send(j1.segment(big[1], big[1] + 8948, truncate=5000))
+    out = sc.send(j1.segment(big[1], big[1] + 8948, truncate=2500))
     require(out.status.seq_mismatch and out.decrypted_bytes > 0 and out.status.state == model.SEARCH,
             "jumbo: malformed long packet")
-    send_offload(sc, [(j2, *seg2[2])])
 
-    # a flow in search takes no candidate from a packet longer than the ingress buffer
+    # A flow in search takes no candidate from a packet longer than the ingress
+    # buffer: the jumbo frame holds true headers at 3,029, 8,000 and 9,100, and
+    # the flow finds the next one in the first short segment after it.
     j3 = TlsStream(rng, (0 << 6) | 4, aes256=False, tls13=False, header_bytes=66)
     j3.add_record(3000)
     j3.add_record(8000 - j3.records[-1].end - 29)
     j3.add_record(9100 - j3.records[-1].end - 29)
-    for _ in range(12):
-        j3.add_record(rng.randrange(2000, 6000))
+    jumbo_end = 2896 + 8948
+    j3.add_record(jumbo_end + 200 - j3.records[-1].end - 29)
+    for _ in range(10):
+        j3.add_record(rng.randrange(300, 800))
     sc.send(j3.install(0))
-    segments = [(0, 1448), (1448, 2896), (2896, 2896 + 8948)]
-    position = segments[-1][1]
-    for _ in range(12):
-        segments.append((position, position + 1448))
-        position += 1448
-    while position < len(j3.wire):
-        segments.append((position, min(position + 8948, len(j3.wire))))
-        position = segments[-1][1]
+    segments = [(0, 600), (600, 2896), (2896, jumbo_end)]
+    segments += [(s, t) for s, t in j3.cuts([jumbo_end], limit=600) if s >= jumbo_end]
     run_scripts(sc, [FlowScript(sc, j3, segments, ["seg", "skip", "seg", "until_request", "answer", "rest"])])
     require(sc.notes("long_no_candidates"), "jumbo: long packet in search")
+    require(not any(n[0] == "taken" and n[2] > 2048 for n in sc.notes("taken")), "jumbo: candidate from a long packet")
     sc.send(foreign_packet(rng, 64))
 
     # 64 beats may still carry candidates, 65 beats may not
@@ -1020,8 +1174,8 @@ def run_jumbo(sc):
 
 RUNS = {
     "smoke": (1, run_smoke),
-    "workload_aes128": (2, lambda sc: run_workload(sc, False)),
-    "workload_aes256": (3, lambda sc: run_workload(sc, True)),
+    "workload_aes128": (2, lambda sc: run_workload(sc, False, 272)),
+    "workload_aes256": (3, lambda sc: run_workload(sc, True, 192)),
     "small_packets": (4, run_small_packets),
     "splits": (5, run_splits),
     "resync": (6, run_resync),

@@ -145,13 +145,15 @@ class Sender:
         data[64:80] = aes_gcm.Aes(self.key).encrypt_block(bytes(16))
         return InputPacket(bytes(data), cfg=True)
 
-    def answer(self, seq):
+    def answer(self, seq, reject=False):
         data = bytearray(16)
         data[0] = 3
+        data[1] = int(reject)
         data[2:4] = self.index.to_bytes(2, "little")
         data[4:8] = seq.to_bytes(4, "little")
-        offset = (seq - self.first_seq) & 0xFFFFFFFF
-        data[8:16] = self.starts[offset].to_bytes(8, "little")
+        if not reject:
+            offset = (seq - self.first_seq) & 0xFFFFFFFF
+            data[8:16] = self.starts[offset].to_bytes(8, "little")
         return InputPacket(bytes(data), cfg=True)
 
     def segment(self, start, end, header=54):
@@ -234,6 +236,46 @@ def test_end_to_end_resync():
             check(payload(out) == bytes(sender.plain[position:end]) and not out.status.auth_fail, "offload after resume")
         position = end
     check(resumed, "flow resumed")
+
+
+def test_end_to_end_reject():
+    rng = random.Random(17)
+    engine = Engine()
+    sender = Sender(rng, (1 << 6) | 4, False, False)
+    for size in (300, 2500, 400, 500, 600, 700, 800, 900):
+        sender.record(size)
+    engine.process(sender.install())
+    out = engine.process(sender.answer(sender.first_seq, reject=True))
+    check(out.status.kind == model.KIND_STALE and out.status.state == model.OFFLOAD, "reject in offload is stale")
+    engine.process(sender.segment(0, 1000))
+    position = 2000
+    requests = []
+    while len(requests) < 2:
+        out = engine.process(sender.segment(position, position + 500))
+        position += 500
+        if not out.status.resync_request:
+            continue
+        requests.append(out.status.sequence)
+        if len(requests) == 1:
+            out = engine.process(sender.answer(requests[0] ^ 1, reject=True))
+            check(out.status.kind == model.KIND_STALE and out.status.state == model.WAIT,
+                  "reject of another sequence is stale")
+            out = engine.process(sender.answer(requests[0], reject=True))
+            check(out.status.kind == model.KIND_ANSWER and out.status.state == model.SEARCH,
+                  "reject sends the flow to search")
+            out = engine.process(sender.answer(requests[0], reject=True))
+            check(out.status.kind == model.KIND_STALE and out.status.state == model.SEARCH, "second reject is stale")
+    out = engine.process(sender.answer(requests[1]))
+    check(out.status.kind == model.KIND_ANSWER and out.status.state == model.OFFLOAD, "answer after a reject")
+    resumed = False
+    while position < len(sender.wire):
+        end = min(position + 500, len(sender.wire))
+        out = engine.process(sender.segment(position, end))
+        resumed = resumed or out.status.resume
+        check(not out.status.auth_fail and out.status.state == model.OFFLOAD, "offload after a reject and an answer")
+        position = end
+    check(resumed and payload(out) == bytes(sender.plain[position - len(payload(out)):position]),
+          "flow resumed after a reject")
 
 
 def test_commands():
@@ -339,6 +381,7 @@ TESTS = [
     test_end_to_end_offload,
     test_end_to_end_auth_fail,
     test_end_to_end_resync,
+    test_end_to_end_reject,
     test_commands,
     test_vector_round_trip,
 ]

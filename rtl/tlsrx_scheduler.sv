@@ -58,6 +58,7 @@ module tlsrx_scheduler (
   localparam logic [2:0] DESC_ANSWER  = 3'd4;
 
   localparam logic [2:0] STATE_OFFLOAD = 3'd0;
+  localparam logic [2:0] STATE_SEARCH  = 3'd1;
   localparam logic [2:0] STATE_WAIT    = 3'd4;
   localparam logic [2:0] STATE_NONE    = 3'd7;
 
@@ -73,6 +74,7 @@ module tlsrx_scheduler (
   logic [2:0]   step;
   logic [127:0] hold;
   logic         apply;
+  logic         reject;
   logic         sum_carry;
   logic [2:0]   answer_state;
   logic [2:0]   kind;
@@ -198,7 +200,14 @@ module tlsrx_scheduler (
           config_clear_valid = (step == 3'd1);
         end
         DESC_ANSWER: begin
-          if (step == 3'd6 && apply) begin
+          // A reject sends the flow back to search, as a mismatch does
+          if (step == 3'd6 && apply && reject) begin
+            config_state0_write = 1'b1;
+            config_data         = state0_data;
+            config_data[34:32]  = STATE_SEARCH;
+            config_data[35]     = 1'b0;
+            config_data[50:36]  = '0;
+          end else if (step == 3'd6 && apply) begin
             config_state0_write  = 1'b1;
             config_data          = state0_data;
             config_data[34:32]   = STATE_OFFLOAD;
@@ -293,6 +302,7 @@ module tlsrx_scheduler (
             sum_carry       <= 1'b0;
             config_sequence <= command_sequence;
             apply           <= slot_valid[slot] && stored_state == STATE_WAIT && requested_sequence == command_sequence;
+            reject          <= read_data[8];
             if (slot_valid[slot]) begin
               answer_state <= stored_state;
             end else begin
@@ -326,8 +336,14 @@ module tlsrx_scheduler (
         config_state = STATE_NONE;
       end
       DESC_ANSWER: begin
-        config_kind  = apply ? 3'd4 : 3'd5;
-        config_state = apply ? STATE_OFFLOAD : answer_state;
+        config_kind = apply ? 3'd4 : 3'd5;
+        if (apply && reject) begin
+          config_state = STATE_SEARCH;
+        end else if (apply) begin
+          config_state = STATE_OFFLOAD;
+        end else begin
+          config_state = answer_state;
+        end
       end
       default: begin
         config_kind  = 3'd6;
