@@ -304,6 +304,7 @@ module tlsrx_datapath (
   logic [127:0] entry_in_block;
   logic [127:0] key_in_block;
   logic [127:0] key_in_entry;
+  logic [127:0] tag_in_entry;
   logic [127:0] completed_block;
   logic [127:0] block_next;
   logic [3:0]   source_byte;
@@ -317,6 +318,7 @@ module tlsrx_datapath (
     for (int i = 0; i < 16; i++) begin
       source_byte            = 4'(i) + step_shift;
       key_in_entry[8*i +: 8] = key_in_block[8*source_byte +: 8];
+      tag_in_entry[8*i +: 8] = block[8*source_byte +: 8];
     end
     for (int j = 0; j < 16; j++) begin
       if (complete_from_entry[j]) begin
@@ -336,7 +338,9 @@ module tlsrx_datapath (
     end
   end
 
-  // Processed entry and tag compare
+  // Processed entry and tag compare. A tag step always takes its bytes from
+  // the computed tag in the block register, so the compare reads that
+  // register alone and stays off the keystream queue's read path.
   logic [127:0] entry_out;
   logic         byte_mismatch;
 
@@ -348,7 +352,7 @@ module tlsrx_datapath (
       end else begin
         entry_out[8*i +: 8] = entry[8*i +: 8];
       end
-      if (step_mask[i] && entry[8*i +: 8] != key_in_entry[8*i +: 8]) begin
+      if (step_mask[i] && entry[8*i +: 8] != tag_in_entry[8*i +: 8]) begin
         byte_mismatch = 1'b1;
       end
     end
