@@ -14,7 +14,7 @@ Reference model
 ``model/tlsrx_model.py`` works at the level of whole packets. Packets go in
 with their sideband in arrival order, and each one comes out with its bytes,
 its status word and the number of record bytes that were decrypted. The model
-holds the 64 flow contexts of each of the ``NUM_SLICES`` slices (8 by default)
+holds the 64 flow contexts of each of the ``NUM_SLICES`` slices (6 by default)
 and follows the interface document step by step: the header search with its
 first four candidates, the record tracker across segment boundaries, the flow
 states with search, confirm, request and wait, the resync answers, and the
@@ -94,7 +94,7 @@ Vector files
 ------------
 
 The generator writes every run from fixed seeds, so the files are the same on
-every machine. It takes about 4 seconds with four processes:
+every machine. It takes about 3 seconds with four processes:
 
 .. code-block:: sh
 
@@ -196,8 +196,8 @@ cycles in all. Most of a run's time goes into decryption in its busiest slice
 longer than the ingress buffer holds up the input of every slice while it
 streams in. Long segments are therefore used only where a case needs them, and
 a scripted flow stops after the first segment that it decrypts from the start
-once it has resumed. The workload runs give a steady window of about 22,000
-cycles, 10% above the bench's minimum, in the engine and in the slice bench.
+once it has resumed. The workload runs give a steady window of about 21,600
+cycles, 8% above the bench's minimum, in the engine and in the slice bench.
 
 .. list-table::
    :header-rows: 1
@@ -208,40 +208,40 @@ cycles, 10% above the bench's minimum, in the engine and in the slice bench.
      - beats
      - covers
    * - ``smoke``
-     - Three flows (TLS 1.2 and 1.3, AES-128 and AES-256) in offload with a corrupted tag, a pure ACK, non-resident packets including a 1-byte one, a stale answer, a rejected command, an evict, and one loss with search, request, answer and resume.
-     - 482, 474, 175, 171
+     - Three flows (TLS 1.2 and 1.3, AES-128 and AES-256) in offload with a corrupted tag, a pure ACK, non-resident packets including a 1-byte one and one with ``flow_valid`` set and a flow index beyond the last slice, a stale answer, a rejected command, an evict, and one loss with search, request, answer and resume.
+     - 489, 481, 175, 171
      -
    * - ``workload_aes128``
-     - 64 TLS 1.2 flows, flow f at index ((f mod 8) << 6) | (f / 8), installs first, then 272 segments of 1,448 bytes in 1,514-byte frames (five for flows 0 to 15, four for the others), flows in turn, ``tvalid`` as fast as taken. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 391,184 decrypted bytes.
-     - 13,248, 13,120, 1,656, 1,640
+     - 64 TLS 1.2 flows, flow f at index ((f mod 6) << 6) | (f / 6), so that slices 0 to 3 hold eleven flows and slices 4 and 5 ten. Installs first, then 34 rounds of six segments of 1,448 bytes in 1,514-byte frames, one to each slice in slice order, with the flows of a slice taking turns, ``tvalid`` as fast as taken. Every slice thus gets the same traffic. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 293,806 decrypted bytes.
+     - 9,984, 9,856, 1,665, 1,643
      - R6, R7
    * - ``workload_aes256``
-     - The same with AES-256 keys and 192 segments, three per flow. 275,328 decrypted bytes.
-     - 9,408, 9,280, 1,176, 1,160
+     - The same with AES-256 keys and 24 rounds (144 segments). 207,216 decrypted bytes.
+     - 7,104, 6,976, 1,185, 1,163
      - R6, R7
    * - ``small_packets``
      - 2,000 non-resident 64-byte frames, one every 7.1 cycles by ``start_cycle`` from cycle 64.
-     - 4,000, 4,000, 500, 500
+     - 4,000, 4,000, 668, 668
      - R9
    * - ``splits``
      - Eight flows, both versions and key sizes, records of 0 to 500 bytes in the four flows of slice 0 and up to 2,000 bytes in the others, in all four record types. For each version, the slice 0 flows put a segment boundary once at every byte of the header, of the explicit nonce and of the tag and at every offset inside a ciphertext block, several to a record. The other flows are cut once a record at one of these positions. One header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags.
-     - 1,580, 1,564, 552, 544
+     - 1,580, 1,564, 600, 592
      - R7, C2
    * - ``resync``
      - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body. After them a seventh flow in slice 0 takes a header pattern in ciphertext whose length lands on a true header, confirms it and requests it, and then a chain of two patterns that ends on a true header. The driver rejects both requests, the flow resynchronizes and resumes, and a duplicate of one of its offloaded segments then costs it exactly one more resync.
      - 2,121, 2,107, 1,155, 1,147
      - R1, R5, flow protocol model
    * - ``config``
-     - Most segments carry at most 300 bytes. Installs in mid-traffic, 1- to 10-byte segments of other slots between the segments of one flow, evict right behind a segment, a segment, evict, install and a segment of the new flow of one slot back to back, install over an installed slot, nine rejected commands, commands to free slots, a reinstall at a later record, an install whose sequence the next segment misses, and a 1,448-byte segment of slot 5, a 64-byte one of slot 7 and a 1,448-byte one of slot 5 back to back. Last, a flow is evicted while its request for sequence S is pending, and the next flow of the slot, with the same record layout from the same sequence, requests S and takes its own answer.
-     - 720, 696, 665, 643
+     - Most segments carry at most 300 bytes. Installs in mid-traffic, 1- to 10-byte segments of other slots between the segments of one flow, evict right behind a segment, a segment, evict, install and a segment of the new flow of one slot back to back, install over an installed slot, ten rejected commands (one an install to a flow index beyond the last slice), commands to free slots, a reinstall at a later record, an install whose sequence the next segment misses, and a 1,448-byte segment of slot 5, a 64-byte one of slot 7 and a 1,448-byte one of slot 5 back to back. Last, a flow is evicted while its request for sequence S is pending, and the next flow of the slot, with the same record layout from the same sequence, requests S and takes its own answer.
+     - 723, 697, 665, 643
      - R3, R4, both protocol models
    * - ``bursts``
-     - Bursts of 24 short packets to slice 0 behind a long AES-256 segment, 200 short non-resident packets behind a long segment, a slow segment heading the order in slices 0, 7, 3 and 4 with ready short packets of every other slice behind it, and long segments in all slices followed by short packets.
-     - 1,458, 1,412, 491, 473
+     - Bursts of 24 short packets to slice 0 behind a long AES-256 segment, 200 short non-resident packets behind a long segment, a slow segment heading the order in slices 0, 5, 3 and 2 with ready short packets of every other slice behind it, and long segments in all slices followed by short packets, among them packets to the free slot 50 of every slice and to flow indices beyond the last slice.
+     - 1,340, 1,302, 511, 493
      - R2, C3
    * - ``ready_random``
-     - 16 flows over all slices with random versions, key sizes, header sizes and segment lengths, pure ACKs and non-resident packets; the bench drives ``m_axis_tready`` at random.
-     - 2,266, 2,234, 340, 336
+     - 12 flows, two in every slice, with random versions, key sizes, header sizes and segment lengths, pure ACKs and non-resident packets; the bench drives ``m_axis_tready`` at random.
+     - 1,851, 1,827, 372, 368
      - R8, C3
    * - ``reset``
      - Three epochs. The first reset comes in mid-traffic and the first packet after it is a segment of a flow that the reset removed; the second is followed straight away by an install.

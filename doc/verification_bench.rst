@@ -167,23 +167,28 @@ Figures
 The workload runs measure decrypted bytes over a steady window. The window
 opens at the output packet with which the decrypted bytes received reach 20% of
 the run's total, so that warm-up stays outside. It closes at the first packet
-at or beyond 90% that completes a whole number of rounds of eight packets (one
-per slice) since the opening, which keeps the drain outside as well. The figure
-counts the bytes of the packets whose last beat falls inside the window:
+at or beyond 90% that completes a whole number of rounds of six packets (one
+per slice, in the order in which the workloads send them) since the opening,
+which keeps the drain outside as well. The figure counts the bytes of the
+packets whose last beat falls inside the window:
 
    rate (Gb/s) = bytes x 8 x 1.06 / cycles
 
 A window shorter than 20,000 cycles fails the run.
 
 We use whole rounds because the output keeps arrival order, so the slices'
-packets leave in bursts (gaps of up to about 1,400 cycles in the workloads). A
+packets leave in bursts (gaps of up to about 800 cycles in the workloads). A
 window cut in mid-round counts some slices' bursts and not others'. On the
-AES-256 workload of the first complete RTL, windows with edges at 10% to 30%
-and 80% to 95% gave 9.61 to 9.79 Gb/s per slice, whereas every whole-round
-window gave 9.66 to 9.68, in line with a least-squares fit over the same
-packets (9.68). The slice bench measures one slice, whose packets leave one at
-a time, and uses the 20% and 90% packets directly. The small-packet run counts
-packets in the same way as the engine workloads.
+six-slice AES-256 workload, windows with edges at 10% to 30% and 80% to 95%
+gave 9.38 to 9.98 Gb/s per slice, whereas every whole-round window gave 9.63 to
+9.65, in line with a least-squares fit over the packets from 20% to 90% (9.62).
+The slice bench measures one slice, whose packets leave one at a time, and uses
+the 20% and 90% packets directly. The small-packet run counts packets in the
+same way as the engine workloads.
+
+The round length and the ``slices`` figure come from a constant of the engine
+bench, 6, which must equal the engine's default ``NUM_SLICES`` because the
+bench sees only the ports.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +198,10 @@ packets in the same way as the engine workloads.
      - figure
    * - ``workload_aes128``
      - engine
-     - ``aes128_gbps``, ``slices`` (8)
+     - ``aes128_gbps``, ``slices`` (6)
    * - ``workload_aes256``
      - engine
-     - ``aes256_gbps``, ``slices`` (8)
+     - ``aes256_gbps``, ``slices`` (6)
    * - ``small_packets``
      - engine
      - ``small_packet_mpps``: packets x 1060 / cycles, window as above with packets in place of bytes

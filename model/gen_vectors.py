@@ -16,6 +16,7 @@ import tlsrx_model as model  # noqa: E402
 from tlsrx_model import Engine, InputPacket  # noqa: E402
 
 MASK32 = 0xFFFFFFFF
+SLICES = model.NUM_SLICES
 MAX_PAYLOAD = {54: 1460, 66: 1448}
 SLICE_START_LIMIT = 1 << 18
 FLAG_REJECT = 1
@@ -399,6 +400,9 @@ def run_smoke(sc):
     send_offload(sc, items[:3])
     sc.send(a.ack(a.cuts()[1][0], padding=b"\x17\x03\x03\x00\x20"))
     sc.send(foreign_packet(rng, 80, flow_valid=True, flow_index=(0 << 6) | 40))
+    beyond = sc.send(foreign_packet(rng, 200, flow_valid=True, flow_index=(SLICES << 6) | 1))
+    require(beyond.status.kind == model.KIND_PASS and beyond.status.flow_index == (SLICES << 6) | 1,
+            "smoke: an index beyond the last slice must pass")
     send_offload(sc, items[3:])
     sc.send(a.answer(a.seq(0), 5))
     sc.send(config_packet(bytes([7]) + bytes(15), rng))
@@ -419,14 +423,21 @@ def run_smoke(sc):
 WORKLOAD_FLOWS = 64
 
 
-def run_workload(sc, aes256, segments):
-    """segments: total count, a multiple of 8 so that every slice gets the same share."""
-    require(segments % 8 == 0, "workload: segment count")
+def run_workload(sc, aes256, rounds):
+    """rounds: segments per slice. Each round sends one segment to every slice, in slice order."""
     rng = sc.rng
-    per_flow = [segments // WORKLOAD_FLOWS + (f < segments % WORKLOAD_FLOWS) for f in range(WORKLOAD_FLOWS)]
+    members = [[f for f in range(WORKLOAD_FLOWS) if f % SLICES == s] for s in range(SLICES)]
+    order = []
+    per_flow = [0] * WORKLOAD_FLOWS
+    for round_index in range(rounds):
+        for flows_of_slice in members:
+            f = flows_of_slice[round_index % len(flows_of_slice)]
+            order.append((f, per_flow[f]))
+            per_flow[f] += 1
+    require(min(per_flow) > 0, "workload: a flow without segments")
     flows = []
     for f in range(WORKLOAD_FLOWS):
-        index = ((f % 8) << 6) | (f // 8)
+        index = ((f % SLICES) << 6) | (f // SLICES)
         need = per_flow[f] * 1448
         stream = TlsStream(rng, index, aes256=aes256, tls13=False, header_bytes=66)
         # The first record is cut short by a staggered amount spread over a
@@ -438,10 +449,10 @@ def run_workload(sc, aes256, segments):
         flows.append(stream)
     for stream in flows:
         sc.send(stream.install(0))
-    for round_index in range(max(per_flow)):
-        start = round_index * 1448
-        send_offload(sc, [(stream, start, start + 1448) for f, stream in enumerate(flows) if per_flow[f] > round_index])
-    require(all(len(o.data) == 1514 for o in sc.outputs if o.source.payload_length), "workload frames are 1514 bytes")
+    send_offload(sc, [(flows[f], k * 1448, (k + 1) * 1448) for f, k in order])
+    segments = [o for o in sc.outputs if o.source.payload_length]
+    require(all(len(o.data) == 1514 for o in segments), "workload frames are 1514 bytes")
+    require(all(o.slice_index == i % SLICES for i, o in enumerate(segments)), "workload: one segment per slice a round")
 
 
 def run_small_packets(sc):
@@ -520,7 +531,7 @@ def split_points(stream, rng, specs):
 def run_splits(sc):
     rng = sc.rng
     layout = [(0, 1, False, False, 66), (0, 2, True, False, 54), (0, 3, False, True, 54), (0, 4, True, True, 66),
-              (2, 7, False, False, 54), (3, 8, True, True, 66), (5, 9, False, True, 66), (6, 10, True, False, 54)]
+              (2, 7, False, False, 54), (3, 8, True, True, 66), (5, 9, False, True, 66), (4, 10, True, False, 54)]
     streams = []
     for slice_index, slot, aes256, tls13, header_bytes in layout:
         first_seq = (1 << 32) - 900 if slot == 2 else None
@@ -892,6 +903,8 @@ def run_config(sc):
     send_offload(sc, [(c2, *seg_c2[0])])
 
     # rejected commands change nothing
+    beyond = bytearray(c2.install(0).data)
+    beyond[2:4] = ((SLICES << 6) | 6).to_bytes(2, "little")
     rejected = [
         config_packet(bytes([0]) + bytes(15), rng),
         config_packet(bytes([4]) + bytes(15), rng),
@@ -901,6 +914,7 @@ def run_config(sc):
         config_packet(c2.answer(c2.seq(0)).data[:15], rng),
         command_packet(model.OPCODE_EVICT, 6 | (1 << 9), c2.seq(0), 0, rng),
         command_packet(model.OPCODE_INSTALL, 6 | (1 << 15), c2.seq(0), 0, rng, length=80),
+        config_packet(bytes(beyond), rng),
         config_packet(bytes([1]), rng),
     ]
     for i, packet in enumerate(rejected):
@@ -982,7 +996,7 @@ def run_config(sc):
 def run_bursts(sc):
     rng = sc.rng
     long_flows = []
-    for slice_index in range(8):
+    for slice_index in range(SLICES):
         stream = TlsStream(rng, (slice_index << 6) | 0, aes256=True, tls13=slice_index % 2 == 1, header_bytes=66)
         for _ in range(3):
             stream.add_record(rng.randrange(3000, 12000))
@@ -1023,33 +1037,36 @@ def run_bursts(sc):
 
     # a slow head packet in one slice must not be overtaken by ready packets of other slices
     near = []
-    for slice_index in range(8):
+    for slice_index in range(SLICES):
         stream = TlsStream(rng, (slice_index << 6) | 9, aes256=False, tls13=False, header_bytes=54)
         for _ in range(20):
             stream.add_record(rng.randrange(0, 20))
         near.append((stream, iter(stream.cuts(limit=40))))
         sc.send(stream.install(0))
-    for head in (0, 7, 3, 4):
+    for head in (0, SLICES - 1, SLICES // 2, SLICES // 2 - 1):
         send_offload(sc, [(long_flows[head], *next(long_segments[head]))])
-        for other in sorted(range(8), key=lambda s: -abs(s - head)):
+        for other in sorted(range(SLICES), key=lambda s: -abs(s - head)):
             if other != head:
                 stream, segments = near[other]
                 send_offload(sc, [(stream, *next(segments))])
         sc.send(foreign_packet(rng, 60))
 
-    # every slice busy with a long segment, then short packets to all of them
+    # every slice busy with a long segment, then short packets to all of them, some to
+    # the free slot 50 of a slice and some to flow indices beyond the last slice
     send_offload(sc, [(s, *next(it)) for s, it in zip(long_flows, long_segments)])
     for _ in range(80):
         if rng.random() < 0.5:
             short_burst(1)
         else:
-            sc.send(foreign_packet(rng, 60, flow_valid=True, flow_index=(rng.randrange(8) << 6) | 50))
+            sc.send(foreign_packet(rng, 60, flow_valid=True, flow_index=rng.randrange(0, 512, 64) | 50))
+    beyond = [o for o in sc.outputs if o.source.flow_valid and o.source.flow_index >= SLICES * model.SLOTS_PER_SLICE]
+    require(beyond and all(o.status.kind == model.KIND_PASS for o in beyond), "bursts: indices beyond the last slice")
 
 
 def run_ready_random(sc):
     rng = sc.rng
     streams = []
-    for slice_index in range(8):
+    for slice_index in range(SLICES):
         for slot in (3, 17):
             stream = TlsStream(rng, (slice_index << 6) | slot, aes256=rng.random() < 0.5, tls13=rng.random() < 0.5,
                                header_bytes=rng.choice((54, 66)))
@@ -1174,8 +1191,8 @@ def run_jumbo(sc):
 
 RUNS = {
     "smoke": (1, run_smoke),
-    "workload_aes128": (2, lambda sc: run_workload(sc, False, 272)),
-    "workload_aes256": (3, lambda sc: run_workload(sc, True, 192)),
+    "workload_aes128": (2, lambda sc: run_workload(sc, False, 34)),
+    "workload_aes256": (3, lambda sc: run_workload(sc, True, 24)),
     "small_packets": (4, run_small_packets),
     "splits": (5, run_splits),
     "resync": (6, run_resync),

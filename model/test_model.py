@@ -174,7 +174,7 @@ def test_end_to_end_offload():
     engine = Engine()
     for aes256 in (False, True):
         for tls13 in (False, True):
-            sender = Sender(rng, rng.randrange(512), aes256, tls13)
+            sender = Sender(rng, rng.randrange(model.NUM_SLICES * model.SLOTS_PER_SLICE), aes256, tls13)
             for size in (40, 1, 700, 0 if not tls13 else 2, 2000):
                 sender.record(size)
             out = engine.process(sender.install())

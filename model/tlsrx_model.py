@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 from aes_gcm import Aes, GcmStream, GhashKey
 
-NUM_SLICES = 8
+NUM_SLICES = 6
 SLOTS_PER_SLICE = 64
 BEAT_BYTES = 32
 INGRESS_BEATS = 64

@@ -11,8 +11,8 @@ module tlsrx_engine_tb;
   localparam int STEADY_MIN_CYCLES = 20000;
   localparam int DRAIN_CYCLES = 200;
 
-  // Default NUM_SLICES of the engine, which the bench cannot read from the design
-  localparam int SLICES = 8;
+  // Must equal the engine's default NUM_SLICES, because the bench sees only the ports
+  localparam int SLICES = 6;
 
   localparam int PHASE_RUN = 0;
   localparam int PHASE_LOW = 1;
@@ -413,8 +413,8 @@ module tlsrx_engine_tb;
   endtask
 
   // Packets leave the slices in bursts, because the output keeps arrival order.
-  // The window therefore spans whole rounds of SLICES packets, so that every
-  // slice of a round-robin workload counts equally in it.
+  // The workloads send one segment to each slice in turn, so the window spans
+  // whole rounds of SLICES packets and every slice counts equally in it.
   task automatic count_packet(input longint decrypted);
     if (!measure_bytes && !measure_packets) begin
       return;
