@@ -35,9 +35,10 @@ Levels and names
    * - port prefixes
      - ``s_axis_`` (west), ``m_axis_`` (east), ``ing_`` and ``egr_`` (slice), ``scan_``
    * - slice count
-     - ``NUM_SLICES``, 6 to 8, planned 8
+     - ``NUM_SLICES``, 6 (6 to 8 allowed)
 
-Flow index bits [8:6] select the slice and bits [5:0] the context slot. Column
+Flow index bits [8:6] select the slice and bits [5:0] the context slot; with
+six slices, indices 384 to 511 are non-resident. Column
 ``c`` of the floorplan holds slices ``2c`` (north row) and ``2c+1`` (south
 row); column 0 is at the west end.
 
@@ -147,7 +148,7 @@ Memories
      - 2
      - packet bytes
 
-Eight slices give 64 macros. The 64x256 macros have no write mask, so each
+Six slices give 48 macros. The 64x256 macros have no write mask, so each
 word has one owner: the tracker writes state 0 and the datapath writes state 1.
 A split ciphertext block is carried as its ciphertext bytes followed by its
 unused keystream bytes, so that the block is computed once. The kit ships only
@@ -199,8 +200,9 @@ Throughput
 
 A 16 KiB TLS 1.2 record holds 1,024 data blocks and needs E_K(J0) as well:
 1,025 AES blocks, or 10,250 cycles at AES-128. That gives
-16,384 x 8 x 1.06 GHz / 10,250 = 13.55 Gb/s per slice, or 108.4 Gb/s at eight
-slices, against the goal of 13.5 Gb/s per slice. The margin is 42 cycles per
+16,384 x 8 x 1.06 GHz / 10,250 = 13.55 Gb/s per slice, against the goal of
+13.5 Gb/s per slice, or 81.3 Gb/s for the engine at six slices (108.4 Gb/s
+at eight). The margin is 42 cycles per
 record, about 3.7 cycles per 1,448-byte segment, so a segment switch must cost
 no AES cycle. The tracker runs ahead of the AES engine and the next context is
 read while the current segment is still being tracked, so the AES request queue
@@ -236,11 +238,21 @@ Every register has a synchronous reset or none, because the kit's scan flops
 have no asynchronous reset. ``rst_n`` passes a two-stage synchronizer at the
 west end and a registered tree with one stage per column into each slice, which
 registers it once more. The minimum reset pulse is 16 cycles: 2 for the
-synchronizer, up to 5 for the tree (one stage and four columns), 1 in the slice,
+synchronizer, up to 4 for the tree (one stage and three columns), 1 in the slice,
 and the rest for margin, so that every register sees at least 8 cycles of reset.
 During reset and for 16 cycles after ``rst_n`` rises, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low, so no port accepts or offers a transfer while the
 logic behind it is in reset.
+
+Slice count
+-----------
+
+The slice count follows the first synthesis. The slice came to 50,794 cells
+(9,793 flops) and the top without slices to about 25,700, so six slices give
+about 330,000 cells, seven about 381,000 and eight about 432,000. Six is
+nearest the planned 206,000 and is the count the design ships at. The engine
+then decrypts 81 Gb/s of AES-128 records, and the per-slice goals are
+unchanged. The RTL works at 6, 7 and 8 slices.
 
 Design for test
 ---------------
@@ -266,7 +278,7 @@ macros over the slice's core area).
    * - slice
      - about 146 x 132 um (macros 7,348 um2, cells about 3,400 um2 after the tree and repair)
    * - slice rows
-     - two rows of four, the south row mirrored about the x axis so both rows face the spine
+     - two rows of three, the south row mirrored about the x axis so both rows face the spine
    * - channels between slices
      - 8 um, no standard cells
    * - spine
