@@ -196,8 +196,9 @@ cycles in all. Most of a run's time goes into decryption in its busiest slice
 longer than the ingress buffer holds up the input of every slice while it
 streams in. Long segments are therefore used only where a case needs them, and
 a scripted flow stops after the first segment that it decrypts from the start
-once it has resumed. The workload runs give a steady window of about 21,600
-cycles, 8% above the bench's minimum, in the engine and in the slice bench.
+once it has resumed. The workload runs give a steady window of about 21,500
+(AES-256) and 21,700 (AES-128) cycles, 7% to 8% above the bench's minimum, in
+the engine and in the slice bench.
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +213,12 @@ cycles, 8% above the bench's minimum, in the engine and in the slice bench.
      - 489, 481, 175, 171
      -
    * - ``workload_aes128``
-     - 64 TLS 1.2 flows, flow f at index ((f mod 6) << 6) | (f / 6), so that slices 0 to 3 hold eleven flows and slices 4 and 5 ten. Installs first, then 34 rounds of six segments of 1,448 bytes in 1,514-byte frames, one to each slice in slice order, with the flows of a slice taking turns, ``tvalid`` as fast as taken. Every slice thus gets the same traffic. 16 KiB records; the first record of each flow is cut to a staggered length so that record ends fall at the steady rate. 293,806 decrypted bytes.
-     - 9,984, 9,856, 1,665, 1,643
+     - 64 TLS 1.2 flows, flow f at index ((f mod 6) << 6) | (f / 6), so that slices 0 to 3 hold eleven flows and slices 4 and 5 ten. Installs first, then a warm-up in which every flow sends its first segment of 13 to 26 bytes (record header, explicit nonce and at most 13 bytes of ciphertext). Then 34 rounds of six segments of 1,448 bytes in 1,514-byte frames, one to each slice in slice order, with the flows of a slice taking turns, ``tvalid`` as fast as taken, so every slice gets the same traffic. Last, an 8-byte segment for each flow whose final full segment ends inside a keystream block. 16 KiB records after a first record that is cut short (see Workload runs). 295,424 decrypted bytes.
+     - 10,266, 10,138, 1,713, 1,691
      - R6, R7
    * - ``workload_aes256``
-     - The same with AES-256 keys and 24 rounds (144 segments). 207,216 decrypted bytes.
-     - 7,104, 6,976, 1,185, 1,163
+     - The same with AES-256 keys and 24 rounds. 208,736 decrypted bytes.
+     - 7,386, 7,258, 1,233, 1,211
      - R6, R7
    * - ``small_packets``
      - 2,000 non-resident 64-byte frames, one every 7.1 cycles by ``start_cycle`` from cycle 64.
@@ -251,6 +252,77 @@ cycles, 8% above the bench's minimum, in the engine and in the slice bench.
      - 9,014-byte frames of two resident flows (one decrypted in slice 3) and of non-resident ones, mixed with short packets, a 16,383-byte packet of each kind, a flow in search that gets its true headers in a jumbo frame and must not take them, packets of 2,048 and 2,049 bytes on either side of the candidate rule, and a 2,500-byte packet that ends before its payload does.
      - 2,509, 2,499, 1,704, 1,696
      - C1
+
+Workload runs
+~~~~~~~~~~~~~
+
+The workloads are built so that the benches' steady window (see Testbenches,
+Figures) holds full 1,448-byte segments of flows in steady state and nothing
+else. A slice's AES engine is busy in every cycle under this load, so the rate
+follows from the decrypted bytes per AES block that the traffic needs. In the
+steady state of 16 KiB TLS 1.2 records this is 16,384 / 1,025 = 15.984, because
+every record needs 1,024 counter blocks and E_K(J0). A window that holds the
+first or last segments of flows needs more. The final keystream block of a flow
+is computed in full but only partly used, and a flow's first segment starts on
+a record header with no partial block carried in to make up for that. The
+generator therefore lays the workloads out as follows.
+
+* Every flow's first, header-carrying segment goes out in a warm-up before the
+  full rounds. A flow whose last full segment ends inside a keystream block
+  completes that block with a short segment after them. Both phases lie
+  outside the window, and the generator checks this against the window rule of
+  both benches.
+* The first record of each flow holds a whole number of blocks. Its length is
+  set so that a slice sees one record end per 16,413 bytes of its traffic, at
+  the same rounds in every slice (rounds 6, 18 and 27 of 34 counted from 0,
+  or 6 and 18 of 24).
+  Each such record end falls in a different flow, in the middle of a segment,
+  and the next record follows in the same segment. In the other flows the
+  first record outlasts the run, with lengths staggered up to 16,384 bytes.
+* The first segment of a flow is 13 to 26 bytes long, so that its full
+  segments start at a ciphertext offset of 0 or 8 modulo 16 (13 or 5 before a
+  record end, which moves the offset by 3). A 1,448-byte segment needs 91 or
+  90 counter blocks by this offset, and the offset alternates from one flow of
+  a slice to the next, so a slice's segments mostly take 91 and 90 blocks in
+  turn.
+
+While it writes a workload, the generator counts the AES blocks that each
+packet in the window needs: the counter blocks that begin in the segment, and
+E_K(J0) in the segment where a record's ciphertext ends. It prints the result
+as the workload's ceiling, in bytes per block and in Gb/s, for the engine
+window (all slices) and the slice window (slice 0), and stops if the ceiling of
+either window, or of any slice in the engine window, is more than 0.1% from
+the steady state. The figures that the benches print can be compared with
+these lines directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - packets
+     - bytes per block
+     - ceiling (Gb/s per slice)
+   * - ``workload_aes128``
+     - engine
+     - 144
+     - 15.9882 (+0.024%)
+     - 13.558
+   * - ``workload_aes128``
+     - slice
+     - 24
+     - 15.9880 (+0.023%)
+     - 13.558
+   * - ``workload_aes256``
+     - engine
+     - 102
+     - 15.9865 (+0.013%)
+     - 9.683
+   * - ``workload_aes256``
+     - slice
+     - 17
+     - 15.9883 (+0.024%)
+     - 9.684
 
 The findings R1 to R9 and C1 to C3 are those of the design review. R10 and C4
 concern the layout and are covered by the floorplan checks and placed timing.

@@ -166,25 +166,73 @@ Figures
 
 The workload runs measure decrypted bytes over a steady window. The window
 opens at the output packet with which the decrypted bytes received reach 20% of
-the run's total, so that warm-up stays outside. It closes at the first packet
-at or beyond 90% that completes a whole number of rounds of six packets (one
-per slice, in the order in which the workloads send them) since the opening,
-which keeps the drain outside as well. The figure counts the bytes of the
+the run's total. It closes at the first packet at or beyond 90% that completes
+a whole number of rounds of six packets (one per slice, in the order in which
+the workloads send them) since the opening. The figure counts the bytes of the
 packets whose last beat falls inside the window:
 
    rate (Gb/s) = bytes x 8 x 1.06 / cycles
 
 A window shorter than 20,000 cycles fails the run.
 
+The two shares follow from the layout of the workloads (see Verification,
+Workload runs). Their warm-up decrypts at most 13 bytes per flow and their
+drain at most 8, under 0.3% of a run's total together. Both marks thus fall in
+the full rounds, and the generator checks for either bench that the window
+opens after the last warm-up packet and closes before the first drain packet.
+In the engine bench, every round of full segments after the first took 892 to
+908 cycles at AES-128 (90.5 blocks, 905 cycles) and 1,252 to 1,272 at AES-256
+(1,267), up to the last round. The window opens once 6 of the 34 rounds
+(AES-128) or 4 of the 24 (AES-256) have left, at least three rounds after the
+rate has settled, and closes with three or two full rounds still to come.
+
 We use whole rounds because the output keeps arrival order, so the slices'
 packets leave in bursts (gaps of up to about 800 cycles in the workloads). A
 window cut in mid-round counts some slices' bursts and not others'. On the
 six-slice AES-256 workload, windows with edges at 10% to 30% and 80% to 95%
-gave 9.38 to 9.98 Gb/s per slice, whereas every whole-round window gave 9.63 to
-9.65, in line with a least-squares fit over the packets from 20% to 90% (9.62).
+gave 9.38 to 9.99 Gb/s per slice, whereas every whole-round window gave 9.68 to
+9.69, in line with a least-squares fit over the packets from 20% to 90% (9.67).
 The slice bench measures one slice, whose packets leave one at a time, and uses
 the 20% and 90% packets directly. The small-packet run counts packets in the
 same way as the engine workloads.
+
+The generator prints the ceiling of each workload window, the rate at which
+the traffic in it keeps the AES engines busy in every cycle. With the six-slice
+engine the benches gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - window (cycles)
+     - figure (Gb/s)
+     - per slice
+     - ceiling per slice
+   * - ``workload_aes128``
+     - engine
+     - 21,700
+     - 81.336
+     - 13.556
+     - 13.558
+   * - ``workload_aes256``
+     - engine
+     - 21,512
+     - 58.084
+     - 9.681
+     - 9.683
+   * - ``workload_aes128``
+     - slice
+     - 21,700
+     - 13.558
+     - 13.558
+     - 13.558
+   * - ``workload_aes256``
+     - slice
+     - 21,512
+     - 9.681
+     - 9.681
+     - 9.684
 
 The round length and the ``slices`` figure come from a constant of the engine
 bench, 6, which must equal the engine's default ``NUM_SLICES`` because the

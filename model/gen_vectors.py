@@ -421,38 +421,169 @@ def run_smoke(sc):
 
 
 WORKLOAD_FLOWS = 64
+SEGMENT_BYTES = 1448
+RECORD_BYTES = 16384
+RECORD_WIRE_BYTES = RECORD_BYTES + 29
+STEADY_BYTES_PER_BLOCK = RECORD_BYTES / (RECORD_BYTES // 16 + 1)
+CEILING_TOLERANCE = 0.001
+
+# Window rule of the engine and slice benches, mirrored here to compute the
+# workload's own ceiling over the same packets
+WINDOW_OPEN_PERCENT = 20
+WINDOW_CLOSE_PERCENT = 90
+
+
+def keystream_blocks(stream, start, end):
+    """AES blocks that a slice computes for stream bytes [start, end) of a TLS 1.2 flow in offload."""
+    blocks = 0
+    for record in stream.records:
+        text_end = record.text_start + record.text_length
+        low = max(start, record.text_start)
+        high = min(end, text_end)
+        if low < high:
+            blocks += (high - record.text_start + 15) // 16 - (low - record.text_start + 15) // 16
+        if start < text_end <= end:
+            blocks += 1
+    return blocks
+
+
+def bench_window(counts, round_length):
+    """Packets (first, last] of the benches' steady window over the decrypted byte counts."""
+    total = sum(counts)
+    mark_start = max(1, (total * WINDOW_OPEN_PERCENT + 99) // 100)
+    mark_end = total * WINDOW_CLOSE_PERCENT // 100
+    measured = 0
+    opened = None
+    packets = 0
+    for number, count in enumerate(counts):
+        measured += count
+        if opened is not None:
+            packets += 1
+        if opened is None and measured >= mark_start:
+            opened = number
+            packets = 0
+        if opened is not None and measured >= mark_end and packets % round_length == 0:
+            return opened, number
+    raise GenerationError("workload: no steady window")
+
+
+def record_end_turns(rounds, flow_counts):
+    """Turns of a slice, the same in every slice, whose segment ends a record.
+
+    They follow one another at the steady rate of one per 16,413 bytes of slice
+    traffic, moved to the nearest turn that falls on a flow without a record end yet.
+    """
+    spacing = RECORD_WIRE_BYTES / SEGMENT_BYTES
+    turns = []
+    ideal = spacing / 2
+    while ideal < rounds:
+        free = [turn for turn in range(rounds)
+                if all(turn % count != other % count for count in flow_counts for other in turns)]
+        require(bool(free), "workload: no flow left for a record end")
+        turns.append(min(free, key=lambda turn: (abs(turn - ideal), turn)))
+        ideal += spacing
+    return turns
 
 
 def run_workload(sc, aes256, rounds):
-    """rounds: segments per slice. Each round sends one segment to every slice, in slice order."""
+    """rounds: full segments per slice. Each round sends one segment to every slice, in slice order."""
     rng = sc.rng
     members = [[f for f in range(WORKLOAD_FLOWS) if f % SLICES == s] for s in range(SLICES)]
+    end_turns = record_end_turns(rounds, sorted({len(m) for m in members}))
     order = []
-    per_flow = [0] * WORKLOAD_FLOWS
+    count = [0] * WORKLOAD_FLOWS
+    end_segment = [None] * WORKLOAD_FLOWS
     for round_index in range(rounds):
         for flows_of_slice in members:
             f = flows_of_slice[round_index % len(flows_of_slice)]
-            order.append((f, per_flow[f]))
-            per_flow[f] += 1
-    require(min(per_flow) > 0, "workload: a flow without segments")
+            if round_index in end_turns:
+                end_segment[f] = count[f]
+            order.append((f, count[f]))
+            count[f] += 1
+    require(min(count) > 0, "workload: a flow without segments")
+
+    # Record layout. A flow's full segments start at a ciphertext offset of 0
+    # or 8 modulo 16 (13 or 5 before a record end, which moves it by 3), picked
+    # by the flow's place in its slice's turns so that the segments of a slice
+    # take 91 and 90 counter blocks in turn. The first record holds whole blocks.
     flows = []
+    spans = []
     for f in range(WORKLOAD_FLOWS):
         index = ((f % SLICES) << 6) | (f // SLICES)
-        need = per_flow[f] * 1448
+        even = (f // SLICES) % 2 == 0
+        crossing = end_segment[f] is not None
+        skew = (13 if even else 5) if crossing else (0 if even else 8)
+        warmup = 13 + skew
+        full_end = warmup + count[f] * SEGMENT_BYTES
+        if crossing:
+            segment_text = skew + end_segment[f] * SEGMENT_BYTES
+            first_length = (segment_text + SEGMENT_BYTES // 2) // 16 * 16
+            tail_text = full_end - (13 + first_length + 29)
+            require(segment_text < first_length <= segment_text + SEGMENT_BYTES - 29,
+                    "workload: a record end and the next header must share a segment")
+        else:
+            lowest = (full_end - 13 + 16 + 15) // 16 * 16
+            first_length = lowest + (RECORD_BYTES - lowest) * f // WORKLOAD_FLOWS // 16 * 16
+            tail_text = full_end - 13
+        require(tail_text >= 0 and first_length <= RECORD_BYTES, "workload: record layout")
+        drain = -tail_text % 16
         stream = TlsStream(rng, index, aes256=aes256, tls13=False, header_bytes=66)
-        # The first record is cut short by a staggered amount spread over a
-        # whole 16 KiB record, so record ends (E_K(J0) and tag checks) fall at
-        # the steady-state rate of one per 16 KiB of each flow.
-        stream.add_record(1 + (f * 6553 + 977) % 16384, limit=need)
-        while len(stream.wire) < need:
-            stream.add_record(16384, limit=need)
+        stream.add_record(first_length, limit=full_end + drain)
+        while len(stream.wire) < full_end + drain:
+            stream.add_record(RECORD_BYTES, limit=full_end + drain)
         flows.append(stream)
+        spans.append((warmup, full_end, drain))
+
     for stream in flows:
         sc.send(stream.install(0))
-    send_offload(sc, [(flows[f], k * 1448, (k + 1) * 1448) for f, k in order])
-    segments = [o for o in sc.outputs if o.source.payload_length]
-    require(all(len(o.data) == 1514 for o in segments), "workload frames are 1514 bytes")
-    require(all(o.slice_index == i % SLICES for i, o in enumerate(segments)), "workload: one segment per slice a round")
+    send_offload(sc, [(flows[f], 0, spans[f][0]) for f in range(WORKLOAD_FLOWS)])
+    first_full = len(sc.outputs)
+    send_offload(sc, [(flows[f], spans[f][0] + k * SEGMENT_BYTES, spans[f][0] + (k + 1) * SEGMENT_BYTES)
+                      for f, k in order])
+    first_drain = len(sc.outputs)
+    send_offload(sc, [(flows[f], spans[f][1], spans[f][1] + spans[f][2])
+                      for f in range(WORKLOAD_FLOWS) if spans[f][2]])
+    full = sc.outputs[first_full:first_drain]
+    require(all(len(o.data) == 1514 for o in full), "workload frames are 1514 bytes")
+    require(all(o.slice_index == i % SLICES for i, o in enumerate(full)), "workload: one segment per slice a round")
+    workload_ceiling(sc, aes256, first_full, first_drain)
+
+
+def workload_ceiling(sc, aes256, first_full, first_drain):
+    """Decrypted bytes per AES block in the benches' windows, against the 16 KiB steady state."""
+    cycles_per_block = 14 if aes256 else 10
+    lines = []
+
+    def judge(label, window, slices):
+        bytes_of = [0] * SLICES
+        blocks_of = [0] * SLICES
+        for out in window:
+            stream, start, end = out.source.origin
+            bytes_of[out.slice_index] += out.decrypted_bytes
+            blocks_of[out.slice_index] += keystream_blocks(stream, start, end)
+        ratios = [bytes_of[s] / blocks_of[s] for s in slices]
+        overall = sum(bytes_of) / sum(blocks_of)
+        for name, ratio in [("slice %d" % s, r) for s, r in zip(slices, ratios)] + [("all slices", overall)]:
+            require(abs(ratio / STEADY_BYTES_PER_BLOCK - 1) <= CEILING_TOLERANCE,
+                    "workload: %s window, %s needs %.4f bytes per AES block, %+.3f%% from the 16 KiB steady state"
+                    % (label, name, ratio, 100 * (ratio / STEADY_BYTES_PER_BLOCK - 1)))
+        rate = overall * 8 * 1.06 / cycles_per_block
+        line = "%s window %d packets, %d bytes in %d AES blocks: %.4f bytes per block (%+.3f%%), %.3f Gb/s per slice" % (
+            label, len(window), sum(bytes_of), sum(blocks_of), overall, 100 * (overall / STEADY_BYTES_PER_BLOCK - 1), rate)
+        if len(slices) > 1:
+            line += ", %.3f Gb/s in all, slices %.4f to %.4f bytes per block" % (rate * len(slices), min(ratios), max(ratios))
+        lines.append(line)
+
+    outputs = sc.outputs
+    opened, closed = bench_window([out.decrypted_bytes for out in outputs], SLICES)
+    require(first_full <= opened and closed < first_drain, "workload: engine window outside the full segments")
+    judge("engine", outputs[opened + 1:closed + 1], range(SLICES))
+
+    own = [(number, out) for number, out in enumerate(outputs) if out.slice_index == 0]
+    opened, closed = bench_window([out.decrypted_bytes for _, out in own], 1)
+    require(first_full <= own[opened][0] and own[closed][0] < first_drain, "workload: slice window outside the full segments")
+    judge("slice", [out for _, out in own[opened + 1:closed + 1]], [0])
+    sc.ceiling = lines
 
 
 def run_small_packets(sc):
@@ -1306,7 +1437,7 @@ def generate(name, out_dir):
         "epochs": outputs[-1].epoch + 1,
         "seconds": round(time.time() - began, 2),
     }
-    return name, sizes, summary
+    return name, sizes, summary, getattr(sc, "ceiling", [])
 
 
 def describe(number, out):
@@ -1351,7 +1482,7 @@ def main():
         futures = [(name, pool.submit(generate, name, args.out)) for name in args.runs]
         for name, future in futures:
             try:
-                _, sizes, summary = future.result()
+                _, sizes, summary, ceiling = future.result()
             except Exception as error:
                 print("FAIL %s: %s: %s" % (name, type(error).__name__, error))
                 failed = True
@@ -1359,6 +1490,8 @@ def main():
             print("%-16s in %6d out %6d slice_in %5d slice_out %5d  %s" % (
                 name, sizes["in"], sizes["out"], sizes["slice_in"], sizes["slice_out"],
                 " ".join("%s=%s" % item for item in summary.items())))
+            for line in ceiling:
+                print("%-16s ceiling: %s" % ("", line))
     return 1 if failed else 0
 
 
