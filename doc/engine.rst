@@ -67,7 +67,7 @@ and stitched by the flow.
      - value
      - set by
    * - ``NUM_SLICES``
-     - 6 to 8 (default 8)
+     - 6 to 8 (default 6)
      - port
    * - skid buffer depth
      - 2
@@ -93,7 +93,8 @@ no enable and no logic in front. A beat is taken when the captured ``tvalid`` an
 the captured copy of our own ``tready`` are both high, and it is written into a
 two-entry skid buffer in the next cycle. The buffer keeps its entries in arrival
 order, so its head is always the same register and the search reads it without a
-multiplexer. ``s_axis_tready`` comes from a register.
+multiplexer. A registered full flag selects the head register's input, which comes
+from the second entry or from the pin registers. ``s_axis_tready`` comes from a register.
 Because it is registered, one more beat can land in the pin register after we
 lower it, and one more can be taken at the edge where we lower it. So ``tready``
 for the next cycle is high only when
@@ -105,10 +106,10 @@ takes two beats back to back from an empty buffer, which covers a 64-byte frame
 offered in consecutive cycles. A longer packet is limited to one beat every two
 cycles by the steer anyway.
 
-The only logic after the ``s_axis_tready`` register is an AND with the
-asynchronous ``rst_n``, and the same holds for ``m_axis_tvalid``. This keeps both
-ports quiet from the moment ``rst_n`` falls, before the synchronized reset
-arrives. ``rst_n`` is a false path for timing.
+Both ``s_axis_tready`` and ``m_axis_tvalid`` come straight from their
+registers, which are cleared by the synchronized reset. So the ports go quiet a
+few cycles after ``rst_n`` falls (see Reset below), and ``rst_n`` only reaches
+the synchronizer.
 
 Header search
 -------------
@@ -124,9 +125,15 @@ packet byte ``32k - 4 + j``. A position is marked when
   ``payload_offset + payload_length``,
 * its last byte is a kept byte of the packet.
 
-The payload bounds are kept as two counters that start at ``payload_offset + 4``
-and ``payload_offset + payload_length`` on the first beat and drop by 32 per beat,
-so the per-position test is a compare of ``j`` with a 5-bit value.
+The payload bounds are two registers that take ``payload_offset + 4`` and
+``payload_offset + payload_length`` on the first beat and drop by 32 per beat
+(not below zero). The mark stage works out the bound tests twice and picks one
+by the first-beat flag. For a later beat they come from the registers, so each
+position compares ``j`` with a 5-bit value. For a first beat they come straight
+from the sideband: the lower test is ``payload_offset <= j - 4`` and the upper
+test adds only the low five bits of the offset and the length, because any
+higher bit already puts the end beyond the beat. No adder sits in front of the
+32 compares, since the pin registers leave this stage little of the cycle.
 
 The search has two register stages. The mark stage works on the beat in the pin
 registers, so it sees every beat in arrival order and never waits, and its 32
@@ -141,10 +148,18 @@ Behind the rank register, each one-hot vector selects its position and record
 length, and the beat's candidates are placed behind those already kept for the
 packet, up to four. This result goes to the steer, and the kept set is updated
 when the steer takes the beat, so the last beat carries the packet's first four
-candidates. A candidate is kept as its packet byte position ``32k + j - 4`` and
-its record length. The steer subtracts ``payload_offset`` when it builds the tail
-word. Splitting the work this way keeps the prefix count and the candidate select
-in different cycles without delaying the beat by a third register stage.
+candidates. A candidate is kept as its payload offset ``32k + j - 4 -
+payload_offset`` and its record length. The rank stage registers the beat's
+part, ``32k - 4 - payload_offset``, as its low five bits and two versions of
+its upper bits, so a candidate needs only a 5-bit add of ``j`` and a select by
+the carry. The steer copies the candidates into the tail word as they are, and
+slots beyond the count are zero. Splitting the work this way keeps the prefix
+count and the candidate select in different cycles without delaying the beat by
+a third register stage. The slot of each candidate in the tail word follows from
+the number already kept, which is known when the rank register loads, so the
+register also holds the slot selects and the select behind it is a plain AND-OR.
+The kept set loads through a clock gate, so the steer's decision drives one
+enable instead of 119 multiplexers.
 
 For example, a packet with ``payload_offset`` 54 and headers at bytes 60 and 2,000
 gives the candidates (6, length) and (1946, length), and the second is found in
@@ -160,8 +175,8 @@ index (zero) and the slice field ``index[8:6]`` (below ``NUM_SLICES``). The leng
 rule needs more than the first beat for an install, which must reach 80 bytes: its
 verdict comes with the second beat if that beat is the last one, otherwise with
 the third. An evict or an answer needs 16 bytes, which the first beat shows. The
-verdict (descriptor kind 2, 3, 4 or 5) goes into a three-entry queue in packet
-order.
+verdict (descriptor kind 2, 3, 4 or 5) goes into a three-entry shift queue in
+packet order, whose oldest entry is always the same register.
 
 The steer takes a verdict with the first beat of every configuration packet and
 waits while the queue is empty. Since the verdict is made at the pin registers, an
@@ -205,6 +220,17 @@ queued. Every later beat needs a beat credit. No slice gets beats in two
 consecutive cycles. The descriptor index is the command's index for a
 configuration packet, the flow index when ``flow_valid`` is set, and zero
 otherwise.
+
+The send decision is the late signal of the west end, so the steer keeps slices
+one-hot and the readiness of every slice (a beat credit, and a descriptor credit
+as well for a first beat) in registers. The slice counters take a send one cycle
+late, from the registered one-hot of the slices sent to. Only the slice that was
+just sent to could see a stale count in that cycle, and its ready flags are
+cleared for that cycle anyway, because no slice gets beats in consecutive
+cycles. The order counter is shared by all slices, so its flag is formed for
+both outcomes of the decision, which then picks one. In the same way the verdict
+queue and the kept set of the search are built so that the decision only
+selects between values formed before it.
 
 Spine columns
 -------------
@@ -293,17 +319,22 @@ Order queue and merge
 
 The order queue takes the slice number of every first beat that leaves the last
 column. Its two oldest entries sit in registers, so the merge sees the next
-packet's slice in the cycle after it ends a packet. An entry moves from the
+packet's slice in the cycle after it ends a packet. The head is also kept
+one-hot for the merge, and the oldest token of the storage has a register of
+its own, which the 128-entry read refills, so no long read lies on the way to
+the head. An entry moves from the
 storage into these registers whenever the second one is free, so the storage
 pointers do not wait on the merge's decision in the same cycle, and the queue
 still follows one packet end per cycle.
 
 Each slice's ready reports reach the east end in order on their own lane. For
 every slice the merge keeps a ring of 64 flags with the ``egr_ready_last`` of
-every reported beat that has not been granted, and a count of those beats. It
+every reported beat that has not been granted, and a count of those beats. The
+oldest flag of each ring is kept in a register, and the ring itself is read
+only at the second oldest beat, to refill that register after a grant. It
 grants the head packet's slice when that slice has a reported beat, did not get a
 grant in the previous cycle and the output queue has a credit. The grant takes the
-oldest flag of the ring, and a grant whose flag is set ends the packet, pops the
+oldest flag, and a grant whose flag is set ends the packet, pops the
 order queue and returns an order credit. So a packet ends at the beat marked last,
 whatever its length, and the next packet's slice can be granted in the next cycle.
 
@@ -353,13 +384,20 @@ queue has credits.
 Output port
 -----------
 
-The output register drives ``m_axis``. Its load enable is
-``m_axis_tready || !m_axis_tvalid``, and the queue pops whenever it loads and is
-not empty. ``m_axis_tready`` reaches the load enable, the read pointer and the
-merge's credit counter, which sits next to the queue, with no register in
-between. That is the one input that is not registered, within the 445 ps that the
-specification (section Clocking) gives it. The queue entries are written through
-clock gates, so the queue needs no enable multiplexers.
+The output register drives ``m_axis``. The queue pops when
+``m_axis_tready || !m_axis_tvalid`` and it is not empty, and the output register
+loads the queue head at every pop. ``m_axis_tready`` reaches the pop, the read
+pointer and the merge's credit counter, which sits next to the queue, with no
+register in between. That is the one input that is not registered, within the
+445 ps that the specification (section Clocking) gives it. The data bits of the
+output register load through a clock gate whose enable is the pop, so
+``m_axis_tready`` drives one enable pin and a handful of flops rather than 352
+multiplexers. The head is read through a one-hot copy of the read pointer, whose
+bits drive an AND-OR of the eight entries without a decoder in front. The merge
+keeps its credit count as a thermometer code, so the pop only selects between
+two shifts. ``m_axis_tlast`` is reset and loads only at a pop, so it is never
+unknown. The queue entries are written through clock gates, so the queue needs
+no enable multiplexers.
 
 Reset
 -----
@@ -386,6 +424,31 @@ The reset and the first beat travel east at the same speed, so in every column
 the slice's ``rst_n`` rises 19 cycles before the first beat can reach the slice's
 input registers.
 
+The ports follow the fall of ``rst_n`` through the same registers. The unit
+rows below follow from the register count above, and the port rows were
+measured in a simulation of the engine that held ``m_axis_tready`` low behind a
+waiting output beat and then dropped ``rst_n`` just after an edge, for 6 and 8
+slices and pulses of 2, 16 and 20 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - edges after ``rst_n`` falls
+   * - west end units in reset (synchronizer and one register)
+     - 3
+   * - ``s_axis_tready`` low
+     - 4
+   * - east end in reset
+     - ``NUM_COLUMNS + 3``
+   * - ``m_axis_tvalid`` low
+     - ``NUM_COLUMNS + 4`` (7 for 6 slices, 8 for 8)
+
+A beat taken at ``s_axis`` in these cycles is ahead of the reset and is cleared
+like any other beat in flight. Until the east end is in reset, the output port
+keeps sending the beats that have already reached the merge bus or the output
+queue.
+
 The reset runs east one column per cycle, at the speed of the steer bus, the ready
 lanes and the merge bus. A beat or token that is ahead of the reset stays ahead
 and is cleared where it arrives, in a slice or at the east end, which is still in
@@ -397,6 +460,43 @@ synchronizer's one cycle of uncertainty at each end, that is 2 cycles of
 ``rst_n``. The 16-cycle minimum of the interface leaves the rest to the slice's
 own reset sequence. The 16-cycle rule for ``s_axis_tready`` comes from the hold
 counter, not from the pulse length.
+
+Timing
+------
+
+We time the top before placement as follows. Yosys maps it with the slices as
+black boxes to the ASAP7 LVT and RVT SS libraries (ABC with a 943 ps target).
+OpenROAD then buffers every net above a fanout of 16, with all cells within a
+2 um square so that wires add almost nothing, and OpenSTA times the result with
+the functional constraints of the top and ideal clocks. Each slice pin counts
+as a register with 300 ps from the clock to the output and 300 ps of setup, and
+the scan ports, which only pass through to the slices, are left out. Placed
+timing must come within 47 ps of the period, so we aim for at least +150 ps
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slices
+     - worst slack
+     - 10th worst
+     - endpoints below +150 ps
+   * - 6
+     - +190 ps
+     - +198 ps
+     - 0
+   * - 8
+     - +132 ps
+     - +176 ps
+     - 2
+
+The worst paths left are the steer's send decision into its registered ready
+flags (8 slices), the refill of the order queue's oldest token from its
+128-entry storage, and the candidate select behind the search's rank register
+into the kept set and the tail word. ``m_axis_tready`` reaches its last flop
+about 215 ps after its 470 ps input delay, and the enable of the output
+register's clock gate about 130 ps after it, which leaves room for the clock
+tree behind that gate.
 
 Size
 ----
@@ -411,35 +511,35 @@ the ASAP7 RVT SS libraries, eight slices as black boxes):
      - cells
      - flops
    * - whole top
-     - 25,666
-     - 9,830
+     - 23,186
+     - 9,951
    * - output queue and output register
-     - 6,522
-     - 3,186
+     - 4,771
+     - 3,194
    * - header search
-     - 4,326
-     - 707
+     - 4,413
+     - 742
    * - merge
-     - 3,362
-     - 681
+     - 3,372
+     - 700
    * - receive port
      - 2,391
-     - 1,161
+     - 1,162
    * - order queue
-     - 2,122
-     - 421
+     - 2,200
+     - 440
    * - steer
-     - 1,339
-     - 111
+     - 902
+     - 154
    * - each column
      - 1,315
      - 905
    * - configuration decoder
-     - 164
-     - 31
+     - 154
+     - 23
 
 The unit figures are separate runs of each module and add up to more than the
 whole, where Yosys removes logic across module boundaries. The whole-top figure
-excludes 120 tie cells on internal constant nets. The top's limit is 28,000 cells,
-and the spine buses will add repeaters after placement, so there is little room
-left.
+excludes 120 tie cells on internal constant nets. With the default of six slices
+the whole top has 20,282 cells and 8,480 flops. The top's limit is 28,000 cells,
+and the spine buses will add repeaters after placement.

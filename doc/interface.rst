@@ -410,13 +410,42 @@ keeps arrival order.
 Reset
 -----
 
-``rst_n`` is the only reset and the design has one clock. While ``rst_n`` is
-low, and for 16 cycles after it rises, ``s_axis_tready`` is low and
-``m_axis_tvalid`` is low. The minimum reset pulse is 16 cycles of ``clk``. A
-reset clears every slot (all flows become non-resident), empties every buffer
-and queue, and drops packets in flight; output resumes with the first packet
-that arrives after the reset. A packet being received when the reset starts is
-lost, and the source must start a new packet after the reset.
+``rst_n`` is the only reset and the design has one clock. ``rst_n`` is
+asynchronous and is synchronized inside the engine, and ``s_axis_tready`` and
+``m_axis_tvalid`` come straight from registers, so the ports follow the reset
+a few cycles late. Counted in rising edges of ``clk``, edge 1 being the first
+edge after ``rst_n`` changes, the ports change at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n``
+     - port
+     - edge
+   * - falls
+     - ``s_axis_tready`` low
+     - 4
+   * - falls
+     - ``m_axis_tvalid`` low
+     - ``NUM_COLUMNS + 4``, where ``NUM_COLUMNS = ceil(NUM_SLICES / 2)`` (8 for
+       7 or 8 slices, 7 for 6)
+   * - rises
+     - ``s_axis_tready`` high, at the earliest
+     - 17
+
+When ``rst_n`` changes close to an edge, the synchronizer can add one cycle.
+From these edges on, both ports stay low while ``rst_n`` is low and for 16
+cycles after it rises, and ``m_axis_tvalid`` stays low until the first packet
+taken after the reset leaves. The minimum reset pulse is 16 cycles of ``clk``.
+
+Until the edges above, both interfaces work as usual. A beat taken at
+``s_axis`` after ``rst_n`` falls is dropped with its packet, and beats of
+packets already in the engine can still leave on ``m_axis``, so the last
+output packet before a reset can end without ``tlast``. A reset clears every
+slot (all flows become non-resident), empties every buffer and queue, and
+drops packets in flight; output resumes with the first packet that arrives
+after the reset. A packet being received when the reset starts is lost, and
+the source must start a new packet after the reset.
 
 Slice ports
 -----------

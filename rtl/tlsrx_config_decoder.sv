@@ -29,7 +29,6 @@ module tlsrx_config_decoder #(
   localparam logic [2:0] KIND_EVICT    = 3'd3;
   localparam logic [2:0] KIND_ANSWER   = 3'd4;
   localparam logic [2:0] KIND_REJECTED = 3'd5;
-  localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // packet position
@@ -100,39 +99,51 @@ module tlsrx_config_decoder #(
   end
 
   // verdict queue
-  logic [2:0]              kind_entry [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [COUNT_BITS-1:0]   count;
-  logic                    pop;
+  // A shift queue, so the oldest verdict always sits in entry 0 and the steer reads
+  // it straight from a register. The pop comes late from the steer, so every entry
+  // forms its next value for both cases and the pop only picks one.
+  logic [2:0]            kind_entry [DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic                  pop;
 
   assign pop = verdict_pop && verdict_valid;
-  assign verdict_valid = (count != '0);
-  assign verdict_kind = kind_entry[read_pointer];
+  assign verdict_kind = kind_entry[0];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      kind_entry[write_pointer] <= push_kind;
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic [2:0] behind;
+    logic [2:0] kind_if_pop;
+    logic [2:0] kind_if_kept;
+
+    if (i < DEPTH - 1) begin : gen_behind
+      assign behind = kind_entry[i+1];
+    end else begin : gen_last
+      assign behind = KIND_REJECTED;
+    end
+
+    assign kind_if_pop = (push && (count == COUNT_BITS'(i + 1))) ? push_kind : behind;
+    assign kind_if_kept = (push && (count == COUNT_BITS'(i))) ? push_kind : kind_entry[i];
+
+    always_ff @(posedge clk) begin
+      kind_entry[i] <= pop ? kind_if_pop : kind_if_kept;
     end
   end
 
+  logic [COUNT_BITS-1:0] count_if_pop;
+  logic [COUNT_BITS-1:0] count_if_kept;
+
+  assign count_if_pop = push ? count : count - 1'b1;
+  assign count_if_kept = push ? count + 1'b1 : count;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
       count         <= '0;
+      verdict_valid <= 1'b0;
+    end else if (pop) begin
+      count         <= count_if_pop;
+      verdict_valid <= push || (count != COUNT_BITS'(1));
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (pop && !push) begin
-        count <= count - 1'b1;
-      end
+      count         <= count_if_kept;
+      verdict_valid <= push || verdict_valid;
     end
   end
 

@@ -6,9 +6,9 @@
 // east end, which follows the order queue, so packets leave in arrival order.
 
 module tlsrx_engine #(
-  parameter int NUM_SLICES   = 8,
-  parameter int SLICE_CHAINS = 12,
-  parameter int TOP_CHAINS   = 24
+  parameter int NUM_SLICES   = 6,
+  parameter int SLICE_CHAINS = 23,
+  parameter int TOP_CHAINS   = 19
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -85,7 +85,6 @@ module tlsrx_engine #(
   ) u_receive (
     .clk           (clk),
     .reset         (!reset_west_n),
-    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
@@ -138,10 +137,9 @@ module tlsrx_engine #(
   logic [31:0]  search_keep;
   logic [66:0]  search_user;
   logic [2:0]   search_count;
-  logic [55:0]  search_position;
+  logic [55:0]  search_offset;
   logic [59:0]  search_length;
   logic [15:0]  search_byte_count;
-  logic [7:0]   search_payload_offset;
   logic         search_take;
 
   tlsrx_header_search u_header_search (
@@ -168,10 +166,9 @@ module tlsrx_engine #(
     .out_keep           (search_keep),
     .out_user           (search_user),
     .out_count          (search_count),
-    .out_position       (search_position),
+    .out_offset         (search_offset),
     .out_length         (search_length),
     .out_byte_count     (search_byte_count),
-    .out_payload_offset (search_payload_offset),
     .out_take           (search_take)
   );
 
@@ -222,10 +219,9 @@ module tlsrx_engine #(
     .in_keep           (search_keep),
     .in_user           (search_user),
     .in_count          (search_count),
-    .in_position       (search_position),
+    .in_offset         (search_offset),
     .in_length         (search_length),
     .in_byte_count     (search_byte_count),
-    .in_payload_offset (search_payload_offset),
     .in_take           (search_take),
     .verdict_valid     (verdict_valid),
     .verdict_kind      (verdict_kind),
@@ -368,17 +364,19 @@ module tlsrx_engine #(
   // east end
   logic       order_head_valid;
   logic [2:0] order_head_slice;
+  logic [7:0] order_head_select;
   logic       order_head_pop;
   logic       output_freed;
 
   tlsrx_order_queue u_order_queue (
-    .clk        (clk),
-    .reset      (!reset_east_n),
-    .push       (steer_valid[NUM_COLUMNS] && steer_first[NUM_COLUMNS]),
-    .push_slice (steer_slice[NUM_COLUMNS]),
-    .head_valid (order_head_valid),
-    .head_slice (order_head_slice),
-    .head_pop   (order_head_pop)
+    .clk         (clk),
+    .reset       (!reset_east_n),
+    .push        (steer_valid[NUM_COLUMNS] && steer_first[NUM_COLUMNS]),
+    .push_slice  (steer_slice[NUM_COLUMNS]),
+    .head_valid  (order_head_valid),
+    .head_slice  (order_head_slice),
+    .head_select (order_head_select),
+    .head_pop    (order_head_pop)
   );
 
   tlsrx_merge #(
@@ -391,6 +389,7 @@ module tlsrx_engine #(
     .ready_last   (ready_last_lane[NUM_COLUMNS]),
     .head_valid   (order_head_valid),
     .head_slice   (order_head_slice),
+    .head_select  (order_head_select),
     .head_pop     (order_head_pop),
     .output_freed (output_freed),
     .grant_valid  (grant_valid_lane[NUM_COLUMNS]),
@@ -404,7 +403,6 @@ module tlsrx_engine #(
   ) u_output_queue (
     .clk           (clk),
     .reset         (!reset_east_n),
-    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .write_valid   (merge_valid[NUM_COLUMNS]),
     .write_last    (merge_last[NUM_COLUMNS]),

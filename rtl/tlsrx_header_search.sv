@@ -38,14 +38,17 @@ module tlsrx_header_search (
   output logic [31:0]  out_keep,
   output logic [66:0]  out_user,
   output logic [2:0]   out_count,
-  output logic [55:0]  out_position,
+  output logic [55:0]  out_offset,
   output logic [59:0]  out_length,
   output logic [15:0]  out_byte_count,
-  output logic [7:0]   out_payload_offset,
   input  logic         out_take
 );
 
   // packet context at the mark stage
+  // Window position j holds a header that starts at packet byte 32*beat - 4 + j. A
+  // mark needs j at or above the lower bound, to start inside the payload, and below
+  // the upper bound, to end inside it. The bound registers hold the values of the
+  // previous beat, and each beat moves them down by 32 (not below zero).
   logic        in_packet;
   logic [8:0]  beat_index;
   logic [8:0]  lower_bound;
@@ -62,13 +65,17 @@ module tlsrx_header_search (
   assign first = !in_packet;
   assign payload_offset = beat_payload[7:0];
   assign payload_length = beat_payload[23:8];
-
-  // Window position j holds a header that starts at packet byte 32*beat - 4 + j. The
-  // bounds count down by 32 per beat: j must be at least lower_now to start inside
-  // the payload and below upper_now to end inside it.
-  assign lower_now = first ? ({1'b0, payload_offset} + 9'd4) : lower_bound;
-  assign upper_now = first ? ({9'd0, payload_offset} + {1'b0, payload_length}) : upper_bound;
   assign beat_now = first ? 9'd0 : beat_index;
+
+  always_comb begin
+    if (first) begin
+      lower_now = {1'b0, payload_offset} + 9'd4;
+      upper_now = {9'd0, payload_offset} + {1'b0, payload_length};
+    end else begin
+      lower_now = (lower_bound[8:5] != 4'd0) ? {lower_bound[8:5] - 4'd1, lower_bound[4:0]} : 9'd0;
+      upper_now = (upper_bound[16:5] != 12'd0) ? {upper_bound[16:5] - 12'd1, upper_bound[4:0]} : 17'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -81,17 +88,32 @@ module tlsrx_header_search (
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       beat_index    <= beat_now + 1'b1;
-      lower_bound   <= (lower_now[8:5] != 4'd0) ? (lower_now - 9'd32) : 9'd0;
-      upper_bound   <= (upper_now[16:5] != 12'd0) ? (upper_now - 17'd32) : 17'd0;
+      lower_bound   <= lower_now;
+      upper_bound   <= upper_now;
       previous_tail <= beat_data[255:224];
     end
   end
 
   // mark stage
+  // The bound tests are worked out separately for a first beat, straight from the
+  // sideband, and for a later beat, from the bound registers, so that no adder sits
+  // in front of the 32 compares.
   logic [287:0] window;
   logic [31:0]  hit;
+  logic         upper_first_far;
+  logic [5:0]   upper_first_near;
+  logic         lower_next_clear;
+  logic         lower_next_near;
+  logic         upper_next_far;
+  logic         upper_next_near;
 
   assign window = {beat_data, previous_tail};
+  assign upper_first_far = (payload_offset[7:5] != 3'd0) || (payload_length[15:5] != 11'd0);
+  assign upper_first_near = {1'b0, payload_offset[4:0]} + {1'b0, payload_length[4:0]};
+  assign lower_next_clear = (lower_bound[8:5] == 4'd0);
+  assign lower_next_near = (lower_bound[8:5] == 4'd1);
+  assign upper_next_far = (upper_bound[16:6] != 11'd0);
+  assign upper_next_near = (upper_bound[16:5] == 12'd1);
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
@@ -112,8 +134,13 @@ module tlsrx_header_search (
                 && (major == 8'h03)
                 && (minor == 8'h03)
                 && ((length_high < 8'h41) || ((length_high == 8'h41) && (length_low == 8'h00)));
-      above_lower = (lower_now[8:5] == 4'd0) && (5'(j) >= lower_now[4:0]);
-      below_upper = (upper_now[16:5] != 12'd0) || (5'(j) < upper_now[4:0]);
+      if (first) begin
+        above_lower = (j >= 4) && ({1'b0, payload_offset} <= 9'(j - 4));
+        below_upper = upper_first_far || (upper_first_near > 6'(j));
+      end else begin
+        above_lower = lower_next_clear || (lower_next_near && (5'(j) >= lower_bound[4:0]));
+        below_upper = upper_next_far || (upper_next_near && (5'(j) < upper_bound[4:0]));
+      end
       hit[j] = plausible && above_lower && below_upper && beat_keep[j];
     end
   end
@@ -210,11 +237,47 @@ module tlsrx_header_search (
     end
   end
 
+  // A candidate is kept as its payload offset, 32*beat + j - 4 - payload_offset. The
+  // beat's part of it is formed here, so the candidate select only adds j.
+  logic [7:0]  packet_offset;
+  logic [7:0]  offset_now;
+  logic [13:0] base_next;
+
+  assign offset_now = head_first ? head_user[50:43] : packet_offset;
+  assign base_next = {head_beat, 5'd0} - {6'd0, offset_now} - 14'd4;
+
+  // The slot of every candidate is decided at the load, from the number of
+  // candidates already kept, so the select behind the register has no count logic.
+  // held_next counts the kept ones: none for a first beat, and those of the beat
+  // that leaves at this edge if the steer takes one.
+  logic [2:0]  kept_count;
+  logic [55:0] kept_offset;
+  logic [59:0] kept_length;
+  logic [2:0]  held_next;
+  logic [3:0]  keep_slot_next;
+  logic [15:0] rank_slot_next;
+
+  assign held_next = head_first ? 3'd0 : (out_take ? out_count : kept_count);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      keep_slot_next[i] = (3'(i) < held_next);
+      for (int r = 0; r < 4; r++) begin
+        rank_slot_next[4*i + r] = (3'(i) == held_next + 3'(r)) && total[r];
+      end
+    end
+  end
+
   logic         s2_clk;
   logic [127:0] s2_rank_hit;
   logic [2:0]   s2_found;
-  logic [8:0]   s2_beat;
+  logic [2:0]   s2_held;
+  logic [3:0]   s2_keep_slot;
+  logic [15:0]  s2_rank_slot;
   logic [7:0]   s2_previous_byte;
+  logic [4:0]   s2_base_low;
+  logic [8:0]   s2_base_high;
+  logic [8:0]   s2_base_high_plus;
 
   tlsrx_clock_gate u_s2_gate (
     .clk       (clk),
@@ -226,18 +289,23 @@ module tlsrx_header_search (
   // out_data still holds the previous beat when the next one is loaded, and a header
   // at window position 0 takes its length's high byte from that beat's last byte.
   always_ff @(posedge s2_clk) begin
-    out_first        <= head_first;
-    out_last         <= head_last;
-    out_data         <= head_data;
-    out_keep         <= head_keep;
-    out_user         <= head_user;
-    out_byte_count   <= byte_count_next;
-    s2_rank_hit      <= rank_hit;
-    s2_found         <= found;
-    s2_beat          <= head_beat;
-    s2_previous_byte <= out_data[255:248];
+    out_first         <= head_first;
+    out_last          <= head_last;
+    out_data          <= head_data;
+    out_keep          <= head_keep;
+    out_user          <= head_user;
+    out_byte_count    <= byte_count_next;
+    s2_rank_hit       <= rank_hit;
+    s2_found          <= found;
+    s2_held           <= held_next;
+    s2_keep_slot      <= keep_slot_next;
+    s2_rank_slot      <= rank_slot_next;
+    s2_previous_byte  <= out_data[255:248];
+    s2_base_low       <= base_next[4:0];
+    s2_base_high      <= base_next[13:5];
+    s2_base_high_plus <= base_next[13:5] + 9'd1;
     if (head_first) begin
-      out_payload_offset <= head_user[50:43];
+      packet_offset <= head_user[50:43];
     end
   end
 
@@ -248,8 +316,8 @@ module tlsrx_header_search (
   // kept set is updated when the steer takes the beat.
   logic [263:0] length_window;
   logic [4:0]   rank_position [4];
+  logic [13:0]  rank_offset [4];
   logic [14:0]  rank_length [4];
-  logic [3:0]   rank_exists;
 
   assign length_window = {out_data, s2_previous_byte};
 
@@ -257,7 +325,6 @@ module tlsrx_header_search (
   // length_window.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      rank_exists[r] = |s2_rank_hit[32*r +: 32];
       rank_position[r] = 5'd0;
       rank_length[r] = 15'd0;
       for (int j = 0; j < 32; j++) begin
@@ -268,38 +335,41 @@ module tlsrx_header_search (
     end
   end
 
-  logic [2:0]  kept_count;
-  logic [55:0] kept_position;
-  logic [59:0] kept_length;
-  logic [2:0]  held;
-
-  assign held = out_first ? 3'd0 : kept_count;
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [5:0] low_sum;
+      low_sum = {1'b0, s2_base_low} + {1'b0, rank_position[r]};
+      rank_offset[r] = {low_sum[5] ? s2_base_high_plus : s2_base_high, low_sum[4:0]};
+    end
+  end
 
   always_comb begin
-    out_count = (({1'b0, held} + {1'b0, s2_found}) > 4'd4) ? 3'd4 : (held + s2_found);
+    out_count = (({1'b0, s2_held} + {1'b0, s2_found}) > 4'd4) ? 3'd4 : (s2_held + s2_found);
     for (int i = 0; i < 4; i++) begin
-      out_position[14*i +: 14] = 14'd0;
-      out_length[15*i +: 15] = 15'd0;
-      if (3'(i) < held) begin
-        out_position[14*i +: 14] = kept_position[14*i +: 14];
-        out_length[15*i +: 15] = kept_length[15*i +: 15];
-      end else begin
-        for (int r = 0; r < 4; r++) begin
-          if ((3'(i) == held + 3'(r)) && rank_exists[r]) begin
-            out_position[14*i +: 14] = {s2_beat, rank_position[r]};
-            out_length[15*i +: 15] = rank_length[r];
-          end
-        end
+      out_offset[14*i +: 14] = {14{s2_keep_slot[i]}} & kept_offset[14*i +: 14];
+      out_length[15*i +: 15] = {15{s2_keep_slot[i]}} & kept_length[15*i +: 15];
+      for (int r = 0; r < 4; r++) begin
+        out_offset[14*i +: 14] = out_offset[14*i +: 14] | ({14{s2_rank_slot[4*i + r]}} & rank_offset[r]);
+        out_length[15*i +: 15] = out_length[15*i +: 15] | ({15{s2_rank_slot[4*i + r]}} & rank_length[r]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_take) begin
-      kept_count    <= out_count;
-      kept_position <= out_position;
-      kept_length   <= out_length;
-    end
+  // The kept set loads through a clock gate, which keeps the steer's late decision
+  // away from its 119 enable multiplexers.
+  logic kept_clk;
+
+  tlsrx_clock_gate u_kept_gate (
+    .clk       (clk),
+    .enable    (out_take),
+    .scan_en   (scan_en),
+    .gated_clk (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_count  <= out_count;
+    kept_offset <= out_offset;
+    kept_length <= out_length;
   end
 
 endmodule

@@ -20,6 +20,10 @@ module tlsrx_merge #(
 
   input  logic                  head_valid,
   input  logic [2:0]            head_slice,
+  // Slices at or above NUM_SLICES never reach the order queue.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]            head_select,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  head_pop,
 
   input  logic                  output_freed,
@@ -28,22 +32,26 @@ module tlsrx_merge #(
   output logic [2:0]            grant_slice
 );
 
-  localparam int CREDIT_BITS = $clog2(OUTPUT_DEPTH + 1);
-
   logic                  go;
   logic [NUM_SLICES-1:0] pending;
   logic [NUM_SLICES-1:0] front_last;
 
   // ready rings
+  // The flag of the oldest reported beat is kept in a register beside the ring, so
+  // the grant reads no 64-entry multiplexer. The ring is read only at the second
+  // oldest beat, and both next values of the flag are formed before the grant is
+  // known.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_ring
     logic [63:0] last_flag;
     logic [5:0]  write_pointer;
-    logic [5:0]  read_pointer;
+    logic [5:0]  second_pointer;
     logic [6:0]  count;
     logic [6:0]  count_next;
     logic        granted;
+    logic        front_if_granted;
+    logic        front_if_kept;
 
-    assign granted = go && (head_slice == 3'(s));
+    assign granted = go && head_select[s];
 
     always_comb begin
       count_next = count;
@@ -67,61 +75,71 @@ module tlsrx_merge #(
 
     assign pending_if_granted = (count > 7'd1) || ((count == 7'd1) && ready[s]);
     assign pending_if_not = (count != 7'd0) || ready[s];
+    assign front_if_granted = (count > 7'd1) ? last_flag[second_pointer] : ready_last[s];
+    assign front_if_kept = (count == 7'd0) ? ready_last[s] : front_last[s];
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        write_pointer <= 6'd0;
-        read_pointer  <= 6'd0;
-        count         <= 7'd0;
-        pending[s]    <= 1'b0;
+        write_pointer  <= 6'd0;
+        second_pointer <= 6'd1;
+        count          <= 7'd0;
+        pending[s]     <= 1'b0;
+        front_last[s]  <= 1'b0;
       end else begin
         if (ready[s]) begin
           write_pointer <= write_pointer + 1'b1;
         end
         if (granted) begin
-          read_pointer <= read_pointer + 1'b1;
+          second_pointer <= second_pointer + 1'b1;
         end
-        count      <= count_next;
-        pending[s] <= granted ? pending_if_granted : pending_if_not;
+        count         <= count_next;
+        pending[s]    <= granted ? pending_if_granted : pending_if_not;
+        front_last[s] <= granted ? front_if_granted : front_if_kept;
       end
     end
-
-    assign front_last[s] = last_flag[read_pointer];
   end
 
   // output queue credit
-  logic [CREDIT_BITS-1:0] credit;
-  logic                   credit_available;
+  // The credit count is a thermometer code, bit k meaning "more than k credits", so
+  // a grant and a pop only shift it. output_freed comes from m_axis_tready late in
+  // the cycle and selects between shifts with no adder behind it.
+  logic [OUTPUT_DEPTH-1:0] credit;
+  logic                    credit_available;
+
+  assign credit_available = credit[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit           <= CREDIT_BITS'(OUTPUT_DEPTH);
-      credit_available <= 1'b1;
-    end else begin
-      if (go && !output_freed) begin
-        credit           <= credit - 1'b1;
-        credit_available <= (credit != CREDIT_BITS'(1));
-      end else if (output_freed && !go) begin
-        credit           <= credit + 1'b1;
-        credit_available <= 1'b1;
-      end
+      credit <= '1;
+    end else if (go && !output_freed) begin
+      credit <= {1'b0, credit[OUTPUT_DEPTH-1:1]};
+    end else if (output_freed && !go) begin
+      credit <= {credit[OUTPUT_DEPTH-2:0], 1'b1};
     end
   end
 
   // grant
+  // The head slice arrives one-hot, and the slice granted last is kept one-hot, so
+  // the grant needs no decoder.
+  logic [NUM_SLICES-1:0] head_one;
+  logic [NUM_SLICES-1:0] granted_last;
+
+  assign head_one = head_select[NUM_SLICES-1:0];
   assign go = head_valid
-           && pending[head_slice]
+           && (|(pending & head_one))
            && credit_available
-           && !(grant_valid && (grant_slice == head_slice));
-  assign head_pop = go && front_last[head_slice];
+           && !(|(granted_last & head_one));
+  assign head_pop = go && (|(front_last & head_one));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      grant_valid <= 1'b0;
-      grant_slice <= 3'd0;
+      grant_valid  <= 1'b0;
+      grant_slice  <= 3'd0;
+      granted_last <= '0;
     end else begin
-      grant_valid <= go;
-      grant_slice <= head_slice;
+      grant_valid  <= go;
+      grant_slice  <= head_slice;
+      granted_last <= go ? head_one : '0;
     end
   end
 

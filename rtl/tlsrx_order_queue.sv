@@ -15,6 +15,7 @@ module tlsrx_order_queue #(
 
   output logic       head_valid,
   output logic [2:0] head_slice,
+  output logic [7:0] head_select,
   input  logic       head_pop
 );
 
@@ -22,7 +23,7 @@ module tlsrx_order_queue #(
 
   logic [2:0]              slice_entry [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
   logic [POINTER_BITS:0]   stored;
   logic                    stored_valid;
   logic [2:0]              stored_slice;
@@ -35,13 +36,36 @@ module tlsrx_order_queue #(
   end
 
   assign stored_valid = (stored != '0);
-  assign stored_slice = slice_entry[read_pointer];
+
+  // oldest stored token
+  // It is kept in a register, so the 128-entry multiplexer only refills it, at the
+  // second oldest token, and never lies on the way to the head. The head is also
+  // kept one-hot, so that the merge needs no slice decoder.
+  logic [2:0] second_slice;
+  logic [2:0] oldest_if_taken;
+  logic [2:0] oldest_if_kept;
+  logic [7:0] stored_select;
+
+  assign second_slice = slice_entry[second_pointer];
+  assign oldest_if_taken = (stored > (POINTER_BITS + 1)'(1)) ? second_slice : push_slice;
+  assign oldest_if_kept = stored_valid ? stored_slice : push_slice;
+
+  always_ff @(posedge clk) begin
+    stored_slice <= take ? oldest_if_taken : oldest_if_kept;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      stored_select[s] = (stored_slice == 3'(s));
+    end
+  end
 
   // head and next
   // A token leaves the storage whenever the next register is free, so the storage
   // pointers never wait on the merge's pop. The pop only chooses where it goes.
   logic       next_valid;
   logic [2:0] next_slice;
+  logic [7:0] next_select;
   logic       head_from_next;
   logic       fill_head;
   logic       fill_next;
@@ -63,26 +87,29 @@ module tlsrx_order_queue #(
 
   always_ff @(posedge clk) begin
     if (head_from_next) begin
-      head_slice <= next_slice;
+      head_slice  <= next_slice;
+      head_select <= next_select;
     end else if (fill_head) begin
-      head_slice <= stored_slice;
+      head_slice  <= stored_slice;
+      head_select <= stored_select;
     end
     if (fill_next) begin
-      next_slice <= stored_slice;
+      next_slice  <= stored_slice;
+      next_select <= stored_select;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      stored        <= '0;
+      write_pointer  <= '0;
+      second_pointer <= POINTER_BITS'(1);
+      stored         <= '0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (take) begin
-        read_pointer <= read_pointer + 1'b1;
+        second_pointer <= second_pointer + 1'b1;
       end
       if (push && !take) begin
         stored <= stored + 1'b1;

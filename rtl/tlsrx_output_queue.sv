@@ -1,7 +1,7 @@
 // Output queue and output register at the east pins
 //
 // The merge bus writes the queue and the output register drives m_axis. m_axis_tready
-// goes straight to the output register's load enable and to the queue's read pointer,
+// goes straight to the output register's clock gate and to the queue's read pointer,
 // because a beat that is taken must be replaced at the same edge. The pop also goes
 // straight to the merge's credit counter, which sits next to it.
 
@@ -10,7 +10,6 @@ module tlsrx_output_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
-  input  logic         rst_n,
   input  logic         scan_en,
 
   input  logic         write_valid,
@@ -35,6 +34,7 @@ module tlsrx_output_queue #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_pointer_plus;
+  logic [DEPTH-1:0]        read_select;
   logic                    write_lap;
   logic                    read_lap;
   logic                    empty;
@@ -74,14 +74,25 @@ module tlsrx_output_queue #(
     end
   end
 
+  // The head is read through a one-hot copy of the read pointer, so each select
+  // fans out from its own register straight into an AND-OR of the entries.
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry = head_entry | ({ENTRY_BITS{read_select[i]}} & entry[i]);
+    end
+  end
+
   assign empty = (write_pointer == read_pointer) && (write_lap == read_lap);
-  assign head_entry = entry[read_pointer];
   assign read_pointer_plus = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
   // output register
+  // The data bits load through a clock gate, so m_axis_tready reaches one enable pin
+  // instead of a multiplexer in front of every bit.
   logic out_valid;
   logic load;
   logic pop;
+  logic out_clk;
 
   assign load = m_axis_tready || !out_valid;
   assign pop = load && !empty;
@@ -91,29 +102,35 @@ module tlsrx_output_queue #(
     if (reset) begin
       out_valid    <= 1'b0;
       read_pointer <= '0;
+      read_select  <= DEPTH'(1);
       read_lap     <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else begin
       out_valid <= !empty || !load;
       if (pop) begin
         read_pointer <= read_pointer_plus;
+        read_select  <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         if (read_pointer == POINTER_BITS'(DEPTH - 1)) begin
           read_lap <= !read_lap;
         end
+        m_axis_tlast <= head_entry[0];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      m_axis_tlast <= head_entry[0];
-      m_axis_tdata <= head_entry[256:1];
-      m_axis_tkeep <= head_entry[288:257];
-      m_axis_tuser <= head_entry[352:289];
-    end
+  tlsrx_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    m_axis_tdata <= head_entry[256:1];
+    m_axis_tkeep <= head_entry[288:257];
+    m_axis_tuser <= head_entry[352:289];
   end
 
-  // The port is gated with the asynchronous reset so that no beat is offered before
-  // the synchronized reset reaches this unit.
-  assign m_axis_tvalid = out_valid & rst_n;
+  assign m_axis_tvalid = out_valid;
 
 endmodule

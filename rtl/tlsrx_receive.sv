@@ -13,7 +13,6 @@ module tlsrx_receive #(
 ) (
   input  logic         clk,
   input  logic         reset,
-  input  logic         rst_n,
   input  logic         scan_en,
 
   input  logic [255:0] s_axis_tdata,
@@ -69,9 +68,7 @@ module tlsrx_receive #(
     end
   end
 
-  // The port is gated with the asynchronous reset so that no transfer is offered
-  // before the synchronized reset reaches this unit.
-  assign s_axis_tready = ready_reg & rst_n;
+  assign s_axis_tready = ready_reg;
 
   assign beat_valid = pin_valid & pin_ready;
   assign beat_data  = pin_data;
@@ -86,6 +83,7 @@ module tlsrx_receive #(
   logic                  pop;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+  logic                  full;
   logic [ENTRY_BITS-1:0] pin_entry;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] second_entry;
@@ -115,7 +113,7 @@ module tlsrx_receive #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_entry <= (count == 2'd2) ? second_entry : pin_entry;
+    head_entry <= full ? second_entry : pin_entry;
   end
 
   always_ff @(posedge second_clk) begin
@@ -138,11 +136,15 @@ module tlsrx_receive #(
     end
   end
 
+  // full is count == 2 in a register of its own, because it selects the head
+  // register's input for all of its bits.
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 2'd0;
+      full  <= 1'b0;
     end else begin
       count <= count_next;
+      full  <= (count_next == 2'd2);
     end
   end
 
