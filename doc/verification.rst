@@ -190,7 +190,7 @@ Runs
 
 Sizes are in beats (engine input and output, slice input and output) as
 generated. The sign-off tool allows the twelve engine runs of the bench list
-40 seconds of simulation together, so the runs are sized for about 170,000
+40 seconds of simulation together, so the runs are sized for about 190,000
 cycles in all. Most of a run's time goes into decryption in its busiest slice
 (about 1.6 bytes a cycle with AES-128 and 1.15 with AES-256), and a packet
 longer than the ingress buffer holds up the input of every slice while it
@@ -209,8 +209,8 @@ the engine and in the slice bench.
      - beats
      - covers
    * - ``smoke``
-     - Three flows (TLS 1.2 and 1.3, AES-128 and AES-256) in offload with a corrupted tag, a pure ACK, non-resident packets including a 1-byte one and one with ``flow_valid`` set and a flow index beyond the last slice, a stale answer, a rejected command, an evict, and one loss with search, request, answer and resume.
-     - 489, 481, 175, 171
+     - Three flows (TLS 1.2 and 1.3, AES-128 and AES-256) in offload with a corrupted tag, a pure ACK, non-resident packets including a 1-byte one and one with ``flow_valid`` set and a flow index beyond the last slice, a stale answer, a rejected command, an evict, and one loss with search, request, answer and resume. Then one flow in every slice goes through the same story, so that every slice instance sees every feature: install, segments cut inside a ciphertext block, a header and a tag, a pure ACK with an old sequence, a stale answer, a malformed packet longer than the ingress buffer (a record header straddles the end of beat 66), a segment with a payload offset of 8 to 24 bytes whose first beat holds a header pattern before the payload and the true header after its start, a request, a segment in wait, an answer whose record-number sum carries through every 16-bit part and wraps to zero, a resume in the streamed part of a 2,950-byte segment behind a 3,000-byte record that passes, an evict and a segment after it. Over the six slices the pattern and the header take twelve positions of the first beat.
+     - 2,090, 2,070, 443, 437
      -
    * - ``workload_aes128``
      - 64 TLS 1.2 flows, flow f at index ((f mod 6) << 6) | (f / 6), so that slices 0 to 3 hold eleven flows and slices 4 and 5 ten. Installs first, then a warm-up in which every flow sends its first segment of 13 to 26 bytes (record header, explicit nonce and at most 13 bytes of ciphertext). Then 34 rounds of six segments of 1,448 bytes in 1,514-byte frames, one to each slice in slice order, with the flows of a slice taking turns, ``tvalid`` as fast as taken, so every slice gets the same traffic. Last, an 8-byte segment for each flow whose final full segment ends inside a keystream block. 16 KiB records after a first record that is cut short (see Workload runs). 295,424 decrypted bytes.
@@ -225,8 +225,8 @@ the engine and in the slice bench.
      - 4,000, 4,000, 668, 668
      - R9
    * - ``splits``
-     - Eight flows, both versions and key sizes, records of 0 to 500 bytes in the four flows of slice 0 and up to 2,000 bytes in the others, in all four record types. For each version, the slice 0 flows put a segment boundary once at every byte of the header, of the explicit nonce and of the tag and at every offset inside a ciphertext block, several to a record. The other flows are cut once a record at one of these positions. One header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags.
-     - 1,580, 1,564, 600, 592
+     - Eight flows, both versions and key sizes, records of 0 to 500 bytes in the four flows of slice 0 and up to 2,000 bytes in the others, in all four record types. For each version, the slice 0 flows put a segment boundary once at every byte of the header, of the explicit nonce and of the tag and at every offset inside a ciphertext block, several to a record. The other flows are cut once a record at one of these positions. One header arrives a byte at a time. Padded pure ACKs, 1- to 5-byte payloads, padding that looks like a header, a TCP sequence that wraps, and corrupted tags. Last, a slice 0 flow sends a record of the largest length (16,640 bytes) cut where its ciphertext offset reaches 16,384 and 16,407.
+     - 2,138, 2,122, 1,158, 1,150
      - R7, C2
    * - ``resync``
      - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body. After them a seventh flow in slice 0 takes a header pattern in ciphertext whose length lands on a true header, confirms it and requests it, and then a chain of two patterns that ends on a true header. The driver rejects both requests, the flow resynchronizes and resumes, and a duplicate of one of its offloaded segments then costs it exactly one more resync.
@@ -326,3 +326,39 @@ these lines directly.
 
 The findings R1 to R9 and C1 to C3 are those of the design review. R10 and C4
 concern the layout and are covered by the floorplan checks and placed timing.
+
+Mutants that no run can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off tool inverts or sticks one bit of the RTL at a time and runs both
+benches on each such mutant. The mutants below survive every run, and we
+believe no run can catch them: they change no output data or order under any
+input that the *Mangaba-TLSRX interface* allows, or change only the cycle in
+which a beat leaves, which the benches do not compare. We applied each by hand
+to a copy of the RTL (in every slice for the slice modules) and every run of
+both benches still passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutation
+     - why the outputs stay the same
+   * - keystream queue, ``write_ptr[1]`` stuck at 0 in the clock-gate enable of word 4
+     - the queue has six words, so the write pointer never reaches 6, the only value where the compare changes
+   * - configuration decoder, bit 0 of ``beat_index + 1`` stuck at 1
+     - the index runs 1, 3 instead of 1, 2, 3, and only ``beat_index == 1`` is ever tested
+   * - scheduler, ``step == 1`` stuck at 1 in ``config_clear_valid``
+     - an evict clears its slot in steps 0 and 1 instead of step 1, and nothing reads the valid bits in between
+   * - scheduler, ``step == 1`` stuck at 1 for ``sum_carry``
+     - the carry is also cleared in answer steps 0 and 6, where it is not used, and step 2 still adds a cleared carry. The answers of the ``smoke`` sweep, whose sums carry through every 16-bit part, pass with it.
+   * - ingress, ``beat_count != 10'h3FF`` stuck at 1
+     - a packet has at most 512 beats, so the count never reaches 1,023
+   * - context, enable of the state word 0 macro stuck at 1
+     - the macro also reads the scheduler's slot in idle cycles. This changes only the word that the tracker loads at the start of a non-resident packet or a command, and the tracker uses none of its fields for those.
+   * - tracker, ``phase == PLAN`` stuck at 1 for ``plan_target``
+     - the target is read only by an advance step, and it changes while that step waits for room in the operation queue. In every run this happened only while a packet that is no longer walked still streams in, so one copy operation then reaches a later end of the same packet.
+   * - datapath, ``!entry_index[0]`` stuck at 1 in ``step_ready``
+     - the second entry of a beat, which goes into a slot already taken, also waits while the egress buffer is full, so the beat leaves up to a cycle later
+   * - datapath, ``step_skip`` stuck at 1 in ``skipped``
+     - a cipher or tag operation that ends in a processed entry finishes one cycle later, through ``op_finished``, with the same data

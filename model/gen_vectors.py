@@ -418,6 +418,163 @@ def run_smoke(sc):
     run_scripts(sc, [FlowScript(sc, r, r.cuts(), ["seg", "skip", "seg", "until_request", "answer", "rest"])])
     require(len(sc.notes("auth_fail")) == 1, "smoke: one tag must fail")
     require(len(sc.notes("resume")) == 1, "smoke: flow must resume")
+    run_slice_sweep(sc)
+
+
+# A flow in every slice goes through the same story, so that every slice
+# instance sees every feature
+SWEEP_SLOT = 20
+SWEEP_MALFORMED_PAYLOAD = 2400
+SWEEP_MALFORMED_KEPT = 2150
+SWEEP_LONG_RECORD = 3000
+# Per slice: payload offset of the short-offset segment, bytes of the previous
+# record ahead of the header H in it, and the start of a header pattern in front
+# of the payload. Together they put H and the pattern at twelve places of the
+# first beat.
+SWEEP_SHORT = [(8, 3, 1), (12, 0, 7), (16, 4, 11), (9, 5, 0), (20, 7, 15), (24, 2, 19)]
+# A header of the malformed packet starts 3 bytes before the end of its 66th
+# beat, in the part of the packet that arrives only as the slice frees its buffer
+SWEEP_STRADDLE = 66 * 32 - 3
+
+
+def offset_segment(stream, start, end, prefix):
+    """Segment whose payload follows a short prefix in place of the Ethernet, IPv4 and TCP headers."""
+    packet = InputPacket(bytes(prefix) + bytes(stream.wire[start:end]), flow_valid=True, flow_index=stream.index,
+                         tcp_seq=stream.seq(start), payload_offset=len(prefix), payload_length=end - start)
+    packet.origin = (stream, start, end)
+    return packet
+
+
+def fill_sizes(length, overhead):
+    """Plaintext sizes of records of about 700 bytes that take exactly length bytes of the stream."""
+    count = max(1, round(length / 700))
+    sizes = [(length - count * overhead) // count] * count
+    sizes[-1] += length - count * overhead - sum(sizes)
+    require(min(sizes) >= 100, "sweep: record layout")
+    return sizes
+
+
+def sweep_story(sc, slice_index):
+    """Packets of one slice's flow, sent one per step; yields after each packet."""
+    rng = sc.rng
+    tls13 = slice_index % 2 == 1
+    aes256 = slice_index % 3 == 2
+    header_bytes = 54 if slice_index % 2 == 0 else 66
+    overhead = 21 if tls13 else 29
+    prefix = 5 if tls13 else 13
+    short_offset, short_lead, pattern_at = SWEEP_SHORT[slice_index]
+
+    # Record layout: four records in offload, then records up to the header H
+    # that lies a few bytes into the short-offset segment after the malformed one
+    sizes = [rng.randrange(150, 400) for _ in range(4)]
+    r3_start = sum(sizes[:3]) + 3 * overhead
+    malformed_start = r3_start + prefix + 50
+    straddle = malformed_start + SWEEP_STRADDLE - header_bytes
+    header_h = malformed_start + SWEEP_MALFORMED_PAYLOAD + short_lead
+    sizes += fill_sizes(straddle - (r3_start + sizes[3] + overhead), overhead)
+    sizes += fill_sizes(header_h - straddle, overhead)
+    # The answer's number at H is 2^64 - 1, so the counted records carry
+    # through every 16-bit part of the sum and wrap
+    first_number = ((1 << 64) - 1 - len(sizes)) & ((1 << 64) - 1)
+    stream = TlsStream(rng, (slice_index << 6) | (SWEEP_SLOT + slice_index), aes256=aes256, tls13=tls13,
+                       header_bytes=header_bytes, first_number=first_number)
+    for size in sizes:
+        stream.add_record(size)
+    require(len(stream.wire) == header_h and straddle in stream.record_at, "sweep: record layout")
+    require(64 * 32 < SWEEP_STRADDLE and SWEEP_STRADDLE + prefix <= header_bytes + SWEEP_MALFORMED_KEPT
+            and pattern_at + 5 <= short_offset and short_offset + short_lead + 5 <= 32,
+            "sweep: header positions in slice %d" % slice_index)
+    stream.add_record(250)
+    stream.add_record(300)
+    long_record = stream.add_record(SWEEP_LONG_RECORD)
+    for _ in range(8):
+        stream.add_record(rng.randrange(250, 350))
+    records = stream.records
+    require(stream.record_at[header_h].number == (1 << 64) - 1, "sweep: record number at the answer")
+
+    sc.send(stream.install(0))
+    yield
+
+    # offload with boundaries in a ciphertext block, a header, a tag and a ciphertext block again
+    cuts = [records[0].text_start + 37, records[1].start + 3, records[2].tag_start + 9, malformed_start]
+    start = 0
+    for end in cuts:
+        out = sc.send(stream.segment(start, end))
+        tags = sum(1 for r in records if start < r.end <= end)
+        sc.expect_decrypted(stream, start, end, out, tags)
+        start = end
+        yield
+
+    # a zero-length payload with an old sequence and a stale answer change nothing
+    out = sc.send(stream.ack(0))
+    require(out.status.kind == model.KIND_SEGMENT and out.status.state == model.OFFLOAD and not out.status.seq_mismatch,
+            "sweep: zero-length payload in slice %d" % slice_index)
+    yield
+    out = sc.send(stream.answer(stream.seq(records[1].start)))
+    require(out.status.kind == model.KIND_STALE and out.status.state == model.OFFLOAD,
+            "sweep: stale answer in slice %d" % slice_index)
+    yield
+
+    # a malformed packet longer than the ingress buffer is decrypted up to its end
+    end = malformed_start + SWEEP_MALFORMED_PAYLOAD
+    out = sc.send(stream.segment(malformed_start, end, truncate=header_bytes + SWEEP_MALFORMED_KEPT))
+    require(("malformed", True) in out.notes and out.decrypted_bytes > 2000 and out.status.seq_mismatch
+            and out.status.state == model.SEARCH, "sweep: long malformed packet in slice %d" % slice_index)
+    yield
+
+    # search takes H from the first beat of a segment with a short payload offset,
+    # behind a header pattern that lies before the payload
+    short_end = header_h + 5 + stream.record_at[header_h].length + 60
+    before = bytearray(rng.randbytes(short_offset))
+    before[pattern_at:pattern_at + 5] = fake_header(23, 0x20)
+    out = sc.send(offset_segment(stream, end, short_end, before))
+    require(any(note[0] == "taken" and note[1] == short_lead for note in out.notes),
+            "sweep: header after the short payload offset in slice %d" % slice_index)
+    require(out.status.resync_request and out.status.sequence == stream.seq(header_h),
+            "sweep: request in slice %d" % slice_index)
+    yield
+
+    # a segment in wait counts records and ends inside a long record, then the answer is applied
+    position = short_end + 600
+    require(long_record.start < position < long_record.end, "sweep: wait segment must end in the long record")
+    out = sc.send(stream.segment(short_end, position))
+    require(out.status.state == model.WAIT, "sweep: wait in slice %d" % slice_index)
+    yield
+    out = sc.send(stream.answer(stream.seq(header_h)))
+    require(("answer_applied", "body") in out.notes and out.status.state == model.OFFLOAD,
+            "sweep: answer in slice %d" % slice_index)
+    yield
+
+    # the long record passes and decryption resumes at the next header, in the
+    # part of a long segment that arrives only as the slice frees its buffer
+    end = long_record.end + 200
+    out = sc.send(stream.segment(position, end))
+    require(out.status.resume and out.decrypted_bytes > 0 and len(out.data) > 64 * 32
+            and long_record.end - position + header_bytes > 64 * 32, "sweep: resume in slice %d" % slice_index)
+    position = end
+    yield
+    out = sc.send(stream.segment(position, position + 500))
+    sc.expect_decrypted(stream, position, position + 500, out)
+    position += 500
+    yield
+
+    # after the evict the flow's segments pass
+    out = sc.send(stream.evict())
+    require(out.status.kind == model.KIND_EVICT, "sweep: evict in slice %d" % slice_index)
+    yield
+    out = sc.send(stream.segment(position, position + 200))
+    require(out.status.kind == model.KIND_PASS and out.status.state == model.NO_FLOW and out.slice_index == slice_index,
+            "sweep: segment after the evict in slice %d" % slice_index)
+
+
+def run_slice_sweep(sc):
+    stories = [sweep_story(sc, s) for s in range(SLICES)]
+    while stories:
+        for story in list(stories):
+            try:
+                next(story)
+            except StopIteration:
+                stories.remove(story)
 
 
 WORKLOAD_FLOWS = 64
@@ -721,11 +878,21 @@ def run_splits(sc):
     items = interleave(rng, queues)
     for i in range(0, len(items), 40):
         items.insert(i, foreign_packet(rng, rng.choice((60, 64, 300, 1514))))
+
+    # last, a record of the largest length, cut where its ciphertext offset passes 16 KiB
+    long_stream = streams[0]
+    long_record = long_stream.add_record(model.MAX_RECORD_LENGTH - 24)
+    points = [long_record.start, long_record.text_start + 16384, long_record.text_start + 16407]
+    items += [(long_stream, start, end) for start, end in long_stream.cuts(points) if start >= long_record.start]
     send_offload(sc, items)
     require(len(sc.notes("auth_fail")) >= 8, "splits: corrupted tags must fail")
     wrapped = [o for o in sc.outputs if o.source.flow_valid and o.source.flow_index == 2
                and o.source.tcp_seq + o.source.payload_length > 1 << 32]
     require(any(o.status.decrypted for o in wrapped), "splits: no segment across the sequence wrap")
+    late = [o for o in sc.outputs if getattr(o.source, "origin", (None, 0))[0] is long_stream
+            and o.source.origin[1] - long_record.text_start >= 16384]
+    require(len(late) == 2 and all(o.status.decrypted and o.status.state == model.OFFLOAD for o in late)
+            and late[-1].status.tags_checked == 1, "splits: ciphertext beyond 16 KiB")
 
 
 class FlowScript:
