@@ -1,0 +1,24 @@
+# Both levels: global placement
+
+source [file dirname [info script]]/$::env(LEVEL).tcl
+source $root/flow/kit.tcl
+source $root/flow/place_common.tcl
+source $root/flow/checks.tcl
+read_db $build/2_3_scan.odb
+set_wire_estimates
+read_sdc_strictly [dict get $sdc_files func]
+
+# Scan enable is left free here, so that the shift paths from one flop to
+# the next are timed and repaired with the functional ones. Its own fanout
+# to the scan flops and clock gates settles within a shift period, which the
+# shift mode times, so the flow does not time it against the functional one.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+pad_cells $block $padding_pin_count
+global_placement -timing_driven -routability_driven -density $place_density
+write_db $build/3_1_global.odb

@@ -1,0 +1,52 @@
+# Engine top: the project's settings, by stage
+
+set design tlsrx_engine
+set root [file normalize [file dirname [info script]]/..]
+set build $root/build/$design
+if {[info exists ::env(BUILD_DIR)]} { set build [file normalize $::env(BUILD_DIR)] }
+set kit $::env(FLOW_HOME)/platforms/asap7
+set slice_build $root/build/tlsrx_slice
+if {[info exists ::env(SLICE_BUILD_DIR)]} { set slice_build [file normalize $::env(SLICE_BUILD_DIR)] }
+
+set macro_lefs [list $slice_build/tlsrx_slice.lef]
+set macro_libs [dict create both {} slow $slice_build/tlsrx_slice_slow.lib typical $slice_build/tlsrx_slice_typical.lib \
+  fast $slice_build/tlsrx_slice_fast.lib]
+set sdc_files [dict create func $root/constraints/tlsrx_engine_func.sdc shift $root/constraints/tlsrx_engine_shift.sdc]
+set hardened_blocks {tlsrx_slice}
+
+# floorplan: two rows of slices facing a spine, the south row mirrored
+source $root/flow/outline.tcl
+set macro_halo 1.08
+
+# pins: stream ports over the spine's height, scan ports beside them
+set pin_layers {M4 M6}
+set pin_step 0.12
+set pin_keepout 1.08
+
+# every fourth M7 track stays free for the NIC's buses
+set reserved_layer M7
+set reserved_every 4
+
+# power grid
+set rail_width 0.018
+set top_strap_layer M7
+set top_strap_pitch 2.048
+set bump_pitch 50.0
+set supply_pins 0
+
+# scan
+set scan_chain_limit 450
+set scan_order west_east
+
+# placement
+set place_density 0.60
+set padding_pin_count 5
+set routing_layers {M2 M7}
+set clock_layers {M5 M7}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC*}
+
+# checks
+proc pin_edge {name} {
+  if {[string match s_axis* $name] || $name in {clk rst_n scan_en} || [string match scan_in* $name]} { return west }
+  return east
+}

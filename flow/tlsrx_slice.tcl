@@ -1,0 +1,58 @@
+# Flow slice: the project's settings, by stage
+
+set design tlsrx_slice
+set root [file normalize [file dirname [info script]]/..]
+set build $root/build/$design
+if {[info exists ::env(BUILD_DIR)]} { set build [file normalize $::env(BUILD_DIR)] }
+set kit $::env(FLOW_HOME)/platforms/asap7
+source $root/flow/outline.tcl
+
+set macro_lefs [list $kit/lef/fakeram7_64x256.lef $kit/lef/fakeregfile_128x64.lef]
+# The macros have a typical view only, used at both corners.
+set macro_libs [dict create both [list $kit/lib/NLDM/fakeram7_64x256.lib $kit/lib/NLDM/fakeregfile_128x64.lib]]
+set sdc_files [dict create func $root/constraints/tlsrx_slice_func.sdc shift $root/constraints/tlsrx_slice_shift.sdc]
+
+# floorplan: standard cells, taps and macros fill 56% of the core once the
+# tree and repair have added their cells; the slice's shape gives the engine
+# its 2:1 outline
+set target_utilization 0.56
+set cell_growth 1.25
+set height_step 0.256
+set width_step 0.432
+set macro_halo 2.16
+
+# pins on the spine-facing edge, alternating between two vertical layers
+set pin_layers {M3 M5}
+set pin_step 0.144
+set pin_keepout 0.54
+
+# every fourth M6 track stays free for the NIC's buses
+set reserved_layer M6
+set reserved_every 4
+set reserved_track_offset 0.032
+
+# power grid
+set rail_width 0.018
+set vertical_strap_layer M5
+set vertical_strap_width 0.12
+set vertical_strap_spacing 0.072
+set vertical_strap_pitch 5.4
+set top_strap_layer M6
+set top_strap_pitch 1.024
+set supply_pins 1
+
+# scan
+set scan_chain_limit 450
+set scan_order serpentine
+
+# placement
+set place_density 0.60
+set padding_pin_count 5
+set routing_layers {M2 M6}
+set clock_layers {M5 M6}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC*}
+
+# checks
+set utilization_window 0.10
+set hardened_blocks {}
+proc pin_edge {name} { return south }

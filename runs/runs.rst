@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that decided something. Figures are from the project's
+own flow reports at the stage reached. WNS and TNS are setup at the SS corner
+with 5% derate and 28 ps uncertainty, ideal clocks and placement parasitics;
+hold is at the FF corner before the clock tree. Timing on the SRAM macros
+rests on their typical-only view with a 10% derate, so every figure here is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first slice placement
+     - tlsrx_slice
+     - detailed placement
+     - -1581
+     - -6057571
+     - -9.8
+     - not routed
+     - not routed
+     - 7454 (synthesis)
+     - slice_first_placement.rst
+   * - slice placement, scan enable left to shift mode
+     - tlsrx_slice
+     - detailed placement
+     - -65.7
+     - -218.6
+     - -9.3
+     - not routed
+     - not routed
+     - 7165 (synthesis)
+     - slice_first_placement.rst
+   * - slice placement with timing repair, outline for eight slices
+     - tlsrx_slice
+     - detailed placement
+     - -1.2
+     - -1.6
+     - -9.3
+     - not routed
+     - not routed
+     - 7220 (synthesis)
+     - slice_first_placement.rst
+   * - slice placement with timing repair, outline for six slices
+     - tlsrx_slice
+     - detailed placement
+     - +2.4
+     - 0.0
+     - -11.4
+     - not routed
+     - not routed
+     - 8206
+     - slice_first_placement.rst
+   * - first engine placement, six slices
+     - tlsrx_engine
+     - detailed placement
+     - +7.1
+     - 0.0
+     - -9.8
+     - 8.8% of tiles (placer's estimate)
+     - not routed
+     - 5298
+     - engine_first_placement.rst
