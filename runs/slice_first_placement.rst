@@ -39,6 +39,15 @@ and repair, and shaped so that the engine comes out at 2:1 (754.128 x
 376.832 um with eight slices). About 3,250 of the flops are the descriptor
 queue (16 entries of descriptor and tail).
 
+Slice count
+-----------
+
+The specification asks for the slice count, six to eight, that comes nearest
+206,000 cells in all. With 50,794 cells a slice and about 26,000 for the top
+(synthesized with the slices as black boxes), six slices give about 331,000,
+seven about 382,000 and eight about 432,000, so the engine is built with six.
+The outline below was first sized for eight and then for six.
+
 Scan enable in the functional timing
 ------------------------------------
 
