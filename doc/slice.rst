@@ -426,12 +426,16 @@ is built so that the AES engine never waits:
   8 cycles against one every 10 from the AES engine, so the datapath catches
   up by 2 cycles per block afterwards.
 
-In Verilator runs of the slice with the reference model's AES-128 and AES-256
-workload vectors (8 flows, 1448-byte payloads in 1514-byte frames, 16 KiB
-records, segments of one flow back to back or with other flows between), the
-AES engine never had a free slot without a request while input was pending:
-4,341 blocks in 43,656 cycles for AES-128. With a keystream queue of four
-results, one such cycle appeared inside a segment, so the queue has six.
+In Verilator runs of the slice with an earlier version of the reference
+model's AES-128 workload vectors (8 flows, 1448-byte payloads in 1514-byte
+frames, 16 KiB records, segments of one flow back to back or with other flows
+between), the AES engine never had a free slot without a request while input
+was pending: 4,341 blocks in 43,656 cycles. With a keystream queue of four
+results, one such cycle appeared inside a segment, so the queue has six. On
+the current AES-256 workload vectors (11 flows of slice 0), a probe of the AES
+request handshake in a private copy of the slice bench counted no free slot
+without a request after start-up, and one block every 14.0 cycles; the slice
+bench reports 9.681 Gb/s against a window ceiling of 9.684.
 
 Interface choices
 -----------------
