@@ -432,10 +432,11 @@ frames, 16 KiB records, segments of one flow back to back or with other flows
 between), the AES engine never had a free slot without a request while input
 was pending: 4,341 blocks in 43,656 cycles. With a keystream queue of four
 results, one such cycle appeared inside a segment, so the queue has six. On
-the current AES-256 workload vectors (11 flows of slice 0), a probe of the AES
-request handshake in a private copy of the slice bench counted no free slot
-without a request after start-up, and one block every 14.0 cycles; the slice
-bench reports 9.681 Gb/s against a window ceiling of 9.684.
+the current workload vectors (11 flows of slice 0), a probe of the AES request
+handshake in a private copy of the slice bench counted no free slot without a
+request after the first 5,000 cycles: 500 blocks per 5,000 cycles at AES-128
+and 357 at AES-256. The slice bench reports 13.558 and 9.681 Gb/s against
+window ceilings of 13.558 and 9.684.
 
 Interface choices
 -----------------
