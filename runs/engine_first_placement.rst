@@ -56,4 +56,20 @@ still to confirm.
 Stage times on 8 threads: floorplan 29 s, power grid 213 s, scan swap 20 s,
 global placement 985 s, stitching 15 s, repair and legalization 282 s.
 
+Final RTL
+---------
+
+The last run placed the top at the RTL that this placement's figures in the
+README come from: 19 top chains in place of 24 (8,480 flops, chains of 446
+and 447) and the top's timing changes. Synthesis gave 27,411 cells. Placed
+timing reads::
+
+    scan_out[20] (output)                 445.00  444.01    0.99 (MET)
+    u_merge.credit[4]$_SDFFE_PN1P_/D      878.20  866.58   11.62 (MET)
+
+with no failing endpoint and -9.8 ps of hold before the clock tree. The
+placer's last routability pass reported 5.36% of its tiles over capacity
+(total overflow 1,052.3), which global routing has still to confirm. The
+floorplan and scan check passes on this database.
+
 Not run: clock tree, routing, sign-off timing, flat timing across the levels.

@@ -71,3 +71,13 @@ estimate.
      - not routed
      - 5298
      - engine_first_placement.rst
+   * - engine placement at the final RTL, 19 top chains
+     - tlsrx_engine
+     - detailed placement
+     - +1.0
+     - 0.0
+     - -9.8
+     - 5.4% of tiles (placer's estimate)
+     - not routed
+     - 27,411 cells (synthesis)
+     - engine_first_placement.rst
