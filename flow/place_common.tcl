@@ -1,4 +1,4 @@
-# Placement helpers shared by both levels
+# Placement procedures shared by both levels
 
 # One site of padding on each side of every cell with five or more signal
 # pins (clock pins count) and of every clock gate. Called before each
