@@ -81,3 +81,13 @@ estimate.
      - not routed
      - 27,411 cells (synthesis)
      - engine_first_placement.rst
+   * - slice placement in the CI run on a clean clone
+     - tlsrx_slice
+     - detailed placement
+     - -0.6
+     - -0.6
+     - -11.7
+     - not routed
+     - not routed
+     - 52,172 cells placed
+     - slice_first_placement.rst

@@ -15,14 +15,14 @@ the next work.
 
 ## Targets and results
 
-Figures come from commit `ced7c2e` (RTL, flow and vectors) unless a row says otherwise. Timing is placed
+Figures come from commit `95e2d30` (RTL, flow and vectors) unless a row says otherwise. Timing is placed
 timing at SS with ideal clocks, 5% OCV and 28 ps setup uncertainty; it rests
 on the SRAMs' typical-only Liberty with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps; placed worst setup slack no worse than -47 ps | +2.4 ps, TNS 0 | runs/slice_first_placement.rst |
-| core clock, engine | as above | +1.0 ps, TNS 0 (six placed slice views) | runs/engine_first_placement.rst |
+| core clock, slice | 943 ps; placed worst setup slack no worse than -47 ps | -0.6 ps, TNS -0.6 ps (clean-clone CI run of 95e2d30; +2.4 ps in the flow's own run of the same RTL) | runs/slice_first_placement.rst |
+| core clock, engine | as above | +1.0 ps, TNS 0, with the views of the slice run at +2.4 ps | runs/engine_first_placement.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
