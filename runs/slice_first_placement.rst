@@ -127,8 +127,9 @@ repair and legalization 195 s.
 The CI run on a clean clone of the landed commit (same RTL and flow, 8
 threads) read -0.6 ps of worst slack and -0.6 ps of TNS at placement, and
 -11.7 ps of hold before the clock tree; the whole CI run took 22 minutes.
-The 3 ps between the two runs is placement noise at the same settings; both
-lie well inside the -47 ps allowed before the first full pass.
+The flow's own run used its working files before they were committed, and
+the 3 ps between the two runs was not traced; both lie well inside the
+-47 ps allowed before the first full pass.
 
 Open
 ----
