@@ -39,7 +39,7 @@
       "+test=ready_random +ready=50 +seed=5",
       "+test=reset +gaps=10 +ready=80 +seed=6",
       "+test=jumbo +ready=90 +seed=7",
-      "+test=smoke +ready=30 +gaps=40 +seed=8"
+      "+test=corners +ready=10 +gaps=40 +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

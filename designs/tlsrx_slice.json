@@ -53,7 +53,7 @@
       "+test=ready_random +gaps=50 +seed=5",
       "+test=reset +gaps=10 +seed=6",
       "+test=jumbo",
-      "+test=smoke +gaps=60 +seed=7"
+      "+test=corners +gaps=60 +grant_gaps=90 +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -252,6 +252,10 @@ the engine and in the slice bench.
      - 9,014-byte frames of two resident flows (one decrypted in slice 3) and of non-resident ones, mixed with short packets, a 16,383-byte packet of each kind, a flow in search that gets its true headers in a jumbo frame and must not take them, packets of 2,048 and 2,049 bytes on either side of the candidate rule, and a 2,500-byte packet that ends before its payload does.
      - 2,509, 2,499, 1,704, 1,696
      - C1
+   * - ``corners``
+     - The smoke traffic, then corner cases in slice 0: records that saturate the tag count, record numbers that carry into each 16-bit part and wrap, 2,600-byte commands, bursts that fill the egress buffer ahead of a completion, bad headers in offload, a failed confirm and a split header in a segment whose payload starts at byte 1 (see the bench document). It takes the place of a second smoke run.
+     - 3,500, 3,138, 1,849, 1,501
+     - coverage
 
 Workload runs
 ~~~~~~~~~~~~~

@@ -64,6 +64,10 @@ after them (``+test=splits +gaps=20 +seed=2`` becomes ``test=splits,gaps=20,seed
      - both
      - probability of an idle cycle before an input beat, and in the slice bench before a grant
      - 0
+   * - ``+grant_gaps=<percent>``
+     - slice
+     - probability of an idle cycle before a grant, in place of ``+gaps``
+     - the ``+gaps`` value
    * - ``+reset_holdoff=<n>``
      - slice
      - idle cycles after ``rst_n`` rises before the first ingress beat
@@ -138,7 +142,7 @@ descriptor credit as well, and sends at most one beat every two cycles. The
 descriptor rides on the first beat and the tail word on the last, and both
 carry random values on the other beats. Every ``egr_ready`` pulse is queued
 with its ``egr_ready_last``. The bench grants only reported beats, at most one
-every two cycles, with random pauses under ``+gaps``.
+every two cycles, with random pauses under ``+grant_gaps`` (or ``+gaps``).
 
 .. list-table:: Slice checks
    :header-rows: 1
@@ -160,6 +164,93 @@ A beat marked ``reset_before`` is preceded by a 16-cycle reset and sent in the
 first cycle after ``rst_n`` rises, unless ``+reset_holdoff`` asks for idle
 cycles first. During a reset the bench ignores the slice's outputs and then
 restarts with full credits and no reports.
+
+Corner cases
+------------
+
+The ``corners`` vector set holds the smoke traffic and then a set of corner
+cases on slice 0, in slots that the smoke traffic leaves free (40 and 49 to
+58). There is no reset between the two parts, so every packet of the run is
+checked. The engine runs it as ``+test=corners +ready=10 +gaps=40 +seed=8`` and
+the slice bench as ``+test=corners +gaps=60 +grant_gaps=90 +seed=7``. These two
+runs take the place of the second smoke run in each list, whose traffic they
+contain. The slow output is needed for the bursts below. With ``+ready=30``
+the engine run never met a full egress buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - part
+     - traffic
+     - covers
+   * - tag count
+     - One segment with 18 TLS 1.3 records of one byte and a longer one, and one with 20 TLS 1.2 records without ciphertext and a longer one
+     - ``tags_checked`` saturating at 15, and TLS 1.2 headers at every byte of an entry, so that the header check also finds the end of an empty ciphertext
+   * - record numbers
+     - Four flows of four records whose first record numbers are 0xFFFE, 0xFFFF_FFFE, 0xFFFF_FFFF_FFFE and 2^64 - 2, in 200-byte segments
+     - the record number carrying into each of its 16-bit parts, and wrapping
+   * - long commands
+     - An install, a stale answer, a rejected command and an evict, each 2,600 bytes long
+     - commands that the slice starts before their last beat has arrived, and drops as they stream in
+   * - bursts
+     - Six rounds of three 1,500-byte packets to the free slot 40, each followed by an evict of that slot
+     - a completion that finds the egress buffer full
+   * - bad headers
+     - A header shorter than the TLS 1.2 minimum inside a segment in offload. A header with version 0x0302 whose first two bytes end the previous segment, followed by a candidate whose record ends on a header that fails too
+     - a header check failing in offload, the search restarting at the payload start when the header began in an earlier segment, and a failed confirm, all in slice 0
+
+The last corner case is a split header in a segment with a payload offset of
+1, where the first four bytes of a header that fails the check came in the
+previous segment (slot 58). The search must restart at the start of the
+payload and take the candidate 8 bytes in, which then confirms, so the status
+word must read state request (3) with ``resync_request`` set and the
+candidate's sequence. This case found a fault in the tracker, which worked out
+the header's start as its position minus the record offset in 15 bits. That
+difference wraps below zero here, so the search restarted far beyond the
+packet and the flow stayed in search. Every payload offset below the number of
+header bytes carried over failed in this way, while the usual offsets of 54 and
+66 bytes passed. The tracker now keeps the borrow of that subtraction and
+restarts the search at the payload start when it is set. The case is also
+generated on its own as the ``header_wrap`` vector set (slot 9), which both
+benches can run by name.
+
+Coverage
+--------
+
+The sign-off coverage check counts the lines and branches of the RTL over all
+runs of a bench. Adding the corner cases gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - lines before
+     - lines after
+     - branches before
+     - branches after
+   * - slice
+     - 1,146 of 1,168 (98.1%)
+     - 1,158 of 1,168 (99.1%)
+     - 546 of 561 (97.3%)
+     - 556 of 561 (99.1%)
+   * - engine
+     - 1,661 of 1,673 (99.3%)
+     - 1,663 of 1,673 (99.4%)
+     - 751 of 763 (98.4%)
+     - 758 of 763 (99.3%)
+
+Five branches stay uncovered at both levels. The default arms of the phase
+cases in ``tlsrx_scheduler`` and ``tlsrx_tracker`` serve encodings that no
+transition loads. In ``tlsrx_datapath`` the ``step_empty`` arm of the
+completed block cannot be taken, because ``complete_from_entry`` is all ones
+whenever ``step_empty`` is set (both are registered from the same
+``block_empty``). The other two datapath branches wait for operations that the
+tracker does not emit: a copy or drop that ends inside an entry (its copy and
+drop operations end on whole ingress beats), and a positional operation that is
+already finished when it is taken (it emits no empty operation). No exclusion
+is used, because an exclusion matches by line text, and the text of each of
+these lines also matches branches that are reached.
 
 Figures
 -------

@@ -177,6 +177,11 @@ class TlsStream:
         self.record_at[start] = record
         return record
 
+    def add_bytes(self, data):
+        """Append bytes that belong to no record, such as a header that fails the check."""
+        self.wire += data
+        self.plain += data
+
     def install(self, offset=0, extra=b""):
         record = self.record_at[offset]
         flags = (model.FLAG_AES256 if self.aes256 else 0) | (model.FLAG_TLS13 if self.tls13 else 0)
@@ -1487,6 +1492,122 @@ def run_jumbo(sc):
     sc.send(foreign_packet(rng, 64))
 
 
+# Corner cases on slice 0, after the smoke traffic, in slots that it leaves free
+CORNER_SLOT = 48
+CORNER_CARRIES = [0xFFFE, 0xFFFF_FFFE, 0xFFFF_FFFF_FFFE, (1 << 64) - 2]
+CORNER_COMMAND_BYTES = 2600
+CORNER_BURSTS = 6
+CORNER_PASS_SLOT = 40
+
+
+def split_bad_header(stream, confirmed):
+    """Record, then a header that fails the check (version 0x0302).
+
+    A plausible candidate after it starts a confirm, which ends at a header
+    that passes or fails the check. Returns the offset of the bad header.
+    """
+    stream.add_record(150)
+    header_at = len(stream.wire)
+    stream.add_bytes(bytes([23, 3, 2, 0, 40]) + bytes(7))
+    stream.add_bytes(fake_header(23, 40) + bytes(40))
+    if confirmed:
+        stream.add_bytes(fake_header(23, 50) + bytes(50))
+    else:
+        stream.add_bytes(bytes([0x99, 3, 3, 0, 50]) + bytes(60))
+    return header_at
+
+
+def run_corners(sc):
+    run_smoke(sc)
+    rng = sc.rng
+
+    # more than 15 tags in one segment: one-byte TLS 1.3 records, and TLS 1.2
+    # records without ciphertext, whose 29-byte stride puts headers at every
+    # byte of an entry
+    short13 = TlsStream(rng, CORNER_SLOT + 1, aes256=False, tls13=True, header_bytes=54)
+    short12 = TlsStream(rng, CORNER_SLOT + 2, aes256=True, tls13=False, header_bytes=66)
+    for _ in range(18):
+        short13.add_record(1)
+    for _ in range(20):
+        short12.add_record(0)
+    short13.add_record(300)
+    short12.add_record(300)
+    for stream in (short13, short12):
+        sc.send(stream.install(0))
+        start, end = stream.cuts()[0]
+        out = sc.send(stream.segment(start, end))
+        sc.expect_decrypted(stream, start, end, out)
+        require(len(stream.records) == out.status.tags_checked > 15 and (out.status_word >> 18) & 15 == 15,
+                "corners: tag count must saturate")
+
+    # record numbers that carry into every 16-bit part and wrap
+    for i, number in enumerate(CORNER_CARRIES):
+        stream = TlsStream(rng, CORNER_SLOT + 3 + i, aes256=i % 2 == 1, tls13=i % 2 == 0, header_bytes=54,
+                           first_number=number)
+        for _ in range(4):
+            stream.add_record(rng.randrange(40, 120))
+        sc.send(stream.install(0))
+        send_offload(sc, [(stream, s, e) for s, e in stream.cuts(limit=200)])
+
+    # commands longer than the ingress buffer, which the slice starts before their end
+    long_flow = TlsStream(rng, CORNER_SLOT + 7, aes256=True, tls13=True, header_bytes=66)
+    for _ in range(3):
+        long_flow.add_record(rng.randrange(200, 600))
+    out = sc.send(long_flow.install(0, extra=rng.randbytes(CORNER_COMMAND_BYTES - 80)))
+    require(out.status.kind == model.KIND_INSTALL, "corners: long install")
+    send_offload(sc, [(long_flow, s, e) for s, e in long_flow.cuts()])
+    out = sc.send(command_packet(model.OPCODE_ANSWER, long_flow.index, long_flow.seq(0), 1, rng,
+                                 length=CORNER_COMMAND_BYTES))
+    require(out.status.kind == model.KIND_STALE, "corners: long stale answer")
+    out = sc.send(config_packet(bytes([9, 0, long_flow.index, 0]) + rng.randbytes(CORNER_COMMAND_BYTES - 4), rng))
+    require(out.status.kind == model.KIND_REJECT, "corners: long rejected command")
+    out = sc.send(command_packet(model.OPCODE_EVICT, long_flow.index, long_flow.seq(len(long_flow.wire)), 0, rng,
+                                 length=CORNER_COMMAND_BYTES))
+    require(out.status.kind == model.KIND_EVICT, "corners: long evict")
+
+    # bursts that fill the egress buffer while the output is slow, so that the
+    # completion behind each one can find no room
+    for _ in range(CORNER_BURSTS):
+        for _ in range(3):
+            sc.send(foreign_packet(rng, 1500, flow_valid=True, flow_index=CORNER_PASS_SLOT))
+        out = sc.send(command_packet(model.OPCODE_EVICT, CORNER_PASS_SLOT, rng.getrandbits(32), 0, rng))
+        require(out.status.kind == model.KIND_EVICT and out.slice_index == 0, "corners: evict behind a burst")
+
+    # headers that fail the check in offload: inside a segment, and split across two
+    inside = TlsStream(rng, CORNER_SLOT + 8, aes256=False, tls13=False, header_bytes=54)
+    inside.add_record(200)
+    inside.add_bytes(fake_header(23, 10) + rng.randbytes(100))
+    sc.send(inside.install(0))
+    out = sc.send(inside.segment(0, len(inside.wire)))
+    require(("offload_header_bad", 229) in out.notes and out.status.state == model.SEARCH,
+            "corners: bad header in offload")
+    split = TlsStream(rng, CORNER_SLOT + 9, aes256=True, tls13=True, header_bytes=66)
+    header_at = split_bad_header(split, False)
+    sc.send(split.install(0))
+    send_offload(sc, [(split, 0, header_at + 2)])
+    out = sc.send(split.segment(header_at + 2, len(split.wire)))
+    require(("offload_header_bad", -2) in out.notes and ("confirm_failed", 55) in out.notes
+            and out.status.state == model.SEARCH, "corners: split bad header and failed confirm")
+    sc.send(foreign_packet(rng, 64))
+    run_header_wrap(sc, CORNER_SLOT + 10)
+
+
+def run_header_wrap(sc, slot=9):
+    """A header that fails the check after four of its bytes came in the previous
+    segment, in a segment whose payload starts at byte 1: the search restarts
+    at the start of the payload, takes the candidate behind the header and
+    confirms it."""
+    rng = sc.rng
+    stream = TlsStream(rng, slot, aes256=True, tls13=True, header_bytes=66)
+    header_at = split_bad_header(stream, True)
+    sc.send(stream.install(0))
+    send_offload(sc, [(stream, 0, header_at + 4)])
+    out = sc.send(offset_segment(stream, header_at + 4, len(stream.wire), bytes(1)))
+    require(("offload_header_bad", -4) in out.notes and out.status.resync_request
+            and out.status.sequence == stream.seq(header_at + 12), "header_wrap: request after a split header")
+    sc.send(foreign_packet(rng, 64))
+
+
 RUNS = {
     "smoke": (1, run_smoke),
     "workload_aes128": (2, lambda sc: run_workload(sc, False, 34)),
@@ -1499,6 +1620,8 @@ RUNS = {
     "ready_random": (9, run_ready_random),
     "reset": (10, run_reset),
     "jumbo": (11, run_jumbo),
+    "corners": (1, run_corners),
+    "header_wrap": (12, run_header_wrap),
 }
 
 

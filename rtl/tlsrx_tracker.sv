@@ -359,11 +359,12 @@ module tlsrx_tracker (
                      && record_length <= 16'd16640 && record_length >= minimum_length;
 
   // The record start stays put while a header is collected, so it is
-  // taken from the cycle before the check.
-  logic [14:0] header_start;
+  // taken from the cycle before the check. A header carried in from the
+  // previous segment starts before this one, which the borrow bit shows.
+  logic [15:0] header_start;
 
   always_ff @(posedge clk) begin
-    header_start <= position - record_offset;
+    header_start <= {1'b0, position} - {1'b0, record_offset};
   end
 
   // Segment start operation fields
@@ -743,7 +744,7 @@ module tlsrx_tracker (
           request_raised <= 1'b0;
           ct_end_pending <= 1'b0;
           record_offset  <= '0;
-          if (header_start < {7'd0, payload_offset}) begin
+          if (header_start[15] || header_start[14:0] < {7'd0, payload_offset}) begin
             search_position <= '0;
           end else begin
             search_position <= header_start[13:0] - {6'd0, payload_offset} + 14'd1;

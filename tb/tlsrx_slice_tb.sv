@@ -28,6 +28,7 @@ module tlsrx_slice_tb;
   realtime half_period;
   int seed;
   int gap_percent;
+  int grant_gap_percent;
   int reset_holdoff;
   longint cycle_limit;
 
@@ -181,6 +182,9 @@ module tlsrx_slice_tb;
     end
     if (!$value$plusargs("gaps=%d", gap_percent)) begin
       gap_percent = 0;
+    end
+    if (!$value$plusargs("grant_gaps=%d", grant_gap_percent)) begin
+      grant_gap_percent = gap_percent;
     end
     if (!$value$plusargs("reset_holdoff=%d", reset_holdoff)) begin
       reset_holdoff = 0;
@@ -529,7 +533,7 @@ module tlsrx_slice_tb;
 
     grant = 1'b0;
     if (phase != PHASE_LOW && granted < reported && cycle - last_grant_cycle >= 2) begin
-      grant = (gap_percent == 0) || ($urandom_range(99) >= gap_percent);
+      grant = (grant_gap_percent == 0) || ($urandom_range(99) >= grant_gap_percent);
     end
     if (grant) begin
       granted++;
@@ -671,8 +675,8 @@ module tlsrx_slice_tb;
     load_vectors();
     if (!failed) begin
       set_window_marks();
-      $display("%s: %0d ingress beats, %0d egress packets, seed %0d, gaps %0d%%, reset hold-off %0d, period %0.3f ns",
-               test_name, input_count, expected_packets, seed, gap_percent, reset_holdoff, period_ns);
+      $display("%s: %0d ingress beats, %0d egress packets, seed %0d, gaps %0d%%, grant gaps %0d%%, reset hold-off %0d, period %0.3f ns",
+               test_name, input_count, expected_packets, seed, gap_percent, grant_gap_percent, reset_holdoff, period_ns);
       running = 1'b1;
     end
     forever begin
