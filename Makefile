@@ -2,6 +2,7 @@
 # OpenROAD stages for the flow slice and the engine top
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 ROOT := $(abspath .)
 BUILD := build
 THREADS := 8
@@ -29,16 +30,44 @@ $(BUILD)/$(1)/$(3): $(BUILD)/$(1)/$(4) flow/$(2).tcl flow/$(1).tcl $(FLOW_COMMON
 	tail -1 $(BUILD)/$(1)/$(2).log
 endef
 
+# GDS from the final DEF, the kit's cell layouts and any hardened block's.
+# The macros of the kit have no layout, so their cells stay empty. The
+# technology file's LEF paths count from the DEF's folder.
+KIT := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+define gds_rule
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
+	  --lef-files $(2) --reference-dir $(BUILD)/$(1)
+	cd $(BUILD)/$(1) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def -rd in_files="$(3)" \
+	  -rd seal_file= -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
+	  || (tail -20 gds.log; false)
+	grep -E "ERROR|WARNING" $(BUILD)/$(1)/gds.log | head
+endef
+
+# Views of a routed level: abstract LEF, and Liberty for each corner, each
+# written in a session with that corner alone and timed from the functional
+# SDC without its driving cell.
+define views_rule
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+	grep -v set_driving_cell constraints/$(1)_func.sdc > $(BUILD)/$(1)/views.sdc
+	for corner in slow typical fast; do \
+	  (cd $(BUILD)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner openroad -exit -no_init \
+	    $(ROOT)/flow/abstract.tcl > abstract_$$$$corner.log 2>&1) || { tail -20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
 SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tlsrx_slice.json"))["files"]))')
 ENGINE_RTL := $(wildcard rtl/*.sv)
 FLOW_COMMON := flow/kit.tcl flow/outline.tcl flow/checks.tcl flow/place_common.tcl flow/scan_insert.tcl flow/netlist_query.tcl
 SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
-.PHONY: all vectors model model-test bench synth-slice place-slice abstract-slice synth-engine place-engine early \
+.PHONY: all handoff own-checks utilization scan-shift four-state vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
   check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff clean
 
-all: place-engine
+all: handoff
 
 # reference model and vectors
 vectors:
@@ -67,16 +96,16 @@ $(eval $(call stage_rule,tlsrx_slice,place_global,3_1_global.odb,2_3_scan.odb))
 $(eval $(call stage_rule,tlsrx_slice,scan_stitch,3_2_stitched.odb,3_1_global.odb))
 $(eval $(call stage_rule,tlsrx_slice,place_detail,3_3_place.odb,3_2_stitched.odb))
 
+$(eval $(call stage_rule,tlsrx_slice,cts,4_1_cts.odb,3_3_place.odb))
+$(eval $(call stage_rule,tlsrx_slice,route_global,5_1_grt.odb,4_1_cts.odb))
+$(eval $(call stage_rule,tlsrx_slice,route_detail,5_2_route.odb,5_1_grt.odb))
+$(eval $(call stage_rule,tlsrx_slice,finish,final.odb,5_2_route.odb))
+$(eval $(call views_rule,tlsrx_slice))
+$(eval $(call gds_rule,tlsrx_slice,$(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef,$(CELL_GDS)))
+
 place-slice: $(BUILD)/tlsrx_slice/3_3_place.odb
 
-# Views of the placed slice for the top, one corner a session, timed from the
-# functional SDC without its driving cell.
-$(BUILD)/tlsrx_slice/tlsrx_slice.lef: $(BUILD)/tlsrx_slice/3_3_place.odb flow/abstract.tcl
-	grep -v set_driving_cell constraints/tlsrx_slice_func.sdc > $(BUILD)/tlsrx_slice/views.sdc
-	for corner in slow typical fast; do \
-	  (cd $(BUILD)/tlsrx_slice && LEVEL=tlsrx_slice VIEW_CORNER=$$corner openroad -exit -no_init -threads $(THREADS) \
-	    $(ROOT)/flow/abstract.tcl > abstract_$$corner.log 2>&1) || { tail -20 $(BUILD)/tlsrx_slice/abstract_$$corner.log; exit 1; }; \
-	done
+route-slice: $(BUILD)/tlsrx_slice/final.gds
 
 abstract-slice: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
 
@@ -92,9 +121,18 @@ $(eval $(call stage_rule,tlsrx_engine,scan,2_3_scan.odb,2_2_power.odb))
 $(eval $(call stage_rule,tlsrx_engine,place_global,3_1_global.odb,2_3_scan.odb))
 $(eval $(call stage_rule,tlsrx_engine,scan_stitch,3_2_stitched.odb,3_1_global.odb))
 $(eval $(call stage_rule,tlsrx_engine,place_detail,3_3_place.odb,3_2_stitched.odb))
+$(eval $(call stage_rule,tlsrx_engine,cts,4_1_cts.odb,3_3_place.odb))
+$(eval $(call stage_rule,tlsrx_engine,route_global,5_1_grt.odb,4_1_cts.odb))
+$(eval $(call stage_rule,tlsrx_engine,route_detail,5_2_route.odb,5_1_grt.odb))
+$(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_2_route.odb))
+$(eval $(call views_rule,tlsrx_engine))
+$(eval $(call gds_rule,tlsrx_engine,$(CELL_LEFS) $(BUILD)/tlsrx_slice/tlsrx_slice.lef,$(CELL_GDS) $(ROOT)/$(BUILD)/tlsrx_slice/final.gds))
 $(BUILD)/tlsrx_engine/2_1_floorplan.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+$(BUILD)/tlsrx_engine/4_1_cts.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
 
 place-engine: $(BUILD)/tlsrx_engine/3_3_place.odb
+
+route-engine: $(BUILD)/tlsrx_engine/final.gds
 
 # checks on the placed databases
 early: $(BUILD)/tlsrx_slice/3_3_place.odb $(BUILD)/tlsrx_engine/synth.v
@@ -112,10 +150,10 @@ ci:
 ci-model: model-test vectors
 
 ci-bench-slice: vectors
-	signoff run signoff/tlsrx_slice.toml -j 4 --only lock,design,bench,mutants
+	signoff run signoff/tlsrx_slice.toml -j 4 --only lock,design,bench,mutants,coverage
 
 ci-bench-engine: vectors
-	signoff run signoff/tlsrx_engine.toml -j 4 --only lock,design,bench,mutants
+	signoff run signoff/tlsrx_engine.toml -j 4 --only lock,design,bench,mutants,coverage
 
 ci-early-slice: $(BUILD)/tlsrx_slice/3_3_place.odb
 	signoff run signoff/tlsrx_slice.toml --early $(BUILD)/tlsrx_slice/3_3_place.odb
@@ -125,9 +163,54 @@ ci-early-engine: $(BUILD)/tlsrx_engine/synth.v
 
 ci-floorplan: check-floorplan
 
-signoff:
+# Hand-off views of both levels in one folder: GDS, abstract LEF, Liberty
+# at SS, TT and FF, netlist, SPEF and the SDC of each mode.
+HANDOFF := $(BUILD)/handoff
+LEVELS := tlsrx_slice tlsrx_engine
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef)
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typical,fast}.lib $(HANDOFF)/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	done
+	ls -l $(HANDOFF)
+
+# Full sign-off of both levels, the slice first since the engine reads its
+# run, then the project's own checks on the routed databases. Every check
+# runs to its end, and any failure fails the target.
+REPORTS := $(BUILD)/reports
+signoff: handoff
 	signoff run signoff/tlsrx_slice.toml
 	signoff run signoff/tlsrx_engine.toml
+	$(MAKE) -k own-checks
+
+own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state
+
+rules-tlsrx_slice rules-tlsrx_engine: rules-%:
+	mkdir -p $(REPORTS)
+	ODB=$(BUILD)/$*/final.odb LEVEL=$* RESERVED_LAYER=$(if $(filter tlsrx_slice,$*),6,7) REPORT_DIR=$(REPORTS) \
+	  openroad -exit -no_init scripts/rule_reports.tcl > $(REPORTS)/$*.rules.log 2>&1; status=$$?; tail -4 $(REPORTS)/$*.rules.log; exit $$status
+
+hold-buffers-tlsrx_slice hold-buffers-tlsrx_engine: hold-buffers-%:
+	ODB=$(BUILD)/$*/final.odb openroad -exit -no_init scripts/hold_buffer_area.tcl 2>&1 | grep -E "PASS|FAIL|hold buffers" | tee $(REPORTS)/$*.hold_buffers.rpt
+	grep -q PASS $(REPORTS)/$*.hold_buffers.rpt
+
+vt-mix-tlsrx_slice vt-mix-tlsrx_engine: vt-mix-%:
+	python3 scripts/vt_mix.py $(BUILD)/$*/final.odb | tee $(REPORTS)/$*.vt_mix.rpt
+
+utilization:
+	ODB=$(BUILD)/tlsrx_slice/final.odb openroad -exit -no_init scripts/utilization.tcl 2>&1 | grep -E "PASS|FAIL|util" | tee $(REPORTS)/tlsrx_slice.utilization.rpt
+	grep -q PASS $(REPORTS)/tlsrx_slice.utilization.rpt
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py --top tlsrx_engine --work $(BUILD)/scan_shift $(BUILD)/tlsrx_engine/final.v $(BUILD)/tlsrx_slice/final.v \
+	  | tee $(REPORTS)/scan_shift.rpt
+
+four-state:
+	python3 scripts/four_state_sim.py --work $(BUILD)/four_state | tee $(REPORTS)/four_state.rpt
 
 clean:
 	rm -rf $(BUILD)/tlsrx_slice $(BUILD)/tlsrx_engine $(BUILD)/vectors

@@ -4,7 +4,7 @@ set kit $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file dirname [info script]]/..]
 
 # a fixed thread count, so that runs repeat exactly
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Vt flavours in order of preference; the first gives flops and clock buffers.
 if {![info exists flow_vts]} { set flow_vts {L R} }

@@ -143,11 +143,35 @@ set placed [concat $ingress_pins $egress_pins $scan_pins clk]
 set ports [pin_names $block *]
 if {[lsort $placed] ne [lsort $ports]} { error "pin groups differ from the ports: [llength $placed] placed, [llength $ports] ports" }
 
-proc place_pin_row {names start step layers} {
+# No pin sits under a segment buffer macro on the spine edge: its nets would
+# have only the strip below the core to run along, and they overflowed there.
+set blocked {}
+foreach inst [concat $ingress $egress] {
+  set box [$inst getBBox]
+  lappend blocked [list [expr {[$box xMin] / double($dbu) - $macro_halo - $pin_keepout}] \
+    [expr {[$box xMax] / double($dbu) + $macro_halo + $pin_keepout}]]
+}
+
+# positions along the edge from x, one step at a time toward the east (+1)
+# or the west (-1), skipping the macros
+proc free_positions {x direction count} {
+  set positions {}
+  while {[llength $positions] < $count} {
+    set free 1
+    foreach span $::blocked {
+      if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set free 0 }
+    }
+    if {$free} { lappend positions $x }
+    set x [expr {$x + $direction * $::pin_step}]
+    if {$x < 0 || $x > $::slice_width} { error "the spine edge is too short for the pins" }
+  }
+  return [expr {$direction > 0 ? $positions : [lreverse $positions]}]
+}
+
+proc place_pin_row {names positions layers} {
   set index 0
-  foreach name $names {
+  foreach name $names x $positions {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set x [expr {$start + $index * $step}]
     # snap to the layer's track: M3 on 0.036 from 0.009, M5 on 0.048 from 0.012
     set offset [expr {$layer eq "M3" ? 0.009 : 0.012}]
     set pitch [expr {$layer eq "M3" ? 0.036 : 0.048}]
@@ -156,14 +180,18 @@ proc place_pin_row {names start step layers} {
     incr index
   }
 }
-set ingress_end [expr {1.0 + [llength $ingress_pins] * $pin_step}]
-set egress_start [expr {$slice_width - 1.0 - [llength $egress_pins] * $pin_step}]
+set ingress_positions [free_positions 1.0 1 [llength $ingress_pins]]
+set egress_positions [free_positions [expr {$slice_width - 1.0}] -1 [llength $egress_pins]]
+set ingress_end [lindex $ingress_positions end]
+set egress_start [lindex $egress_positions 0]
 set middle [expr {($ingress_end + $egress_start) / 2}]
 if {$egress_start - $ingress_end < ([llength $scan_pins] + 4) * $pin_step} { error "the spine edge is too short for the pins" }
-place_pin_row $ingress_pins 1.0 $pin_step $pin_layers
-place_pin_row $egress_pins $egress_start $pin_step $pin_layers
-place_pin_row [list clk] $middle $pin_step {M5}
-place_pin_row $scan_pins [expr {$middle - ([llength $scan_pins] + 2) * $pin_step}] $pin_step $pin_layers
+place_pin_row $ingress_pins $ingress_positions $pin_layers
+place_pin_row $egress_pins $egress_positions $pin_layers
+place_pin_row [list clk] [free_positions $middle 1 1] {M5}
+place_pin_row $scan_pins [free_positions [expr {$middle - ([llength $scan_pins] + 2) * $pin_step}] 1 [llength $scan_pins]] $pin_layers
+puts [format "pins: ingress %.2f to %.2f um, egress %.2f to %.2f um, clock at %.2f um" [lindex $ingress_positions 0] $ingress_end \
+  $egress_start [lindex $egress_positions end] $middle]
 
 # reserved tracks, blocked over the whole slice
 set grid [$block findTrackGrid $m6]

@@ -50,3 +50,18 @@ proc pin_edge {name} {
   if {[string match s_axis* $name] || $name in {clk rst_n scan_en} || [string match scan_in* $name]} { return west }
   return east
 }
+
+# clock tree: a trunk along the spine from the west pin, balanced against
+# the latency that the slices' timing views give at their clock pins
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set setup_margin 5
+set hold_margin 5
+
+# routing
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
+
+# fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -16,7 +16,7 @@ set sdc_files [dict create func $root/constraints/tlsrx_slice_func.sdc shift $ro
 # tree and repair have added their cells; the slice's shape gives the engine
 # its 2:1 outline
 set target_utilization 0.56
-set cell_growth 1.25
+set cell_growth 1.28
 set height_step 0.256
 set width_step 0.432
 set macro_halo 2.16
@@ -56,3 +56,18 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* IC
 set utilization_window 0.10
 set hardened_blocks {}
 proc pin_edge {name} { return south }
+
+# clock tree, from the pin at the middle of the spine edge
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+set setup_margin 5
+set hold_margin 5
+
+# routing: the global router does not count the reserved M6 tracks as
+# blocked, so M6 loses a quarter of its capacity here
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.25}
+
+# fill
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,111 @@
+# Both levels: clock tree, then timing repair against the propagated clock
+
+source [file dirname [info script]]/$::env(LEVEL).tcl
+source $root/flow/kit.tcl
+source $root/flow/place_common.tcl
+source $root/flow/checks.tcl
+read_db $build/3_3_place.odb
+set_wire_estimates
+read_sdc_strictly [dict get $sdc_files func]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers that they talk to. Their clock pins leave the
+# clock net here and join the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $hardened_blocks} {
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "macro clock pins off the tree: [llength $macro_clocks]"
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -repair_clock_nets
+
+# Each macro gets a leaf buffer of its own, beside the register leaf
+# nearest to its clock pins and driven from the same branch, so that it is
+# clocked with the registers that it talks to. Its pins are too heavy to
+# hang on a register leaf: two of them doubled one leaf's load.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
+  lappend leaves [list $inst {*}[$inst getLocation]]
+}
+if {[llength $macro_clocks] && ![llength $leaves]} { error "no leaf buffer of the register tree found" }
+set macro_pins {}
+foreach iterm $macro_clocks {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+dict for {macro pins} $macro_pins {
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf inst lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set branch ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal]} { set branch [$iterm getNet] }
+  }
+  set name [string map {. _ / _} [$macro getName]]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  lassign [$best getLocation] lx ly
+  $buffer setLocation [expr {round($lx + 0.8 * ($x - $lx))}] [expr {round($ly + 0.8 * ($y - $ly))}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $branch }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  foreach iterm $pins { $iterm connect $net }
+  puts [format "%s: %d clock pins on %s, from the branch of %s, %.1f um away" [$macro getName] [llength $pins] \
+    [$buffer getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# From here the port budgets follow the tree's mean register latency.
+set ::clock_tree_built 1
+read_sdc_strictly [dict get $sdc_files func]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_placed_timing tree
+write_db $build/4_0_tree.odb
+if {[info exists ::env(TREE_ONLY)]} { exit }
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent 20
+report_placed_timing repaired
+
+pad_cells $block $padding_pin_count
+detailed_placement
+check_placement -verbose
+global_connect
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+report_placed_timing placed
+report_clock_skew
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay min -scenes fast -digits 1
+write_db $build/4_1_cts.odb
