@@ -128,7 +128,7 @@ $(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_2_route.odb))
 $(eval $(call views_rule,tlsrx_engine))
 $(eval $(call gds_rule,tlsrx_engine,$(CELL_LEFS) $(BUILD)/tlsrx_slice/tlsrx_slice.lef,$(CELL_GDS) $(ROOT)/$(BUILD)/tlsrx_slice/final.gds))
 $(BUILD)/tlsrx_engine/2_1_floorplan.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
-$(BUILD)/tlsrx_engine/4_1_cts.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+$(BUILD)/tlsrx_engine/4_1_cts.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef flow/slice_trunk.tcl
 
 place-engine: $(BUILD)/tlsrx_engine/3_3_place.odb
 

@@ -47,6 +47,11 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# The chains' last flops hold functional state in this mode, which nothing
+# outside reads while scan_en is low, so their way to the east edge has no
+# setup check here. Mode shift times it, and the hold check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # With scan_en held low the scan inputs of the slices' first flops are
 # inert, and the slices' views keep only their setup arcs, so the wires from
 # the west edge to the far columns are not timed in this mode. Mode shift

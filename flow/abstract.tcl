@@ -23,4 +23,10 @@ if {[info exists ::env(VIEW_SOURCE)]} {
 write_timing_model -scene $::env(VIEW_CORNER) $build/${design}_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
+
+  # the mean register latency behind the clock pin, which the top's tree
+  # must match
+  set latency [open $build/${design}_latency.txt w]
+  puts $latency [format %.1f [mean_clock_arrival clk slow]]
+  close $latency
 }

@@ -17,20 +17,49 @@ set_dont_use $dont_use_cells
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers that they talk to. Their clock pins leave the
 # clock net here and join the register tree once it is built.
+# Placement repair may have buffered the clock net as a long wire. Those
+# buffers go, so that the tree starts at the pin.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_clocks {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $hardened_blocks} {
-    lappend macro_clocks $iterm
-    $iterm disconnect
+set placement_buffers {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend placement_buffers [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+    }
   }
 }
-puts "macro clock pins off the tree: [llength $macro_clocks]"
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+puts "placement buffers removed from the clock net: [llength $placement_buffers]"
 
+# The engine's slices leave it too: they get a trunk of their own below.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clocks {}
+set block_clocks {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] in $hardened_blocks} {
+    lappend block_clocks $iterm
+  } else {
+    lappend macro_clocks $iterm
+  }
+  $iterm disconnect
+}
+puts "macro clock pins off the tree: [llength $macro_clocks], hardened blocks: [llength $block_clocks]"
+
+# No wider rule on the upper clock nets: the global router gave it up net by
+# net under congestion, each time with another 50 rounds.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -repair_clock_nets -apply_ndr none
 
 # Each macro gets a leaf buffer of its own, beside the register leaf
 # nearest to its clock pins and driven from the same branch, so that it is
@@ -82,6 +111,10 @@ dict for {macro pins} $macro_pins {
 
 # From here the port budgets follow the tree's mean register latency.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+if {[llength $block_clocks]} {
+  source $root/flow/slice_trunk.tcl
+}
 read_sdc_strictly [dict get $sdc_files func]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

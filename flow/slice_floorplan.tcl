@@ -110,10 +110,13 @@ foreach inst $egress {
 }
 
 # key SRAMs in the west column, state SRAMs in the east column, stacked from
-# the far edge down toward the segment buffers
+# the far edge down toward the segment buffers. Each sits on a multiple of
+# 2.16 um, which is whole rows and whole M4 tracks: the SRAMs' M4 pins lie on
+# the track grid only then, and the router found no access to pins between
+# tracks.
 set y [expr {$slice_height - $sram_height}]
 foreach west $key east $state {
-  set y [expr {floor($y / 0.27) * 0.27}]
+  set y [expr {floor($y / 2.16) * 2.16}]
   place_at $west 0.0 $y MY
   place_at $east [expr {$slice_width - $sram_width}] $y R0
   set y [expr {$y - $sram_height}]

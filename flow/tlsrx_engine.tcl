@@ -51,8 +51,8 @@ proc pin_edge {name} {
   return east
 }
 
-# clock tree: a trunk along the spine from the west pin, balanced against
-# the latency that the slices' timing views give at their clock pins
+# clock tree: the register tree from the west pin, with the slices tapped
+# off it early by the latency that their timing views give
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -65,3 +65,12 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
 
 # fill
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# the slices' clock taps off the register tree
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_reach 250.0
+set trunk_step 60.0
+set trunk_delay_per_um 0.6
+set tap_delay 30.0
+set pad_buffer BUFx4_ASAP7_75t_L
+set pad_delay 25.0
