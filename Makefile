@@ -64,7 +64,7 @@ FLOW_COMMON := flow/kit.tcl flow/outline.tcl flow/checks.tcl flow/place_common.t
 SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
-.PHONY: all handoff own-checks utilization scan-shift four-state vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
+.PHONY: all handoff own-checks utilization scan-shift four-state flat-timing vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
   check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff clean
 
 all: handoff
@@ -187,7 +187,17 @@ signoff: handoff
 	signoff run signoff/tlsrx_engine.toml
 	$(MAKE) -k own-checks
 
-own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state
+own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing
+
+# Flat timing and the clock across the hierarchy, from both levels' sign-off
+# runs, one session for each mode and corner.
+FLAT_RUNS := func-SS func-FF shift-SS shift-FF
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+
+$(addprefix flat-,$(FLAT_RUNS)): flat-%:
+	mkdir -p $(REPORTS)
+	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	  > $(REPORTS)/flat_$*.log 2>&1; status=$$?; grep -E "^(PASS|FAIL)" $(REPORTS)/flat_$*.log; exit $$status
 
 rules-tlsrx_slice rules-tlsrx_engine: rules-%:
 	mkdir -p $(REPORTS)

@@ -128,11 +128,14 @@ covers it. Run names are those of the engine bench (``+test=NAME``).
        628 um from the clock entry lose their insertion delay from the 445 ps
        output budget, and the receive inputs need about that much hold delay.
      - serious
-     - Latency targets for the trunk and the slice are set before the slice is
-       hardened and the port registers sit at the pins (see the specification,
-       Clocking).
-     - placed and routed timing of the port paths (open until clock tree
-       synthesis)
+     - The port budgets count from the mean register arrival (the sign-off's
+       convention), so the insertion delay no longer comes out of them, and the
+       port registers must be clocked within 30 ps of that mean (see the
+       specification, Clocking). The first latency targets (150 ps at the east
+       pins, 200 ps in the slice) cannot be met from a west clock pin and stay
+       as recorded figures.
+     - the sign-off's clocks check on the routed engine, and the flat clock
+       report
 
 Changes to the plan from this review and their own check: the receive sideband
 grew from 51 to 67 bits (C2), the slice interface gained ready reports (C3), and

@@ -216,20 +216,33 @@ cycles, which the engine must pass without backpressure.
 Clocking
 --------
 
-There is one functional clock. The engine builds a trunk along the spine and
-drives each slice's clock pin, at the middle of the slice's spine-facing edge;
-the slice builds its own tree. The engine's tree is balanced against the slice
-latency that the slice's timing view reports, and skew across the hierarchy is
-at most 100 ps.
+There is one functional clock. Each level builds its own tree. In the slice
+the tree starts at the clock pin in the middle of the spine-facing edge, and
+each SRAM gets a leaf buffer of its own, driven from the branch of its nearest
+register leaf, so that it is clocked with the registers that it talks to. The
+slice's timing view gives the mean latency from its pin to its registers.
 
-The port budgets count from the clock port. An ``m_axis`` output has 943 - 470
-- 28 = 445 ps for clock insertion, clock-to-output and the output buffer, and
-``m_axis_tready`` has the same 445 ps to reach the output register's enable.
-The ``s_axis`` inputs have 943 - 425 - 28 = 490 ps of setup budget, and with a
-minimum input delay of 0 they need hold delay equal to the insertion delay of
-their registers. Both sets of port registers sit at their pins, and the trunk
-reaches them early; the insertion delay at the east pins is targeted at 150 ps
-or less, and the slice's own latency at 200 ps or less.
+At the top the register tree starts at the clock pin on the west edge. Each
+column's two slices hang on a tap buffer that branches off the register tree
+near the column, at the latest tree buffer that is still early enough for the
+tap and the slice latency behind it. Padding buffers ahead of the tap bring
+the slices' registers to the top's mean register latency. The slices and the
+top's registers so share the clock path down to the branch point, and the
+derates on that part cancel in every crossing. Skew across the hierarchy is at
+most 100 ps, measured on flat timing.
+
+The port budgets count from the mean clock arrival at the registers, so the
+insertion delay does not come out of them. An ``m_axis`` output has
+943 - 470 - 28 = 445 ps from that arrival for clock-to-output and the output
+buffer, and ``m_axis_tready`` has the same 445 ps to reach the output register's
+enable. The ``s_axis`` inputs have 943 - 425 - 28 = 490 ps of setup budget, and
+with a minimum input delay of 0 they need as much hold delay as their
+registers' clock is late against the mean. Port registers therefore must be
+clocked within 30 ps of the mean. The clock enters at the west edge and must
+cross about 650 um of spine, at about 0.6 ps per um with buffers on M5, so the
+top's registers cannot be reached within the 150 ps that was first planned for
+the east pins. That target and the 200 ps planned inside the slice are kept as
+figures in the run records.
 
 Reset
 -----
@@ -323,3 +336,14 @@ Manufacturability rules
      - every fourth M6 track in a slice and every fourth M7 track at the top is kept free of all metal by routing blockages, counted from the first track of the layer's grid in that level's die
 
 Each level's routed database gets a report for each rule.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cf3c05d``, the first full pass through layout.
+The last change before it came from a failing test: a record header that fails
+the check after some of its bytes arrived in the previous segment, in a segment
+whose payload starts before that many bytes, made the tracker restart its
+search beyond the packet. From the freeze on, CI also runs the coverage check,
+and every RTL change needs a reason from a report, a review or a failing test,
+which its commit message names.

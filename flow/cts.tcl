@@ -13,6 +13,7 @@ set_false_path -from [get_ports scan_en]
 set block [ord::get_db_block]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
+if {[info exists hold_cells]} { unset_dont_use $hold_cells }
 
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers that they talk to. Their clock pins leave the
@@ -126,7 +127,7 @@ write_db $build/4_0_tree.odb
 if {[info exists ::env(TREE_ONLY)]} { exit }
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_placed_timing repaired
 
 pad_cells $block $padding_pin_count

@@ -98,18 +98,26 @@ set placed [concat $receive_pins $transmit_pins $scan_inputs $scan_outputs clk]
 set ports [pin_names $block *]
 if {[lsort $placed] ne [lsort $ports]} { error "pin groups differ from the ports: [llength $placed] placed, [llength $ports] ports" }
 
+# The receive pins spread beyond the spine's height into the end strip beside
+# the slices: packed into the spine's 48 um, they and the scan inputs
+# overflowed the global routes at the west end. The scan ports sit beyond the
+# stream ports on both edges.
 set spine_middle [expr {$slice_height + $spine_height / 2}]
-foreach {names x} [list $receive_pins 0.0 $transmit_pins $die_width] {
-  set span [expr {([llength $names] + 1) * $pin_step}]
-  if {$span > $spine_height} { error "[llength $names] pins do not fit the spine's height" }
-  place_pin_column $names $x [expr {$spine_middle - $span / 2}] $pin_step $pin_layers
+foreach {names x step} [list $receive_pins 0.0 $receive_pin_step $transmit_pins $die_width $pin_step] {
+  set span [expr {([llength $names] + 1) * $step}]
+  if {$span > $die_height / 2} { error "[llength $names] pins do not fit the edge" }
+  place_pin_column $names $x [expr {$spine_middle - $span / 2}] $step $pin_layers
+  dict set stream_span $x $span
 }
-place_pin_column [list clk] 0.0 [expr {$spine_middle + ([llength $receive_pins] / 2 + 2) * $pin_step}] $pin_step {M6}
+# the clock between the two receive pins nearest the middle
+set receive_start [expr {$spine_middle - [dict get $stream_span 0.0] / 2}]
+place_pin_column [list clk] 0.0 [expr {$receive_start + ([llength $receive_pins] / 2 + 0.5) * $receive_pin_step}] $pin_step {M6}
 
-foreach {names x} [list $scan_inputs 0.0 $scan_outputs $die_width] {
+foreach {names x step} [list $scan_inputs 0.0 $receive_pin_step $scan_outputs $die_width $pin_step] {
   set half [expr {[llength $names] / 2}]
-  place_pin_column [lrange $names 0 [expr {$half - 1}]] $x [expr {$slice_height - 2.0 - $half * $pin_step}] $pin_step $pin_layers
-  place_pin_column [lrange $names $half end] $x [expr {$north_y + 2.0}] $pin_step $pin_layers
+  set reach [expr {[dict get $stream_span $x] / 2 + 2.0}]
+  place_pin_column [lrange $names 0 [expr {$half - 1}]] $x [expr {$spine_middle - $reach - $half * $step}] $step $pin_layers
+  place_pin_column [lrange $names $half end] $x [expr {$spine_middle + $reach}] $step $pin_layers
 }
 
 # reserved tracks, blocked over the whole die

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+if {[info exists hold_cells]} { unset_dont_use $hold_cells }
 
 # Clock nets take M5 and up only; the lower layers carry their pin access.
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -34,7 +35,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

@@ -21,6 +21,7 @@ set macro_halo 1.08
 # pins: stream ports over the spine's height, scan ports beside them
 set pin_layers {M4 M6}
 set pin_step 0.12
+set receive_pin_step 0.24
 set pin_keepout 1.08
 
 # every fourth M7 track stays free for the NIC's buses
@@ -60,11 +61,21 @@ set clock_cluster_diameter 50
 set setup_margin 5
 set hold_margin 5
 
+# The top's crossings to the slices share little of the clock path, so the
+# derates leave many of them short of hold. The kit's delay cells give that
+# delay in fewer cells than buffers do.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 40
+
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
 
 # fill
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour takes fillers of its own implant, so both sets are listed.
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
 
 # the slices' clock taps off the register tree
 set tap_buffer BUFx12f_ASAP7_75t_L

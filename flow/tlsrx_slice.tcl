@@ -64,10 +64,15 @@ set clock_cluster_size 20
 set clock_cluster_diameter 50
 set setup_margin 5
 set hold_margin 5
+set hold_buffer_percent 20
 
 # routing: the global router does not count the reserved M6 tracks as
 # blocked, so M6 loses a quarter of its capacity here
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.25}
 
 # fill
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour takes fillers of its own implant, so both sets are listed.
+set fill_cells {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}

@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Figures are from the project's
 own flow reports at the stage reached. WNS and TNS are setup at the SS corner
-with 5% derate and 28 ps uncertainty, ideal clocks and placement parasitics;
-hold is at the FF corner before the clock tree. Timing on the SRAM macros
+with 5% derate and 28 ps uncertainty, hold is at the FF corner. Up to
+placement the clocks are ideal and the parasitics come from placement; from
+the clock tree on the clocks are propagated, and from global routing on the
+parasitics come from the global routes. Timing on the SRAM macros
 rests on their typical-only view with a 10% derate, so every figure here is an
 estimate.
 
@@ -91,3 +93,43 @@ estimate.
      - not routed
      - 52,172 cells placed
      - slice_first_placement.rst
+   * - slice routing, run 1 (pins along the whole spine edge)
+     - tlsrx_slice
+     - global route, stopped (GRT-0116)
+     - +5.0 (tree)
+     - 0.0
+     - +0.5 (tree)
+     - 226 edges, all under the segment buffer macros
+     - not routed
+     - 9,172 (63,885 cells and taps)
+     - slice_first_route.rst
+   * - slice routing, run 2 (pins clear of the macros)
+     - tlsrx_slice
+     - detailed route, stopped (DRT-0255)
+     - -2.9 (global routes)
+     - -2.9
+     - +1.8
+     - 0
+     - not routed
+     - not recorded
+     - slice_first_route.rst
+   * - engine clock tree on early slice views, slices as macro sinks
+     - tlsrx_engine
+     - clock tree, stopped (RSZ-0060)
+     - -284.3
+     - not recorded
+     - -154.7
+     - not routed
+     - not routed
+     - not recorded
+     - engine_first_route.rst
+   * - engine on early slice views, slices tapped off the register tree
+     - tlsrx_engine
+     - global route, stopped (GRT-0116)
+     - +4.8 (tree)
+     - 0.0
+     - +2.2 (tree)
+     - 663 edges, 297 of 322 tiles at the west pins
+     - not routed
+     - 6,441 (hold cells 12.9%)
+     - engine_first_route.rst

@@ -1,6 +1,7 @@
 # usage: ODB=db.odb BOXES=out.txt openroad -exit -no_init scripts/layout_boxes.tcl
 # Writes the die and one line per placed instance: group x0 y0 x1 y1 (um).
-# The group is the instance's first hierarchy level, or "macro" for blocks.
+# The group is the instance's first hierarchy level, "macro" for blocks, or
+# "clock" and "hold" for the clock tree's and hold repair's buffers.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -15,6 +16,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set group macro
+  } elseif {[regexp {^(clkbuf|clktap|clkpad|clktrunk|clkdelay|delaybuf)} $name]} {
+    set group clock
+  } elseif {[regexp {^hold[0-9]+$} $name]} {
+    set group hold
   } elseif {[regexp {^([^./]+)[./]} $name -> first]} {
     set group $first
   } else {

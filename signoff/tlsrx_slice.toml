@@ -33,6 +33,16 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["ing_keep"]
+reason = "the keep of every ingress beat follows from the byte count in the packet's tail word, so the slice does not read ing_keep"
+
+[[allow]]
+what = "constant_output"
+names = ["egr_keep[0]"]
+reason = "every egress beat holds at least its first byte, so its first keep bit is always set"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
