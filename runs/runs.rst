@@ -113,6 +113,16 @@ estimate.
      - not routed
      - not recorded
      - slice_first_route.rst
+   * - slice routing, run 3 (SRAMs on the M4 grid)
+     - tlsrx_slice
+     - GDS and full sign-off run
+     - -25.8 (extracted)
+     - -0.149
+     - -6.6 (extracted)
+     - 0
+     - 0 from the router; 2 M5.AUX.3 markers and 13 pin shorts in sign-off
+     - 9,096 (61,266 logic cells)
+     - slice_first_route.rst
    * - engine clock tree on early slice views, slices as macro sinks
      - tlsrx_engine
      - clock tree, stopped (RSZ-0060)

@@ -39,6 +39,11 @@ names = ["ing_keep"]
 reason = "the keep of every ingress beat follows from the byte count in the packet's tail word, so the slice does not read ing_keep"
 
 [[allow]]
+what = "unread_input"
+names = ["ing_tail[14]", "ing_tail[15]"]
+reason = "packets are at most 16,383 bytes long, so the top two bits of the tail's 16-bit byte count are always zero"
+
+[[allow]]
 what = "constant_output"
 names = ["egr_keep[0]"]
 reason = "every egress beat holds at least its first byte, so its first keep bit is always set"

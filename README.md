@@ -7,50 +7,59 @@ engine (`tlsrx_engine`) holds six identical flow slices (`tlsrx_slice`, 64
 resident flows each, hardened once) in two rows of three, with the shared
 parser, header search, steer and merge on a spine between the rows.
 
-![Engine after placement: six slices (grey) in two rows, the top logic on the spine](runs/tlsrx_engine_placed.png)
+![The routed slice: SRAM and segment buffer macros (grey), logic by unit, clock tree and hold buffers](runs/tlsrx_slice_routed.png)
 
-The design is not signed off. Both levels are synthesized and placed at the
-specification's clock; clock trees, routing, GDS and the full sign-off run are
-the next work.
+The design is not signed off. The RTL is frozen. The slice is routed to GDS
+with no DRC left by the router, and its full sign-off run is open on the
+misses listed below. The engine top is routed on early slice views, and its
+full sign-off run is the next work.
 
 ## Targets and results
 
-Figures come from commit `95e2d30` (RTL, flow and vectors) unless a row says otherwise. Timing is placed
-timing at SS with ideal clocks, 5% OCV and 28 ps setup uncertainty; it rests
-on the SRAMs' typical-only Liberty with a 10% derate and is an estimate.
+Figures come from commit `8078584` (RTL frozen at `cf3c05d`, flow and
+vectors) unless a row says otherwise. The slice figures come from its routed
+database and the sign-off tool's full run on it (`signoff run
+signoff/tlsrx_slice.toml`); the engine's come from its routing on early slice
+views (runs/engine_first_route.rst). Timing on the SRAM macros rests on their
+typical-only Liberty with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps; placed worst setup slack no worse than -47 ps | -0.6 ps, TNS -0.6 ps (clean-clone CI run of 95e2d30; +2.4 ps in the flow's own run of the same RTL) | runs/slice_first_placement.rst |
-| core clock, engine | as above | +1.0 ps, TNS 0, with the views of the slice run at +2.4 ps | runs/engine_first_placement.rst |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup -25.8 ps (19 of 21,834 endpoints), hold -6.6 ps (22 endpoints), routed and extracted | slice sign-off run, slack |
+| core clock, engine | as above | ENGINE_TIMING | runs/engine_first_route.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 51,771 per slice and 27,411 top after synthesis: about 338,000 at six slices | runs/slice_first_placement.rst |
-| SLVT share | at most 25% of cells | 0% (LVT and RVT only) | synthesis |
-| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 chains of 446 and 447 | scripts/check_floorplan.tcl |
-| slice utilization | 56% | 53.6% placed, before clock tree and hold repair (outline sized for 56% after them) | runs/slice_first_placement.rst |
-| outline | 2:1 landscape, two rows, spine between | 660.672 x 329.728 um (2.00:1), slices 208.224 x 140.864 um | runs/engine_first_placement.rst |
+| cells | about 206,000 in all (estimate) | 61,266 logic cells per routed slice, ENGINE_CELLS at the top: about ALL_CELLS at six slices | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_mix.py |
+| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447; all 23 slice chains shift intact through the routed netlist | scripts/scan_shift_sim.py |
+| slice utilization | 56% | 55.87% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
+| outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
+| hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 14.7% (13,227 delay cells, on early views) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail | slice sign-off run, ir |
+| clock skew | 100 ps across the hierarchy | open: flat timing not yet run on the routed engine | scripts/flat_timing.tcl |
+| manufacturability rules | zero exceptions per level | slice: clock nets 16,030 exceptions (pin access stubs on M3 and M4), padding 0, reserved M6 tracks 0 | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
-| hold buffers, IR drop, skew, clock slew | see the specification | open: not built yet (no clock tree) | |
-| manufacturability rules | zero exceptions per level | open: needs the routed database | scripts/rule_reports.tcl |
+| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and design review; Murphi models of the
 flow protocol and the context pipeline; the Python reference model; the full
-RTL at six slices; both self-checking benches (12 runs each, all passing);
-mutants at both levels; both levels synthesized and placed at 943 ps on the
-planned floorplan.
+RTL at six slices, now frozen; both self-checking benches (12 runs each, all
+passing, 99% line and branch coverage); mutants at both levels. The slice is
+routed to GDS: its sign-off run passes lock, design, bench, coverage, gate
+simulation, equivalence, crossings, placement, macros, grid, antenna, power,
+parasitics, corners, sdc, constrained, exceptions and clocks, and its scan
+chains shift intact through the routed netlist.
 
-Open (each check of the sign-off tool that cannot pass yet stands in
-`signoff/pending` with its reason): clock tree synthesis, routing, GDS and
-the hand-off views, the full sign-off run at both levels, coverage and RTL
-freeze, the port clock latency of the design review's fourth case, and the
-project's own checks that need a routed database (flat timing, skew,
-hold-buffer area, IR drop, rule reports, scan shift simulation through every
-chain). Of the surviving mutants, eleven were shown by hand to change no
-output or only timing; the list is in the verification document.
+Open, each in `signoff/pending` with its figure: the slice's setup and hold
+misses (no ECO stage yet), 13 shorts between M5 pins on its spine edge and the
+supply straps under them (routing and LVS), 0.886% IR drop against 0.5%, 15
+slew misses and unbuffered scan outputs, the RTL check's unmatched register
+names, and the clock-net rule. The engine is routed only on early slice views,
+so its sign-off run, flat timing across the hierarchy and the skew figure are
+the next work; its hold repair took 14.7% of its cell area.
 
 ## Using it
 
@@ -59,10 +68,15 @@ The project's test command, which `.ci/run` calls:
     make ci
 
 It generates the bench vectors from the reference model, runs the sign-off
-tool's lock, design, bench and mutants checks at both levels, synthesizes and
-places the slice, runs the early sign-off checks at both levels, and checks the
-floorplan and scan settings. `make model` runs the Murphi models (outside CI).
-`make signoff` runs the full sign-off at both levels.
+tool's lock, design, bench, mutants and coverage checks at both levels,
+synthesizes and places the slice, runs the early sign-off checks at both
+levels, and checks the floorplan and scan settings. `make model` runs the
+Murphi models (outside CI). `make` builds both levels to GDS and gathers the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
+`build/handoff`; `make signoff` then runs the full sign-off at both levels and
+the project's own checks on the routed databases (rule reports, hold-buffer
+area, Vt mix, utilization, scan shift simulation, four-state simulation and
+flat timing across the hierarchy). Both take hours.
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
