@@ -8,12 +8,13 @@ two engines, one per port; each is one ``tlsrx_engine`` macro with its eight
 Placement and pins
 ------------------
 
-The engine is a 2:1 landscape block. Its receive pins (``s_axis_*``) are spread
-over the spine's height on the west edge, on M4 and M6, so that the packet
-parser abuts that edge. The output pins (``m_axis_*``) are on the east edge,
-toward the DMA engine across the die. ``clk`` enters on the west edge at the
-spine. The scan ports sit on the west and east edges above and below the data
-pins. The engine routes on M1 to M7 and keeps every fourth M7 track free for the
+The engine is a 2:1 landscape block of 664.560 x 331.776 um. Its receive
+pins (``s_axis_*``) are spread on the west edge, on M4 and M6, over the spine's
+height and the end strips beside it (0.24 um apart, about 86 um in all), so
+that the packet parser abuts that edge. The output pins (``m_axis_*``) are on
+the east edge, toward the DMA engine across the die. ``clk`` enters on the west
+edge in the middle of the spine. The scan ports sit on the west and east edges
+beyond the data pins. The engine routes on M1 to M7 and keeps every fourth M7 track free for the
 NIC's own buses crossing it; M8 and M9 carry the engine's power grid, with
 supply entry points on a 50 um grid for each rail.
 
@@ -41,7 +42,21 @@ Timing at the boundary
 
 Minimum input and output delays are 0 ps. Inputs are characterized with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load. Budgets count from
-the clock at ``clk``, so the engine's own clock insertion delay is inside them.
+the mean clock arrival at the engine's registers, as the sign-off tool counts
+them, so the NIC's clock tree must deliver ``clk`` to the parser and the DMA
+engine that much later than to the engine's pin. The engine's registers see
+the clock about 760 ps after its pin at SS in the routed run on early slice
+views; the engine's Liberty views give the figure for each corner.
+
+Views
+-----
+
+``make`` gathers the hand-off views of both levels in ``build/handoff``: the
+GDS, the abstract LEF, Liberty at SS, TT and FF (each written in a session with
+that corner alone, from the functional SDC without its driving cell), the
+netlist without fill, the extracted SPEF and the SDC of both modes. The
+engine's GDS holds the six slice instances. The SRAM macros have no layout in
+the kit, so their cells are empty in both GDS files.
 
 Reset and modes
 ---------------

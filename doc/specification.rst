@@ -279,9 +279,11 @@ the first synthesis and are declared in the RTL.
 Floorplan
 ---------
 
-The first outline is an estimate from 24,000 cells per slice and is reset at
-RTL freeze so that each slice lands at 56% utilization (standard cells, taps and
-macros over the slice's core area).
+The outline was reset at RTL freeze so that each slice lands at 56%
+utilization (standard cells, taps and macros over the slice's core area). The
+floorplan stage sizes the core from the synthesized cell area times 1.28, the
+growth that the clock tree, hold repair and routing repair gave, plus the
+macros. The routed slice came to 55.87%.
 
 .. list-table::
    :header-rows: 1
@@ -289,26 +291,22 @@ macros over the slice's core area).
    * - item
      - size
    * - slice
-     - about 146 x 132 um (macros 7,348 um2, cells about 3,400 um2 after the tree and repair)
+     - 209.520 x 141.888 um (29,728 um2), core 29,586 um2: macros 7,348 um2, standard cells and taps 9,181 um2 after the tree and repair
    * - slice rows
      - two rows of three, the south row mirrored about the x axis so both rows face the spine
    * - channels between slices
-     - 8 um, no standard cells
+     - 7.92 um, no standard cells
    * - spine
      - 48 um high, full die width
    * - west and east end strips
-     - 10 um
+     - 10.08 um
    * - die
-     - about 628 x 312 um, 2.0:1
+     - 664.560 x 331.776 um (220,484 um2), 2.00:1
 
-Inside a slice, the key SRAMs stand in a column on the west side with their pins
-facing east, and the state SRAMs in a column on the east side with their pins
-facing west. AES sits next to the key column and GHASH next to the state column.
-The ingress macros sit at the west end of the spine-facing edge, near the steer
-bus's arrival, and the egress macros at the east end, toward the merge. All
-slice pins are on the spine-facing edge, on M5 and M3. Slice columns repeat at a
-multiple of 0.144 um and slice origins and heights sit on the 0.064 um M6 grid,
-so the slices' pins and reserved M6 tracks land on the top's tracks.
+Inside a slice the key SRAMs stand in a column on the west side and the state
+SRAMs on the east side, each on a multiple of 2.16 um so that their M4 pins lie
+on the track grid. The segment buffer macros stand at the spine edge, ingress
+at the west end and egress at the east end, and no pin sits under them.
 
 Power
 -----

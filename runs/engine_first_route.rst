@@ -49,3 +49,42 @@ edge between y = 170 and 199 um, and their nets were ``s_axis_tdata`` and
 inputs just beyond them, and the receive registers packed against them. The
 receive pins now take a 0.24 um step and reach into the end strip beside the
 slices, with the scan inputs beyond them.
+
+Routed
+------
+
+With the pins spread, the engine placed at +7.3 ps (ideal clocks). The clock
+tree stage tapped the columns at 327 to 444 ps and brought the slices' pins to
+500 to 517 ps and the top's registers to 757.6 ps at SS; repair met setup
+(-4.5 ps after legalization) and hold (+2.4 ps) with 13,227 hold cells. Global
+routing converged in 17 minutes with 4 extra rounds, at +7.4 ps setup and
++4.4 ps hold after repair. Detailed routing took 49 minutes with six threads
+(12,903 violations after the first round, 1,834 after the second) and ended
+with none. The GDS holds the routed slice's GDS in all six places.
+
+The project's own checks on the routed engine read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - hold-buffer area
+     - 14,684 cells, 16.05% of the top's cell area (limit 10%)
+   * - Vt mix
+     - 45,642 logic cells, no SLVT
+   * - rule reports
+     - clock nets 6,404 pieces on M3 and M4 outside the cells, padding 0, reserved M7 tracks 0 (2,596 tracks)
+   * - flat timing, func, SS
+     - setup -818.8 ps, all on ``scan_in`` into the slices' first scan flops (the SDC's false path names the slices' pins, which the flat netlist lacks); skew 161.5 ps; slice registers 301.6 ps after their pin; east output registers 806.4 ps after the clock pin
+   * - flat timing, func, FF
+     - hold -66.0 ps, 1,173 endpoints, worst from the gated output-queue entries (427 ps) into the output registers (579 ps); skew 131.6 ps
+
+The flat hold misses are inside the top. The flow's last repair ran on the
+global routes, with clock wires estimated on M5, and the routed clock nets are
+slower than that estimate on the long branches, so the ungated output
+registers came out later than repair saw. A post-route repair stage on the
+extracted parasitics is the next step, with a register tree that treats the
+gated and ungated branches alike. The flat run on the slice's own netlist and
+SPEF from its sign-off run, and on the engine's from its own extraction,
+covered mode func only.

@@ -143,3 +143,13 @@ estimate.
      - not routed
      - 6,441 (hold cells 12.9%)
      - engine_first_route.rst
+   * - engine on early slice views, receive pins over the end strips
+     - tlsrx_engine
+     - GDS, flat timing, full sign-off run started
+     - -818.8 flat (scan_in paths, see record)
+     - -28,637 flat
+     - -66.0 flat
+     - 0
+     - 0 from the router
+     - 6,671 (45,642 logic cells, hold cells 16.05%)
+     - engine_first_route.rst

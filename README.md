@@ -7,12 +7,14 @@ engine (`tlsrx_engine`) holds six identical flow slices (`tlsrx_slice`, 64
 resident flows each, hardened once) in two rows of three, with the shared
 parser, header search, steer and merge on a spine between the rows.
 
-![The routed slice: SRAM and segment buffer macros (grey), logic by unit, clock tree and hold buffers](runs/tlsrx_slice_routed.png)
+![The routed engine: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-The design is not signed off. The RTL is frozen. The slice is routed to GDS
-with no DRC left by the router, and its full sign-off run is open on the
-misses listed below. The engine top is routed on early slice views, and its
-full sign-off run is the next work.
+The design is not signed off. The RTL is frozen. Both levels are routed to
+GDS with no violation left by the detailed router: the slice on its final
+netlist, the engine top on early views of the slice (from the slice's clock
+tree database) with the routed slice's GDS in its six places. The slice's full
+sign-off run is open on the misses listed below; the engine's first full run
+was still going at this commit.
 
 ## Targets and results
 
@@ -26,19 +28,19 @@ typical-only Liberty with a 10% derate and is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup -25.8 ps (19 of 21,834 endpoints), hold -6.6 ps (22 endpoints), routed and extracted | slice sign-off run, slack |
-| core clock, engine | as above | ENGINE_TIMING | runs/engine_first_route.rst |
+| core clock, engine | as above | flat over both levels: hold -66.0 ps at FF (1,173 endpoints, no post-route repair yet); setup -818.8 ps at SS, only on scan_in paths that the flat run does not exclude in mode func | runs/engine_first_route.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 61,266 logic cells per routed slice, ENGINE_CELLS at the top: about ALL_CELLS at six slices | scripts/vt_mix.py |
+| cells | about 206,000 in all (estimate) | 61,266 logic cells per routed slice and 45,642 at the top, about 413,000 at six slices | scripts/vt_mix.py |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447; all 23 slice chains shift intact through the routed netlist | scripts/scan_shift_sim.py |
+| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447, 157 at the engine's ports; all 23 slice chains shift intact through the routed slice netlist | scripts/scan_shift_sim.py |
 | slice utilization | 56% | 55.87% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
-| hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 14.7% (13,227 delay cells, on early views) | scripts/hold_buffer_area.tcl |
+| hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 16.05% (14,684, mostly delay cells) | scripts/hold_buffer_area.tcl |
 | static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail | slice sign-off run, ir |
-| clock skew | 100 ps across the hierarchy | open: flat timing not yet run on the routed engine | scripts/flat_timing.tcl |
-| manufacturability rules | zero exceptions per level | slice: clock nets 16,030 exceptions (pin access stubs on M3 and M4), padding 0, reserved M6 tracks 0 | scripts/rule_reports.tcl |
+| clock skew | 100 ps across the hierarchy | 161.5 ps at SS, 131.6 ps at FF (flat, mode func) | scripts/flat_timing.tcl |
+| manufacturability rules | zero exceptions per level | clock nets: slice 16,030, engine 6,404 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
 
@@ -55,11 +57,16 @@ chains shift intact through the routed netlist.
 
 Open, each in `signoff/pending` with its figure: the slice's setup and hold
 misses (no ECO stage yet), 13 shorts between M5 pins on its spine edge and the
-supply straps under them (routing and LVS), 0.886% IR drop against 0.5%, 15
-slew misses and unbuffered scan outputs, the RTL check's unmatched register
-names, and the clock-net rule. The engine is routed only on early slice views,
-so its sign-off run, flat timing across the hierarchy and the skew figure are
-the next work; its hold repair took 14.7% of its cell area.
+supply straps under them (routing, DRC and LVS), 0.886% IR drop against 0.5%,
+15 slew misses and unbuffered scan outputs, and the RTL check's unmatched
+register names. At the engine: its full sign-off run, a rerun on the final
+slice views, hold after routing (-66.0 ps flat, no post-route repair stage
+yet), hold cells at 16.05% of the cell area, 144 unlisted crossings, and skew
+across the levels (161.5 ps). At both levels the clock-net rule fails on the
+router's pin access stubs, and the insertion-delay targets first planned
+(150 ps at the east pins, 200 ps in the slice) are not met. Flat timing in mode
+shift has not been run. The engine's 157 scan chains are being flushed through
+the routed netlists by the scan shift simulation.
 
 ## Using it
 
