@@ -85,6 +85,17 @@ global routes, with clock wires estimated on M5, and the routed clock nets are
 slower than that estimate on the long branches, so the ungated output
 registers came out later than repair saw. A post-route repair stage on the
 extracted parasitics is the next step, with a register tree that treats the
-gated and ungated branches alike. The flat run on the slice's own netlist and
-SPEF from its sign-off run, and on the engine's from its own extraction,
-covered mode func only.
+gated and ungated branches alike. The flat runs used the slice's netlist and
+SPEF from its sign-off run and the engine's from the flow's own extraction.
+Mode shift meets setup by 8.2 ns and shows the same hold misses.
+
+The sign-off tool's run on this database (with the routed slice's views)
+agrees on the hold misses::
+
+    fail hold/func/FF: -0.066014 ns (at least 0), u_output_queue.gen_entry[0].stored[2]$_DFF_P_/QN to u_output_queue.m_axis_tdata[1]$_DFF_P_/D; 970 of 19743 endpoints miss
+    fail setup/func/SS: -0.003868 ns (at least 0), m_axis_tready to u_merge.credit[3]$_SDFFE_PN1P_/D; 5 of 19744 endpoints miss
+
+It found no short in the engine's routing, and its first attempt at power and
+IR drop stopped on the configuration, which named the SRAMs' power at the top
+although they lie inside the slices; that entry is gone. The 157 scan chains
+shift intact through the routed netlists of both levels.

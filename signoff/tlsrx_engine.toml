@@ -75,10 +75,10 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains to scan_in and scan_out after synthesis"
 
 # The supply enters at bumps above the M9 straps: a 50 um grid for each
-# rail, the VSS grid 25 um off the VDD grid in both directions.
+# rail, the VSS grid 25 um off the VDD grid in both directions. The SRAMs lie
+# inside the slices, whose power comes from the slice's own run, so the top
+# lists no macro power of its own.
 [power]
-macro_mw.fakeram7_64x256 = 2.5
-macro_mw.fakeregfile_128x64 = 1.5
 sources.VDD = [
   ["M9", 28.080, 37.500], ["M9", 28.080, 87.500], ["M9", 28.080, 137.500], ["M9", 28.080, 187.500],
   ["M9", 28.080, 237.500], ["M9", 28.080, 287.500], ["M9", 78.080, 37.500], ["M9", 78.080, 87.500],

@@ -28,18 +28,18 @@ typical-only Liberty with a 10% derate and is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup -25.8 ps (19 of 21,834 endpoints), hold -6.6 ps (22 endpoints), routed and extracted | slice sign-off run, slack |
-| core clock, engine | as above | flat over both levels: hold -66.0 ps at FF (1,173 endpoints, no post-route repair yet); setup -818.8 ps at SS, only on scan_in paths that the flat run does not exclude in mode func | runs/engine_first_route.rst |
+| core clock, engine | as above | setup -3.9 ps at SS (5 endpoints), hold -66.0 ps at FF (970 endpoints, inside the top, no post-route repair yet); flat over both levels the same hold, and setup -818.8 ps only on scan_in paths that the flat run does not exclude in mode func | engine sign-off run, slack; scripts/flat_timing.tcl |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
 | cells | about 206,000 in all (estimate) | 61,266 logic cells per routed slice and 45,642 at the top, about 413,000 at six slices | scripts/vt_mix.py |
 | SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447, 157 at the engine's ports; all 23 slice chains shift intact through the routed slice netlist | scripts/scan_shift_sim.py |
+| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447, 157 at the engine's ports; all 157 shift intact through the routed netlists of both levels | scripts/scan_shift_sim.py |
 | slice utilization | 56% | 55.87% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
 | hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 16.05% (14,684, mostly delay cells) | scripts/hold_buffer_area.tcl |
 | static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail | slice sign-off run, ir |
-| clock skew | 100 ps across the hierarchy | 161.5 ps at SS, 131.6 ps at FF (flat, mode func) | scripts/flat_timing.tcl |
+| clock skew | 100 ps across the hierarchy | 161.5 ps at SS, 131.6 ps at FF (flat, both modes) | scripts/flat_timing.tcl |
 | manufacturability rules | zero exceptions per level | clock nets: slice 16,030, engine 6,404 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
@@ -64,9 +64,11 @@ slice views, hold after routing (-66.0 ps flat, no post-route repair stage
 yet), hold cells at 16.05% of the cell area, 144 unlisted crossings, and skew
 across the levels (161.5 ps). At both levels the clock-net rule fails on the
 router's pin access stubs, and the insertion-delay targets first planned
-(150 ps at the east pins, 200 ps in the slice) are not met. Flat timing in mode
-shift has not been run. The engine's 157 scan chains are being flushed through
-the routed netlists by the scan shift simulation.
+(150 ps at the east pins, 200 ps in the slice) are not met. So far the engine's run has passed lock, design, bench, coverage, size,
+placement, structure, grid, equivalence, macros, routing (no short),
+parasitics, corners and power, and reads setup -3.9 ps at SS (5 endpoints) and
+hold -66.0 ps at FF (970 endpoints, inside the top), with 159 slew misses and
+90 unbuffered ports.
 
 ## Using it
 
