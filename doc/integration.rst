@@ -45,8 +45,9 @@ Minimum input and output delays are 0 ps. Inputs are characterized with a
 the mean clock arrival at the engine's registers, as the sign-off tool counts
 them, so the NIC's clock tree must deliver ``clk`` to the parser and the DMA
 engine that much later than to the engine's pin. The engine's registers see
-the clock about 760 ps after its pin at SS in the routed run on early slice
-views; the engine's Liberty views give the figure for each corner.
+the clock 726 ps after its pin on average at SS (mean register latency of the
+routed engine's timing view); the engine's Liberty views give the figure for
+each corner.
 
 Views
 -----

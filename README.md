@@ -38,7 +38,7 @@ typical-only Liberty with a 10% derate and is an estimate.
 | slice utilization | 56% | 55.87% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
 | hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 16.05% (14,684, mostly delay cells) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail | slice sign-off run, ir |
+| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail; engine 11.3% (VDD) and 14.7% (VSS) | sign-off runs, ir |
 | clock skew | 100 ps across the hierarchy | 161.5 ps at SS, 131.6 ps at FF (flat, both modes) | scripts/flat_timing.tcl |
 | manufacturability rules | zero exceptions per level | clock nets: slice 16,030, engine 6,404 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
@@ -66,9 +66,12 @@ across the levels (161.5 ps). At both levels the clock-net rule fails on the
 router's pin access stubs, and the insertion-delay targets first planned
 (150 ps at the east pins, 200 ps in the slice) are not met. So far the engine's run has passed lock, design, bench, coverage, size,
 placement, structure, grid, equivalence, macros, routing (no short),
-parasitics, corners and power, and reads setup -3.9 ps at SS (5 endpoints) and
-hold -66.0 ps at FF (970 endpoints, inside the top), with 159 slew misses and
-90 unbuffered ports.
+parasitics, corners, power, sdc and constrained. It reads setup -3.9 ps at SS
+(5 endpoints) and hold -66.0 ps at FF (970 endpoints, inside the top), 159
+slew misses and 90 unbuffered ports, clock-pin slew up to 221 ps on one
+column's leaf, the output registers up to 69 ps from the mean clock arrival,
+and a static IR drop of 11.3% (VDD) and 14.7% (VSS) against 1.5%, since too
+few of the top's M7 wires reach an M8 strap above the slices.
 
 ## Using it
 
