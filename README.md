@@ -70,8 +70,9 @@ parasitics, corners, power, sdc and constrained. It reads setup -3.9 ps at SS
 (5 endpoints) and hold -66.0 ps at FF (970 endpoints, inside the top), 159
 slew misses and 90 unbuffered ports, clock-pin slew up to 221 ps on one
 column's leaf, the output registers up to 69 ps from the mean clock arrival,
-and a static IR drop of 11.3% (VDD) and 14.7% (VSS) against 1.5%, since too
-few of the top's M7 wires reach an M8 strap above the slices.
+and a static IR drop of 11.3% (VDD) and 14.7% (VSS) against 1.5%, worst
+inside two slices; the joins from the top's grid down to the slices' M6
+supply wires are the first suspect and have not been examined yet.
 
 ## Using it
 
