@@ -87,7 +87,12 @@ registers came out later than repair saw. A post-route repair stage on the
 extracted parasitics is the next step, with a register tree that treats the
 gated and ungated branches alike. The flat runs used the slice's netlist and
 SPEF from its sign-off run and the engine's from the flow's own extraction.
-Mode shift meets setup by 8.2 ns and shows the same hold misses.
+Mode shift meets setup by 8.2 ns and shows the same hold misses. The
+first flat run in mode func missed setup by 818.8 ps on ``scan_in`` paths into
+the slices' first scan flops, because the SDC's false path ends on the
+slices' pins, which are no timing nodes in a flat netlist; the script now
+gives that exception through those pins, and the rerun reads -25.8 ps on 92
+endpoints, the slice's own misses.
 
 The sign-off tool's run on this database (with the routed slice's views)
 agrees on the hold misses::

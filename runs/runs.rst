@@ -146,8 +146,8 @@ estimate.
    * - engine on early slice views, receive pins over the end strips
      - tlsrx_engine
      - GDS, flat timing, full sign-off run started
-     - -818.8 flat (scan_in paths, see record)
-     - -28,637 flat
+     - -25.8 flat
+     - -705.1 flat
      - -66.0 flat
      - 0
      - 0 from the router

@@ -160,6 +160,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The func SDC's false path from scan_in ends on the slices' scan_in pins,
+# which are no timing nodes in a flat netlist; it is given here through them.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}] -through [get_pins -hierarchical {gen_slice*/scan_in*}]
+}
+
 # timing
 report_checks -path_delay $side -group_path_count 10 -format end
 report_checks -path_delay $side -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 1

@@ -28,7 +28,7 @@ typical-only Liberty with a 10% derate and is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup -25.8 ps (19 of 21,834 endpoints), hold -6.6 ps (22 endpoints), routed and extracted | slice sign-off run, slack |
-| core clock, engine | as above | setup -3.9 ps at SS (5 endpoints), hold -66.0 ps at FF (970 endpoints, inside the top, no post-route repair yet); flat over both levels the same hold, and setup -818.8 ps only on scan_in paths that the flat run does not exclude in mode func | engine sign-off run, slack; scripts/flat_timing.tcl |
+| core clock, engine | as above | setup -3.9 ps at SS (5 endpoints), hold -66.0 ps at FF (970 endpoints, inside the top, no post-route repair yet); flat over both levels the same hold, and setup -25.8 ps (the slice's own misses) | engine sign-off run, slack; scripts/flat_timing.tcl |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
@@ -66,7 +66,7 @@ across the levels (161.5 ps). At both levels the clock-net rule fails on the
 router's pin access stubs, and the insertion-delay targets first planned
 (150 ps at the east pins, 200 ps in the slice) are not met. So far the engine's run has passed lock, design, bench, coverage, size,
 placement, structure, grid, equivalence, macros, routing (no short),
-parasitics, corners, power, sdc and constrained. It reads setup -3.9 ps at SS
+parasitics, corners, power, sdc, constrained, exceptions and rtl. It reads setup -3.9 ps at SS
 (5 endpoints) and hold -66.0 ps at FF (970 endpoints, inside the top), 159
 slew misses and 90 unbuffered ports, clock-pin slew up to 221 ps on one
 column's leaf, the output registers up to 69 ps from the mean clock arrival,
