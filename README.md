@@ -51,9 +51,11 @@ flow protocol and the context pipeline; the Python reference model; the full
 RTL at six slices, now frozen; both self-checking benches (12 runs each, all
 passing, 99% line and branch coverage); mutants at both levels. The slice is
 routed to GDS: its sign-off run passes lock, design, bench, coverage, gate
-simulation, equivalence, crossings, placement, macros, grid, antenna, power,
-parasitics, corners, sdc, constrained, exceptions and clocks, and its scan
-chains shift intact through the routed netlist.
+simulation, equivalence, crossings, placement, macros, grid, antenna (the kit
+has no antenna rules), power, parasitics, corners, sdc, constrained,
+exceptions and clocks, and structure in a run of that check alone once its
+allowed unread and constant pins were listed. Its scan chains shift intact
+through the routed netlist.
 
 Open, each in `signoff/pending` with its figure: the slice's setup and hold
 misses (no ECO stage yet), 13 shorts between M5 pins on its spine edge and the
