@@ -99,7 +99,8 @@ $(eval $(call stage_rule,tlsrx_slice,place_detail,3_3_place.odb,3_2_stitched.odb
 $(eval $(call stage_rule,tlsrx_slice,cts,4_1_cts.odb,3_3_place.odb))
 $(eval $(call stage_rule,tlsrx_slice,route_global,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call stage_rule,tlsrx_slice,route_detail,5_2_route.odb,5_1_grt.odb))
-$(eval $(call stage_rule,tlsrx_slice,finish,final.odb,5_2_route.odb))
+$(eval $(call stage_rule,tlsrx_slice,eco,5_3_eco.odb,5_2_route.odb))
+$(eval $(call stage_rule,tlsrx_slice,finish,final.odb,5_3_eco.odb))
 $(eval $(call views_rule,tlsrx_slice))
 $(eval $(call gds_rule,tlsrx_slice,$(CELL_LEFS) $(KIT)/lef/fakeram7_64x256.lef $(KIT)/lef/fakeregfile_128x64.lef,$(CELL_GDS)))
 
@@ -124,7 +125,8 @@ $(eval $(call stage_rule,tlsrx_engine,place_detail,3_3_place.odb,3_2_stitched.od
 $(eval $(call stage_rule,tlsrx_engine,cts,4_1_cts.odb,3_3_place.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_global,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_detail,5_2_route.odb,5_1_grt.odb))
-$(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_2_route.odb))
+$(eval $(call stage_rule,tlsrx_engine,eco,5_3_eco.odb,5_2_route.odb))
+$(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_3_eco.odb))
 $(eval $(call views_rule,tlsrx_engine))
 $(eval $(call gds_rule,tlsrx_engine,$(CELL_LEFS) $(BUILD)/tlsrx_slice/tlsrx_slice.lef,$(CELL_GDS) $(ROOT)/$(BUILD)/tlsrx_slice/final.gds))
 $(BUILD)/tlsrx_engine/2_1_floorplan.odb: $(BUILD)/tlsrx_slice/tlsrx_slice.lef

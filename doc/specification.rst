@@ -225,7 +225,9 @@ slice's timing view gives the mean latency from its pin to its registers.
 At the top the register tree starts at the clock pin on the west edge. Each
 column's two slices hang on a tap buffer that branches off the register tree
 near the column, at the latest tree buffer that is still early enough for the
-tap and the slice latency behind it. Padding buffers ahead of the tap bring
+tap and the slice latency behind it. The clock gates get a tree of their own
+from the tree builder, clustered within 30 um so that each gate's leaf stands
+next to it. Padding buffers ahead of the tap bring
 the slices' registers to the top's mean register latency. The slices and the
 top's registers so share the clock path down to the branch point, and the
 derates on that part cancel in every crossing. Skew across the hierarchy is at
@@ -306,17 +308,25 @@ macros. The routed slice came to 55.87%.
 Inside a slice the key SRAMs stand in a column on the west side and the state
 SRAMs on the east side, each on a multiple of 2.16 um so that their M4 pins lie
 on the track grid. The segment buffer macros stand at the spine edge, ingress
-at the west end and egress at the east end, and no pin sits under them.
+at the west end and egress at the east end, and no pin sits under them. Nor
+does a pin sit under an M5 supply strap pair, since the straps reach the spine
+edge, and every port of either level has a buffer between its pin and the
+logic.
 
 Power
 -----
 
 Slices have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
-The engine adds M7, M8 and M9 straps and joins the slices' M6 pins from M7.
-Supply enters at points on the M9 straps on a 50 um grid for each rail, the VDD
-and VSS grids offset by 25 um. The static IR drop limit of 2% per rail is split
-0.5% inside a slice and 1.5% at the top, since the drops add. Power figures use
-2.5 mW per 64x256 macro and 1.5 mW per 128x64 macro.
+The M5 straps stand 5.4 um apart, and each segment buffer macro, only 8.36 um
+wide, gets M5 straps of its own every 1.08 um over its M4 supply pins. The
+engine adds M7, M8 and M9 straps and joins the slices' M6 pins from M7. The M7
+supply wires must stay off the reserved tracks, so they are of minimum width,
+and the M8 straps stand 10 um apart so that no M7 wire carries its current far.
+Supply enters at bumps over the M9 straps on a 50 um grid for each rail, the
+VDD and VSS grids offset by 25 um. Each bump sits on a bus of three M9 straps,
+and its pad covers 16 um of them. The static IR drop limit of 2% per rail is
+split 0.5% inside a slice and 1.5% at the top, since the drops add. Power
+figures use 2.5 mW per 64x256 macro and 1.5 mW per 128x64 macro.
 
 Manufacturability rules
 -----------------------

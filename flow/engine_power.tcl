@@ -16,8 +16,17 @@ add_pdn_stripe -grid engine -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid engine -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing [expr {$bump_pitch / 4 - 1.6}] -pitch [expr {$bump_pitch / 2}] -offset 2.0
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 2 - 1.6}] -pitch $bump_pitch -offset 2.0
+# The M7 supply wires are of minimum width, so the M8 straps stand close
+# enough that no M7 wire carries its current far: at 25 um the M7 wires over
+# a slice read several millivolts each.
+add_pdn_stripe -grid engine -layer M8 -width $bump_strap_width -spacing [expr {$m8_strap_pitch / 2 - $bump_strap_width}] \
+  -pitch $m8_strap_pitch -offset 2.0
+# Under each bump a bus of M9 straps, each narrow enough for single cuts
+# from M8.
+for {set strap 0} {$strap < $bump_straps} {incr strap} {
+  add_pdn_stripe -grid engine -layer M9 -width $bump_strap_width -spacing [expr {$bump_pitch / 2 - $bump_strap_width}] \
+    -pitch $bump_pitch -offset [expr {2.0 + $strap * $bump_strap_step}]
+}
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}

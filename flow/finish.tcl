@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/$::env(LEVEL).tcl
 source $root/flow/kit.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Fillers and decaps take every free site, padding sites included.
 filler_placement $fill_cells

@@ -26,3 +26,59 @@ proc report_placed_timing {label} {
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
 }
+
+# A buffer on every signal port that meets logic directly: a chain's last
+# flop on scan_out, or a slice pin on the engine's scan, reset and ready
+# ports. Each new buffer starts at its pin and is legalized with the rest.
+proc buffer_ports_left {block master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
+    set iterms [$net getITerms]
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+    } else {
+      set driver ""
+      foreach iterm $iterms { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver ne "" && [llength $iterms] == 1 && [string match BUF* [[$driver getMaster] getName]]} continue
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+# A tie cell on every load of a constant, since one tie cell drove 258 pins
+# across the slice at 1.46 ns of slew.
+proc split_tie_nets {block} {
+  set ports {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} { dict set ports "[$master getName]/[$mterm getName]" 1 }
+    }
+  }
+  foreach port [dict keys $ports] {
+    lassign [split $port /] cell pin
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 0.5 $library/$cell/$pin
+  }
+  return [dict size $ports]
+}

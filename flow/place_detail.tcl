@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use_cells
 
+puts "tie cells split: [split_tie_nets $block] kinds"
+puts "port buffers added: [buffer_ports_left $block $port_buffer_cell]"
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

@@ -155,6 +155,14 @@ foreach inst [concat $ingress $egress] {
     [expr {[$box xMax] / double($dbu) + $macro_halo + $pin_keepout}]]
 }
 
+# Nor does a pin sit under an M5 supply strap pair, which reaches the edge:
+# the pair starts half a strap before the grid's offset and holds two straps
+# and their spacing.
+set strap_pair [expr {2 * $vertical_strap_width + $vertical_strap_spacing}]
+for {set x [expr {$vertical_strap_offset - $vertical_strap_width / 2}]} {$x < $slice_width} {set x [expr {$x + $vertical_strap_pitch}]} {
+  lappend blocked [list [expr {$x - $pin_strap_clearance}] [expr {$x + $strap_pair + $pin_strap_clearance}]]
+}
+
 # positions along the edge from x, one step at a time toward the east (+1)
 # or the west (-1), skipping the macros
 proc free_positions {x direction count} {

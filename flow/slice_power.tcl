@@ -14,11 +14,17 @@ define_pdn_grid -name slice -voltage_domains CORE
 add_pdn_stripe -grid slice -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid slice -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid slice -layer $vertical_strap_layer -width $vertical_strap_width -spacing $vertical_strap_spacing \
-  -pitch $vertical_strap_pitch -offset 0.300 -extend_to_boundary
+  -pitch $vertical_strap_pitch -offset $vertical_strap_offset -extend_to_boundary
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 
-# macros: their M4 supply pins reach the M5 straps above them
+# macros: their M4 supply pins reach the M5 straps above them. A segment
+# buffer macro is 8.36 um wide and met only one or two core straps of each
+# net, which left 6 mV of drop at its pins, so it gets straps of its own.
+define_pdn_grid -name segment_buffers -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid segment_buffers -layer $vertical_strap_layer -width $vertical_strap_width -spacing $vertical_strap_spacing \
+  -pitch $macro_strap_pitch -offset $macro_strap_offset
+add_pdn_connect -grid segment_buffers -layers {M4 M5}
 define_pdn_grid -name macros -voltage_domains CORE -macro -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
@@ -44,7 +50,9 @@ foreach net_name {VDD VSS} track_in_group {1 3} {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} { lappend straps [expr {([$box xMin] + [$box xMax]) / 2}] }
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
     }
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -61,13 +69,14 @@ foreach net_name {VDD VSS} track_in_group {1 3} {
     set y [lindex $tracks $index]
     odb::dbSBox_create $swire $m6 [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}] STRIPE
     odb::dbBox_create $bpin $m6 [$die xMin] [expr {$y - $half_width}] [$die xMax] [expr {$y + $half_width}]
-    foreach x [lsort -unique -integer $straps] {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+    foreach strap $straps {
+      lassign $strap x bottom top
+      if {$y - $half_width >= $bottom && $y + $half_width <= $top} { odb::dbSBox_create $swire $via $x $y STRIPE }
     }
     incr wires
   }
   $bpin setPlacementStatus FIRM
-  puts "$net_name: $wires M6 wires over [llength [lsort -unique $straps]] M5 straps"
+  puts "$net_name: $wires M6 wires over [llength $straps] M5 straps"
 }
 
 # the taps and macros reach the grid

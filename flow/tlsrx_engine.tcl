@@ -33,6 +33,10 @@ set rail_width 0.018
 set top_strap_layer M7
 set top_strap_pitch 2.048
 set bump_pitch 50.0
+set bump_straps 3
+set bump_strap_width 1.6
+set bump_strap_step 2.8
+set m8_strap_pitch 10.0
 set supply_pins 0
 
 # scan
@@ -41,6 +45,7 @@ set scan_order west_east
 
 # placement
 set place_density 0.60
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set padding_pin_count 5
 set routing_layers {M2 M7}
 set clock_layers {M5 M7}
@@ -58,6 +63,15 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+# The tree builder gives the clock gates a tree of their own. With its own
+# cluster diameter, 419 um here, one leaf at x = 193 um fed the output
+# register's gate at x = 657 um, and the wire's repair buffers clocked the
+# output registers 150 ps after the output queue. Clusters of four within
+# 30 um still joined gates 160 um apart (clusters of one stop the tree
+# builder with ORD-2008), so the far gates move below.
+set clock_gate_cluster_size 4
+set clock_gate_cluster_diameter 30
+set clock_sink_reach 60
 set setup_margin 5
 set hold_margin 5
 
@@ -66,6 +80,11 @@ set hold_margin 5
 # delay in fewer cells than buffers do.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
+
+# post-route repair on the extracted wires; hold keeps the few picoseconds
+# that flat timing across the levels reads worse than the level alone
+set eco_setup_margin 5
+set eco_hold_margin 8
 
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}

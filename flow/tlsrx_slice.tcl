@@ -25,6 +25,7 @@ set macro_halo 2.16
 set pin_layers {M3 M5}
 set pin_step 0.144
 set pin_keepout 0.54
+set pin_strap_clearance 0.10
 
 # every fourth M6 track stays free for the NIC's buses
 set reserved_layer M6
@@ -37,6 +38,9 @@ set vertical_strap_layer M5
 set vertical_strap_width 0.12
 set vertical_strap_spacing 0.072
 set vertical_strap_pitch 5.4
+set vertical_strap_offset 0.300
+set macro_strap_pitch 1.08
+set macro_strap_offset 0.300
 set top_strap_layer M6
 set top_strap_pitch 1.024
 set supply_pins 1
@@ -47,6 +51,7 @@ set scan_order serpentine
 
 # placement
 set place_density 0.60
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set padding_pin_count 5
 set routing_layers {M2 M6}
 set clock_layers {M5 M6}
@@ -65,6 +70,11 @@ set clock_cluster_diameter 50
 set setup_margin 5
 set hold_margin 5
 set hold_buffer_percent 20
+
+# post-route repair on the extracted wires; hold keeps the few picoseconds
+# that flat timing across the levels reads worse than the level alone
+set eco_setup_margin 5
+set eco_hold_margin 8
 
 # routing: the global router does not count the reserved M6 tracks as
 # blocked, so M6 loses a quarter of its capacity here
