@@ -64,7 +64,7 @@ FLOW_COMMON := flow/kit.tcl flow/outline.tcl flow/checks.tcl flow/place_common.t
 SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
-.PHONY: all handoff own-checks utilization scan-shift four-state flat-timing vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
+.PHONY: all handoff own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
   check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff clean
 
 all: handoff
@@ -189,7 +189,7 @@ signoff: handoff
 	signoff run signoff/tlsrx_engine.toml
 	$(MAKE) -k own-checks
 
-own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing
+own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing ir-hierarchy
 
 # Flat timing and the clock across the hierarchy, from both levels' sign-off
 # runs, one session for each mode and corner.
@@ -223,6 +223,17 @@ scan-shift:
 
 four-state:
 	python3 scripts/four_state_sim.py --work $(BUILD)/four_state | tee $(REPORTS)/four_state.rpt
+
+# Static IR drop at the top with each slice's current spread over 8 x 8
+# tiles, since the sign-off tool's ir check puts a slice's whole current on
+# its centre line. Power comes from both levels' sign-off runs.
+ir-hierarchy:
+	mkdir -p $(REPORTS)/ir_hierarchy
+	TILES=8x8 FLOW_THREADS=4 WORK=$(REPORTS)/ir_hierarchy ENGINE_ODB=$(BUILD)/tlsrx_engine/final.odb \
+	  POWER_TSV=$(BUILD)/signoff/tlsrx_engine/power/instances.tsv SLICE_POWER_TSV=$(BUILD)/signoff/tlsrx_slice/power/instances.tsv \
+	  SLICE_CONFIG=signoff/tlsrx_slice.toml SOURCES=signoff/tlsrx_engine.toml \
+	  openroad -exit -no_init -no_splash scripts/ir_hierarchy.tcl > $(REPORTS)/ir_hierarchy/run.log 2>&1; status=$$?; \
+	  grep -E "^IR |Error" $(REPORTS)/ir_hierarchy/run.log | tee $(REPORTS)/ir_hierarchy.rpt; exit $$status
 
 clean:
 	rm -rf $(BUILD)/tlsrx_slice $(BUILD)/tlsrx_engine $(BUILD)/vectors

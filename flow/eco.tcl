@@ -1,5 +1,5 @@
-# Both levels: repair on the routed wires' extracted parasitics, then an
-# incremental route of what the repair changed
+# Both levels: repair on the routed wires' extracted parasitics, by swapping
+# cells for their twins of another threshold flavour
 
 source [file dirname [info script]]/$::env(LEVEL).tcl
 source $root/flow/kit.tcl
@@ -9,18 +9,40 @@ read_db $build/5_2_route.odb
 set_wire_estimates
 set ::clock_tree_built 1
 read_sdc_strictly [dict get $sdc_files func]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-if {[info exists hold_cells]} { unset_dont_use $hold_cells }
-set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 
-# The extracted wires for every net, read for each corner. The placement
-# estimate underneath serves the nets that the repair changes.
-estimate_parasitics -placement
+# Port buffers that drive nothing go, with the wires left without a second
+# pin: placement buffered unread input ports too (34 in the slice). The
+# tree builder's dummy loads drive nothing on purpose and stay.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} continue
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set loaded 1 }
+  }
+  if {!$outputs || $loaded} continue
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  incr removed
+}
+puts "eco: $removed port buffers that drive nothing removed"
+
+# extracted wires, read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $build/eco_routed.spef
@@ -29,110 +51,108 @@ foreach corner $flow_corners {
 }
 report_placed_timing extracted
 
-# what each cell and net is before the repair
-set cells_before [dict create]
+# The L and R twins of a cell share their layout but for the threshold
+# implant, so a swap between them leaves every wire and its parasitics
+# valid. Buffers and larger cells would need the router again, which on a
+# routed database reroutes the whole die, so a miss that a swap cannot mend
+# stays for the reports. The resizer's own swap move crashed here (signal 11
+# in the global router's addDirtyNet), so the swaps are made one by one.
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_pins $net]
+  dict set masters_before [$inst getName] [$inst getMaster]
 }
 
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-report_placed_timing repaired
-
-# Only new and resized cells are legalized; every other cell is locked
-# where it was routed, so that its wires stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# The cells are chosen from every path first and swapped after, since a
+# swap invalidates the paths that the timer returned. A path's points begin
+# with its clock path, whose buffers stay as they are. The clocks and setup
+# slack of a candidate are read only once every path is expanded: reading
+# them between expansions crashed the timer (signal 6 in Path::prevArc).
+proc swap_on_paths {paths from to guard} {
+  set candidates {}
+  foreach path_end $paths {
+    set on_path {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {![regexp "^(.+)_ASAP7_75t_$from\$" [get_property $cell ref_name] -> base]} continue
+      lappend on_path [list $pin $cell ${base}_ASAP7_75t_$to]
+    }
+    lappend candidates $on_path
+  }
+  set chosen [dict create]
+  foreach on_path $candidates {
+    foreach candidate $on_path {
+      lassign $candidate pin cell master
+      if {[llength [get_property $pin clocks]]} continue
+      if {$guard ne "" && [get_property $pin slack_max] < $guard} continue
+      dict set chosen [get_full_name $cell] [list $cell $master]
+      if {$guard ne ""} break
     }
   }
+  dict for {name swap} $chosen {
+    replace_cell {*}$swap
+  }
+  return [dict size $chosen]
 }
-pad_cells $block $padding_pin_count
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
 
-# Every net whose pins changed, or that meets a new or resized cell, loses
-# its wires and is routed again.
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$reroute} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [[$inst getMaster] getName]} {
-        set reroute 1
+# Setup: every R cell on a path that misses setup at the slow corner
+# becomes its faster L twin.
+set setup_swaps 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin]
+  set swaps [swap_on_paths $paths R L ""]
+  incr setup_swaps $swaps
+  if {!$swaps} break
+}
+puts "eco: $setup_swaps cells swapped for setup"
+report_placed_timing setup
+
+# Hold: on each path that misses hold at the fast corner, the first L cell
+# with setup slack to spare becomes its slower R twin, one cell a path in
+# each round.
+set hold_swaps 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin]
+  set swaps [swap_on_paths $paths L R $eco_hold_setup_guard]
+  incr hold_swaps $swaps
+  if {!$swaps} break
+}
+puts "eco: $hold_swaps cells swapped for hold"
+
+# every swap kept the cell's outline and pin shapes
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  if {$reroute} { lappend changed $net }
+  return [lsort $shapes]
 }
-
-# The detailed router looks for access to every pin of a cell that a
-# rerouted net meets, and stopped with DRT-1231 on a scan enable pin whose
-# net kept its wires beside it. So every net of such a cell is routed again.
-set touched [dict create]
-foreach net $changed {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} { dict set touched $inst 1 }
+if {[llength [$block getInsts]] != [dict size $masters_before]} { error "eco: the cell count changed" }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} { error "eco: $name is new" }
+  set before [dict get $masters_before $name]
+  set after [$inst getMaster]
+  if {$before eq $after} continue
+  if {[$before getWidth] != [$after getWidth] || [pin_shapes $before] ne [pin_shapes $after]} {
+    error "eco: $name changed from [$before getName] to [$after getName], which differ in outline or pins"
   }
 }
-foreach inst [dict keys $touched] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend changed $net }
-  }
-}
-set changed [lsort -unique $changed]
-foreach net $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, [llength $changed] nets to route again"
-global_connect
 
-# Guides for the nets without wires only. The incremental global router
-# needs the session's own global routes, which a routed database does not
-# hold (GRT-0703), and the global router skips nets that have wires. The
-# detailed router reroutes every net that has guides, so the nets that keep
-# their wires lose theirs.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { $net clearGuides }
-}
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $build/congestion_eco.rpt
-
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $build/eco_antenna.rpt
-
-set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/eco_final.spef
+# A fresh read of the parasitics for the final figures: after a thousand
+# swaps the session's own update read -818 ps of setup slack where a new
+# session reads +3.5 ps on the same database.
 foreach corner $flow_corners {
-  read_spef -corner $corner $build/eco_final.spef
+  read_spef -corner $corner $build/eco_routed.spef
 }
-report_placed_timing rerouted
+report_placed_timing final
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -scenes fast -digits 1

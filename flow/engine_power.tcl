@@ -19,8 +19,10 @@ add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -of
 # The M7 supply wires are of minimum width, so the M8 straps stand close
 # enough that no M7 wire carries its current far: at 25 um the M7 wires over
 # a slice read several millivolts each.
+# They reach the die's edges: stopped at the outer M9 straps, VDD left the
+# outer 20 to 26 um of the end columns' slices without M7 wires.
 add_pdn_stripe -grid engine -layer M8 -width $bump_strap_width -spacing [expr {$m8_strap_pitch / 2 - $bump_strap_width}] \
-  -pitch $m8_strap_pitch -offset 2.0
+  -pitch $m8_strap_pitch -offset 2.0 -extend_to_boundary
 # Under each bump a bus of M9 straps, each narrow enough for single cuts
 # from M8.
 for {set strap 0} {$strap < $bump_straps} {incr strap} {

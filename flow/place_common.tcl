@@ -37,6 +37,7 @@ proc buffer_ports_left {block master_name} {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk"} continue
     set iterms [$net getITerms]
+    if {![llength $iterms]} continue
     if {[$bterm getIoType] eq "INPUT"} {
       if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
     } else {

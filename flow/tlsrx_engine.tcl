@@ -85,6 +85,8 @@ set hold_buffer_percent 40
 # that flat timing across the levels reads worse than the level alone
 set eco_setup_margin 5
 set eco_hold_margin 8
+set eco_hold_setup_guard 30
+set eco_rounds 6
 
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}

@@ -75,6 +75,8 @@ set hold_buffer_percent 20
 # that flat timing across the levels reads worse than the level alone
 set eco_setup_margin 5
 set eco_hold_margin 8
+set eco_hold_setup_guard 30
+set eco_rounds 6
 
 # routing: the global router does not count the reserved M6 tracks as
 # blocked, so M6 loses a quarter of its capacity here
