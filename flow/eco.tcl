@@ -12,6 +12,23 @@ read_sdc_strictly [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# A port's net must carry the port's name, or the written netlist joins it
+# to the net that does through the port. Placement once gave a port a new
+# net behind its buffer, and repair buffers went between them; the names
+# are swapped here.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set port_name [$bterm getName]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getName] eq $port_name} continue
+  set other [$block findNet $port_name]
+  set net_name [$net getName]
+  if {$other ne "NULL" && ![$other rename ${net_name}_inner]} { error "eco: cannot rename the net $port_name" }
+  if {![$net rename $port_name]} { error "eco: cannot give the port $port_name its net's name" }
+  incr renamed
+}
+puts "eco: $renamed port nets renamed"
+
 # Port buffers that drive nothing go, with the wires left without a second
 # pin: placement buffered unread input ports too (34 in the slice). The
 # tree builder's dummy loads drive nothing on purpose and stay.
@@ -42,10 +59,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed port buffers that drive nothing removed"
 
-# extracted wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/eco_routed.spef
+# Extracted wires, read for each corner. The extractor rewrites the wires
+# and drops the router's 106,000 patch shapes (the GDS then missed them), so
+# it runs on a copy in a session of its own.
+write_db $build/eco_edited.odb
+set ::env(EXTRACT_DB) $build/eco_edited.odb
+set ::env(EXTRACT_SPEF) $build/eco_routed.spef
+exec openroad -exit -no_init $root/flow/extract.tcl > $build/eco_extract.log 2>@1
 foreach corner $flow_corners {
   read_spef -corner $corner $build/eco_routed.spef
 }
@@ -95,6 +115,26 @@ proc swap_on_paths {paths from to guard} {
   }
   return [dict size $chosen]
 }
+
+# Slew: the driver of each pin over its slew limit, a long wire from an R
+# buffer as a rule, becomes its stronger L twin.
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_swaps 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_R$} $master -> base]} continue
+    replace_cell [get_cells [$driver getName]] ${base}_ASAP7_75t_L
+    incr slew_swaps
+  }
+}
+puts "eco: $slew_swaps drivers swapped for slew"
 
 # Setup: every R cell on a path that misses setup at the slow corner
 # becomes its faster L twin.
