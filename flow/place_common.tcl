@@ -45,17 +45,25 @@ proc buffer_ports_left {block master_name} {
       foreach iterm $iterms { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
       if {$driver ne "" && [llength $iterms] == 1 && [string match BUF* [[$driver getMaster] getName]]} continue
     }
+    # The port keeps its net, which carries its name in the netlist, and
+    # the logic moves to a new one behind the buffer.
     set name [string map {[ _ ] ""} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block port_net_$name]
     if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $port_net
-      [$buffer findITerm Y] connect $net
-    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
