@@ -323,7 +323,7 @@ engine adds M7, M8 and M9 straps and joins the slices' M6 pins from M7. The M7
 supply wires must stay off the reserved tracks, so they are of minimum width,
 and the M8 straps stand 10 um apart so that no M7 wire carries its current far.
 Supply enters at bumps over the M9 straps on a 50 um grid for each rail, the
-VDD and VSS grids offset by 25 um. Each bump sits on a bus of three M9 straps,
+VDD and VSS grids offset by 25 um. Each bump sits on a pair of M9 straps 5.6 um apart,
 and its pad covers 16 um of them. The static IR drop limit of 2% per rail is
 split 0.5% inside a slice and 1.5% at the top, since the drops add. Power
 figures use 2.5 mW per 64x256 macro and 1.5 mW per 128x64 macro.

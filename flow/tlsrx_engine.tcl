@@ -33,9 +33,9 @@ set rail_width 0.018
 set top_strap_layer M7
 set top_strap_pitch 2.048
 set bump_pitch 50.0
-set bump_straps 3
+set bump_straps 2
 set bump_strap_width 1.6
-set bump_strap_step 2.8
+set bump_strap_step 5.6
 set m8_strap_pitch 10.0
 set supply_pins 0
 

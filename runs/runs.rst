@@ -153,3 +153,23 @@ estimate.
      - 0 from the router
      - 6,671 (45,642 logic cells, hold cells 16.05%)
      - engine_first_route.rst
+   * - slice routing, second run (pins clear of straps, macro straps, port buffers, repair by flavour swaps)
+     - tlsrx_slice
+     - GDS and full sign-off run
+     - +3.5 (sign-off)
+     - 0.0
+     - +4.6 (sign-off)
+     - 0
+     - 0 from the router; sign-off DRC and LVS clean
+     - 9,102 (61,499 logic cells)
+     - slice_second_route.rst
+   * - engine on the final slice views, gates and far clock pins on near leaves, denser M8
+     - tlsrx_engine
+     - GDS and full sign-off run
+     - met (sign-off); -8.6 flat
+     - 0.0; -8.6 flat
+     - -11.6 (sign-off); -16.3 flat
+     - 0
+     - 0 from the router
+     - 6,370 (41,348 logic cells, hold cells 11.05%)
+     - engine_second_route.rst

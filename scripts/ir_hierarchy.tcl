@@ -441,7 +441,18 @@ if {[catch {
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} { error "$engine_odb has no net $net_name" }
-    if {[llength [$net getBTerms]] > 0} { error "$net_name has pins of its own; the bumps must be its only sources" }
+    # Pins that the grid generator made where straps meet the die's edge are
+    # no supply entries: they become plain wires, and the bumps the sources.
+    foreach bterm [$net getBTerms] {
+      set wire [odb::dbSWire_create $net ROUTED]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
+        }
+        odb::dbBPin_destroy $bpin
+      }
+      odb::dbBTerm_destroy $bterm
+    }
     set points [read_sources $source_config $net_name]
     set straps [dict create]
     foreach swire [$net getSWires] {

@@ -10,37 +10,37 @@ parser, header search, steer and merge on a spine between the rows.
 ![The routed engine: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
 The design is not signed off. The RTL is frozen. Both levels are routed to
-GDS with no violation left by the detailed router: the slice on its final
-netlist, the engine top on early views of the slice (from the slice's clock
-tree database) with the routed slice's GDS in its six places. The slice's full
-sign-off run is open on the misses listed below; the engine's first full run
-was still going at this commit.
+GDS with no violation left by the detailed router, the engine on the final
+views of the slice with the routed slice's GDS in its six places, and both
+have had a full sign-off run. The slice's run passes every check but rtl, ir,
+electrical and record; the engine's open items are listed below.
 
 ## Targets and results
 
-Figures come from commit `8078584` (RTL frozen at `cf3c05d`, flow and
-vectors) unless a row says otherwise. The slice figures come from its routed
-database and the sign-off tool's full run on it (`signoff run
-signoff/tlsrx_slice.toml`); the engine's come from its routing on early slice
-views (runs/engine_first_route.rst). Timing on the SRAM macros rests on their
-typical-only Liberty with a 10% derate and is an estimate.
+The figures come from the second routing of each level (runs/slice_second_route.rst
+and runs/engine_second_route.rst), built with the flow of commit `69b7580` on
+the RTL frozen at `cf3c05d`, and from the sign-off tool's full run on each
+(`signoff run signoff/LEVEL.toml`) unless a row names another run. Timing on
+the SRAM macros rests on their typical-only Liberty with a 10% derate and is
+an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup -25.8 ps (19 of 21,834 endpoints), hold -6.6 ps (22 endpoints), routed and extracted | slice sign-off run, slack |
-| core clock, engine | as above | setup -3.9 ps at SS (5 endpoints), hold -66.0 ps at FF (970 endpoints, inside the top, no post-route repair yet); flat over both levels the same hold, and setup -25.8 ps (the slice's own misses) | engine sign-off run, slack; scripts/flat_timing.tcl |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +3.5 ps, hold +4.6 ps | slice sign-off run, slack |
+| core clock, engine | as above | setup met at SS; hold -11.6 ps at FF (25 endpoints, slice egress pins into the column merge registers). Flat over both levels: setup -8.6 ps (1 endpoint), hold -16.3 ps (42 endpoints) | engine sign-off run, slack; scripts/flat_timing.tcl |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 61,266 logic cells per routed slice and 45,642 at the top, about 413,000 at six slices | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_mix.py |
+| cells | about 206,000 in all (estimate) | 61,499 logic cells per routed slice and 41,348 at the top, about 410,000 at six slices | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | 0% at both levels (slice 28.7% LVT, top 27.4% LVT, the rest RVT) | scripts/vt_mix.py |
 | scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447, 157 at the engine's ports; all 157 shift intact through the routed netlists of both levels | scripts/scan_shift_sim.py |
-| slice utilization | 56% | 55.87% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
+| slice utilization | 56% | 55.89% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
-| hold buffers | under 10% of cell area | slice 6.01% (7,569); engine 16.05% (14,684, mostly delay cells) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.886% on each rail; engine 11.3% (VDD) and 14.7% (VSS) | sign-off runs, ir |
-| clock skew | 100 ps across the hierarchy | 161.5 ps at SS, 131.6 ps at FF (flat, both modes) | scripts/flat_timing.tcl |
-| manufacturability rules | zero exceptions per level | clock nets: slice 16,030, engine 6,404 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
+| hold buffers | under 10% of cell area | slice 5.57% (7,016); engine 11.05% (9,651) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.897% (VDD) and 0.821% (VSS); top 1.42% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles, 5.24% and 5.03% in the sign-off tool's check, which puts each slice's current on its centre line | slice sign-off run, ir; scripts/ir_hierarchy.tcl; engine run with `--only ir` |
+| clock skew | 100 ps across the hierarchy | 185.9 ps at SS, 112.0 ps at FF (flat, mode func) | scripts/flat_timing.tcl |
+| port registers | within the port budgets' mean clock | slice met; engine 7 of 730 up to 81 ps from the mean (the ``m_axis_tready`` credit registers) against 47 ps | sign-off runs, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 17,585, engine 6,103 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
 
@@ -48,33 +48,42 @@ typical-only Liberty with a 10% derate and is an estimate.
 
 Closed: the specification, interface and design review; Murphi models of the
 flow protocol and the context pipeline; the Python reference model; the full
-RTL at six slices, now frozen; both self-checking benches (12 runs each, all
-passing, 99% line and branch coverage); mutants at both levels. The slice is
-routed to GDS: its sign-off run passes lock, design, bench, coverage, gate
-simulation, equivalence, crossings, placement, macros, grid, antenna (the kit
-has no antenna rules), power, parasitics, corners, sdc, constrained,
-exceptions and clocks, and structure in a run of that check alone once its
-allowed unread and constant pins were listed. Its scan chains shift intact
-through the routed netlist.
+RTL at six slices, frozen; both self-checking benches (12 runs each, all
+passing, 99% line and branch coverage); mutants at both levels. The slice's
+sign-off run passes lock, size, design, bench, coverage, mutants, gate
+simulation, equivalence, structure, crossings, placement, macros, grid,
+routing, DRC, LVS, power, parasitics, corners, slack, clocks, sdc,
+constrained and exceptions. The scan chains of both levels shift intact
+through the routed netlists.
 
-Open, each in `signoff/pending` with its figure: the slice's setup and hold
-misses (no ECO stage yet), 13 shorts between M5 pins on its spine edge and the
-supply straps under them (routing, DRC and LVS), 0.886% IR drop against 0.5%,
-15 slew misses and unbuffered scan outputs, and the RTL check's unmatched
-register names. At the engine: its full sign-off run, a rerun on the final
-slice views, hold after routing (-66.0 ps flat, no post-route repair stage
-yet), hold cells at 16.05% of the cell area, 144 unlisted crossings, and skew
-across the levels (161.5 ps). At both levels the clock-net rule fails on the
-router's pin access stubs, and the insertion-delay targets first planned
-(150 ps at the east pins, 200 ps in the slice) are not met. So far the engine's run has passed lock, design, bench, coverage, size,
-placement, structure, grid, equivalence, macros, routing (no short),
-parasitics, corners, power, sdc, constrained, exceptions and rtl. It reads setup -3.9 ps at SS
-(5 endpoints) and hold -66.0 ps at FF (970 endpoints, inside the top), 159
-slew misses and 90 unbuffered ports, clock-pin slew up to 221 ps on one
-column's leaf, the output registers up to 69 ps from the mean clock arrival,
-and a static IR drop of 11.3% (VDD) and 14.7% (VSS) against 1.5%, worst
-inside two slices; the joins from the top's grid down to the slices' M6
-supply wires are the first suspect and have not been examined yet.
+Open at the slice, each in `signoff/pending` with its figure: the static IR
+drop (0.897% against 0.5%, at the ends of the rows cut by the egress macro's
+halo, 5 um from the nearest strap), seven slew misses on long wires from
+placement buffers (worst 0.3335 ns against 0.32 ns), the RTL check's
+registers without a partner by name (synthesis merged two registers that load
+the same word and recoded state machines; equivalence with the synthesized
+netlist and gate simulation pass), and the record.
+
+Open at the engine: hold after routing (-11.6 ps at FF on 25 endpoints from
+the slices' egress pins into the column merge registers, -16.3 ps flat), the
+merge's seven credit registers up to 81 ps from the mean clock arrival, three
+slew misses, hold cells at 11.05% of the cell area, skew across the levels
+(185.9 ps at SS flat), and the levels, goals and record checks, which wait for
+the slice's run to pass. The static IR drop at the top is a fault of
+the sign-off tool's check: it gives a slice's 72 mW to the solver as one
+instance, which puts it on the slice's centre line and reads 5.24%. The
+project's own check (`make ir-hierarchy`) spreads each slice's current over
+tiles of its supply wires and reads 1.42%, within the top's 1.5%; it stands
+in for the tool's check at this level, which stays open with a row that says
+so. With the slice's own 0.897% the two levels still exceed 2% together.
+
+At both levels the clock-net rule fails on the router's pin access stubs, and
+the insertion-delay targets first planned (150 ps at the east pins, 200 ps in
+the slice) are not met. Post-route repair swaps cells only between their L and
+R twins, which share a layout, because incremental rerouting on a routed
+database swept the whole die and stalled (runs/slice_second_route.rst); hold
+misses that need a delay buffer and slew misses that need a larger driver stay
+open.
 
 ## Using it
 
@@ -90,8 +99,9 @@ Murphi models (outside CI). `make` builds both levels to GDS and gathers the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
 `build/handoff`; `make signoff` then runs the full sign-off at both levels and
 the project's own checks on the routed databases (rule reports, hold-buffer
-area, Vt mix, utilization, scan shift simulation, four-state simulation and
-flat timing across the hierarchy). Both take hours.
+area, Vt mix, utilization, scan shift simulation, four-state simulation,
+flat timing across the hierarchy, and the top's static IR drop with each
+slice's current spread over its area). Both take hours.
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
