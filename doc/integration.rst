@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the team that places Mangaba-TLSRX in the NIC. The NIC has
-two engines, one per port; each is one ``tlsrx_engine`` macro with its eight
+two engines, one per port; each is one ``tlsrx_engine`` macro with its six
 ``tlsrx_slice`` macros already placed inside.
 
 Placement and pins
@@ -15,8 +15,13 @@ that the packet parser abuts that edge. The output pins (``m_axis_*``) are on
 the east edge, toward the DMA engine across the die. ``clk`` enters on the west
 edge in the middle of the spine. The scan ports sit on the west and east edges
 beyond the data pins. The engine routes on M1 to M7 and keeps every fourth M7 track free for the
-NIC's own buses crossing it; M8 and M9 carry the engine's power grid, with
-supply entry points on a 50 um grid for each rail.
+NIC's own buses crossing it; M8 and M9 carry the engine's power grid. The
+supply is meant to enter at bumps on a 50 um grid for each rail, each over a
+pair of M9 straps 5.6 um apart (the VDD pairs centred at x = 30.88 um plus
+multiples of 50 um, y = 37.5 um plus multiples of 50 um, the VSS grid 25 um
+off in both directions). The M8 straps reach the die's edges, so the abstract
+also shows VDD and VSS pins on M8 there; they are strap ends, not supply
+entries.
 
 Timing at the boundary
 ----------------------
@@ -29,23 +34,23 @@ Timing at the boundary
      - note
    * - ``s_axis_*`` inputs
      - arrive at most 425 ps after the clock edge at ``clk``
-     - every input goes straight into a register at the pins
+     - every input goes through a buffer at its pin into a register
    * - ``s_axis_tready``
      - leaves the engine at most 943 - 425 ps after the edge
-     - comes straight from a register
+     - comes from a register through a buffer at its pin
    * - ``m_axis_*`` outputs
      - leave at most 943 - 470 ps after the edge
-     - come straight from the output register at the east pins
+     - come from the output register at the east pins through a buffer at each pin
    * - ``m_axis_tready``
      - arrives at most 470 ps after the edge
-     - drives the output register's load enable and the queue pop directly
+     - through its pin's buffer, drives the output register's clock gate enable and the queue pop
 
 Minimum input and output delays are 0 ps. Inputs are characterized with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load. Budgets count from
 the mean clock arrival at the engine's registers, as the sign-off tool counts
 them, so the NIC's clock tree must deliver ``clk`` to the parser and the DMA
 engine that much later than to the engine's pin. The engine's registers see
-the clock 726 ps after its pin on average at SS (mean register latency of the
+the clock 679.0 ps after its pin on average at SS (mean register latency of the
 routed engine's timing view); the engine's Liberty views give the figure for
 each corner.
 

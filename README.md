@@ -19,7 +19,7 @@ electrical and record; the engine's open items are listed below.
 
 The figures come from the second routing of each level (runs/slice_second_route.rst
 and runs/engine_second_route.rst), built with the flow of commit `69b7580` on
-the RTL frozen at `cf3c05d`, and from the sign-off tool's full run on each
+the RTL frozen at `cf3c05d` (the records say where the runs differ from it), and from the sign-off tool's full run on each
 (`signoff run signoff/LEVEL.toml`) unless a row names another run. Timing on
 the SRAM macros rests on their typical-only Liberty with a 10% derate and is
 an estimate.
