@@ -52,9 +52,10 @@ RTL at six slices, frozen; both self-checking benches (12 runs each, all
 passing, 99% line and branch coverage); mutants at both levels. The slice's
 sign-off run passes lock, size, design, bench, coverage, mutants, gate
 simulation, equivalence, structure, crossings, placement, macros, grid,
-routing, DRC, LVS, power, parasitics, corners, slack, clocks, sdc,
-constrained and exceptions. The scan chains of both levels shift intact
-through the routed netlists.
+power, parasitics, corners, clocks, sdc, constrained and exceptions, and its
+routing, DRC, LVS and slack checks failed only on their own pending rows,
+which are now removed. The scan chains of both levels shift intact through
+the routed netlists.
 
 Open at the slice, each in `signoff/pending` with its figure: the static IR
 drop (0.897% against 0.5%, at the ends of the rows cut by the egress macro's
