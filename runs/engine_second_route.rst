@@ -129,7 +129,7 @@ Timing and repair
      - -1.9
      - -11.6
    * - sign-off, on the slice's views
-     - met
+     - +13.9
      - -11.6 (25 endpoints)
    * - flat over both levels (scripts/flat_timing.tcl)
      - -8.6 (1 endpoint)
@@ -149,3 +149,17 @@ unknown outputs; hold cells 11.05% of the cell area (9,651 cells, against
 16.05% in the first run); clock-net rule 6,103 exceptions (6,404); padding and
 reserved tracks 0; flat skew 185.9 ps at SS and 112.0 ps at FF (161.5 and
 131.6 ps).
+
+The sign-off tool's full run took 136 minutes, most of it DRC on 456 of the
+die's 2,278 windows (167,225 markers in 17 rules that stock blocks break too,
+not judged, and none beyond them). It passes every check but ir, slack,
+clocks, electrical, levels and record; crossings, LVS, DRC and goals failed
+only on their own pending rows, now removed. In this full run the ir check
+stopped on the three-strap bump list (a point at x = 30.88 um lies on no VDD
+wire), so its figures above come from a run of that check alone on the
+corrected list.
+
+Next fixes: the hold misses at the slices' egress pins read +4.1 ps on the
+global routes and -14.4 ps once routed, so the hold margin of the repair at
+global routing must cover that drift; the output register's clock gate needs
+its leaf later in the tree, or ``m_axis_tready`` a shorter way to its enable.

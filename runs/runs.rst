@@ -166,7 +166,7 @@ estimate.
    * - engine on the final slice views, gates and far clock pins on near leaves, denser M8
      - tlsrx_engine
      - GDS and full sign-off run
-     - met (sign-off); -8.6 flat
+     - +13.9 (sign-off); -8.6 flat
      - 0.0; -8.6 flat
      - -11.6 (sign-off); -16.3 flat
      - 0

@@ -27,7 +27,7 @@ an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +3.5 ps, hold +4.6 ps | slice sign-off run, slack |
-| core clock, engine | as above | setup met at SS; hold -11.6 ps at FF (25 endpoints, slice egress pins into the column merge registers). Flat over both levels: setup -8.6 ps (1 endpoint), hold -16.3 ps (42 endpoints) | engine sign-off run, slack; scripts/flat_timing.tcl |
+| core clock, engine | as above | setup +13.9 ps at SS; hold -11.6 ps at FF (25 endpoints, slice egress pins into the column merge registers). Flat over both levels: setup -8.6 ps (1 endpoint), hold -16.3 ps (42 endpoints) | engine sign-off run, slack; scripts/flat_timing.tcl |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
@@ -65,12 +65,19 @@ registers without a partner by name (synthesis merged two registers that load
 the same word and recoded state machines; equivalence with the synthesized
 netlist and gate simulation pass), and the record.
 
+The engine's sign-off run (136 minutes) passes lock, size, design, bench,
+coverage, mutants, gate simulation, equivalence, rtl, structure, placement,
+macros, grid, routing, power, parasitics, corners, sdc, constrained and
+exceptions; crossings, LVS, DRC (456 of the die's 2,278 windows) and goals
+(13.556 and 9.681 Gb/s per slice) failed only on their own pending rows, now
+removed. Setup is met with +13.9 ps.
+
 Open at the engine: hold after routing (-11.6 ps at FF on 25 endpoints from
 the slices' egress pins into the column merge registers, -16.3 ps flat), the
 merge's seven credit registers up to 81 ps from the mean clock arrival, three
 slew misses, hold cells at 11.05% of the cell area, skew across the levels
-(185.9 ps at SS flat), and the levels, goals and record checks, which wait for
-the slice's run to pass. The static IR drop at the top is a fault of
+(185.9 ps at SS flat), and the levels and record checks, which wait for the
+slice's run to pass. The static IR drop at the top is a fault of
 the sign-off tool's check: it gives a slice's 72 mW to the solver as one
 instance, which puts it on the slice's centre line and reads 5.24%. The
 project's own check (`make ir-hierarchy`) spreads each slice's current over
