@@ -55,3 +55,8 @@ min = 13.5
 figure = "aes256_gbps_per_slice"
 value = "bench_aes256_gbps / bench_slices"
 min = 9.64
+
+# outline at RTL freeze: six slices at 56% utilization, two rows of three
+[[goal]]
+figure = "die_area_um2"
+max = 220486

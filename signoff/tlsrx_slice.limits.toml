@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze, from 56% utilization of the slice core
+[[goal]]
+figure = "die_area_um2"
+max = 29729
