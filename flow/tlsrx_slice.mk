@@ -21,6 +21,16 @@ export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# Registers keep their RTL names and encodings, so the rtl check can pair the
+# netlist with the RTL flop by flop. -nofsm holds back Yosys's fsm pass, which
+# re-encodes the state registers of the tracker and the scheduler (phase, mode,
+# plan) under their old names but with other widths. -nordff keeps memory_dff
+# from moving the AES round registers (mix_round, mix_aes256) into the round
+# constant ROM, where they come back as a new round_constant register. The two
+# cost 0.24% of the synthesized area.
+export SYNTH_ARGS = -nofsm -nordff
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/slice_synth.tcl
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \

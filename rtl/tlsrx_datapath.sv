@@ -114,6 +114,7 @@ module tlsrx_datapath (
   logic [14:0] op_end;
   logic [9:0]  op_last_entry;
   logic [4:0]  op_end_offset;
+  logic        op_last_full;
   logic [13:0] byte_count;
 
   assign head_type = op_head[3:0];
@@ -130,6 +131,9 @@ module tlsrx_datapath (
 
   assign head_last = head_end - 15'd1;
 
+  // The last block ends at the low bits of op_end, or is full when they are zero
+  assign op_end_offset = {op_last_full, op_end[3:0]};
+
   always_ff @(posedge clk) begin
     if (op_pop) begin
       range_op      <= head_type == OP_CIPHER || head_type == OP_TAG;
@@ -141,7 +145,7 @@ module tlsrx_datapath (
       positional    <= head_type == OP_COPY || head_type == OP_DROP || head_type == OP_CIPHER || head_type == OP_TAG || head_type == OP_END;
       op_end        <= head_end;
       op_last_entry <= head_last[13:4];
-      op_end_offset <= {1'b0, head_last[3:0]} + 5'd1;
+      op_last_full  <= head_last[3:0] == 4'hF;
     end
   end
 

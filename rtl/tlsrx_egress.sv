@@ -111,7 +111,6 @@ module tlsrx_egress #(
   logic         second_last;
   logic         third_valid;
   logic         third_last;
-  logic [127:0] low_half;
   logic [127:0] read_data;
   logic         read_enable;
   logic [6:0]   read_addr;
@@ -140,7 +139,6 @@ module tlsrx_egress #(
     second_slot <= first_slot;
     second_last <= first_last;
     third_last  <= second_last;
-    low_half    <= read_data;
   end
 
   tlsrx_regfile_128x64 u_buffer_low (
@@ -175,7 +173,8 @@ module tlsrx_egress #(
     end
   end
 
-  // Output port registers
+  // Output port registers. The upper half of egr_data loads every read word,
+  // so it holds the low entry for the cycle until the high entry is read.
   always_ff @(posedge clk) begin
     if (rst) begin
       egr_valid <= 1'b0;
@@ -184,7 +183,7 @@ module tlsrx_egress #(
       egr_valid <= third_valid;
       egr_last  <= third_valid && third_last;
     end
-    egr_data   <= {read_data, low_half};
+    egr_data   <= {read_data, egr_data[255:128]};
     egr_keep   <= third_last ? last_keep : 32'hFFFF_FFFF;
     egr_status <= third_last ? status_head[63:0] : 64'd0;
   end

@@ -113,7 +113,6 @@ module tlsrx_tracker (
   // Segment registers
   logic [1:0]  mode;
   logic        track;
-  logic        write_back;
   logic        sequence_match;
   logic        slot_ok;
   logic        streaming;
@@ -138,10 +137,16 @@ module tlsrx_tracker (
   logic        crypto_record;
   logic [14:0] prefix_length;
   logic [14:0] ct_end_offset;
+  logic [14:4] ct_end_upper;
+  logic [14:4] record_ct_end;
   logic [14:0] record_total;
   logic [15:0] minimum_length;
 
+  // The ciphertext ends 16 bytes before the record, so ct_end_offset shares
+  // its low four bits with record_total and registers only the upper ones.
   assign record_length  = {header[31:24], header[39:32]};
+  assign record_ct_end  = 11'((record_length[14:0] - 15'd11) >> 4);
+  assign ct_end_offset  = {ct_end_upper, record_total[3:0]};
   assign crypto_record  = track && flow_state == OFFLOAD && !resume;
   assign prefix_length  = (crypto_record && !tls13) ? 15'd13 : 15'd5;
   assign minimum_length = tls13 ? 16'd17 : 16'd24;
@@ -220,6 +225,7 @@ module tlsrx_tracker (
   logic        plan_found;
   logic [13:0] plan_candidate;
   logic [14:0] plan_length;
+  logic [14:4] plan_ct_end;
 
   logic walk_resume;
   logic walk_prefix;
@@ -230,6 +236,7 @@ module tlsrx_tracker (
   assign walk_resume = track && !parked && flow_state == OFFLOAD && resume && record_offset == 15'd0;
   assign walk_prefix = record_offset < prefix_length;
   assign walk_ct     = crypto_record && record_offset < ct_end_offset;
+  assign plan_ct_end = 11'((plan_length - 15'd11) >> 4);
 
   always_comb begin
     plan_wait   = 1'b0;
@@ -519,7 +526,7 @@ module tlsrx_tracker (
         op_payload[78]     = (mode == MODE_CONFIG);
         op_push            = !op_full;
         head_pop           = !op_full;
-        state0_write       = !op_full && write_back;
+        state0_write       = !op_full && track;
       end
       default: begin
         op_push = 1'b0;
@@ -625,7 +632,7 @@ module tlsrx_tracker (
         end
       end
       DECIDE: begin
-        ct_end_offset   <= record_length[14:0] - 15'd11;
+        ct_end_upper    <= record_ct_end;
         record_total    <= record_length[14:0] + 15'd5;
         position        <= '0;
         emitted         <= '0;
@@ -639,12 +646,10 @@ module tlsrx_tracker (
         resume_offset   <= '0;
         streaming       <= !head_tail_valid;
         track           <= 1'b0;
-        write_back      <= 1'b0;
         if (mode == MODE_TRACK) begin
           if (!slot_ok) begin
             status_kind <= 3'd0;
           end else if (payload_length != 16'd0) begin
-            write_back <= 1'b1;
             track      <= 1'b1;
             position   <= {7'd0, payload_offset};
             if (!sequence_match || (head_tail_valid && {3'b0, byte_count} < payload_end)) begin
@@ -678,7 +683,7 @@ module tlsrx_tracker (
               record_number <= '0;
               record_offset <= 15'd5;
               header[39:24] <= {plan_length[7:0], 1'b0, plan_length[14:8]};
-              ct_end_offset <= plan_length - 15'd11;
+              ct_end_upper  <= plan_ct_end;
               record_total  <= plan_length + 15'd5;
               position      <= {7'd0, payload_offset} + {1'b0, plan_candidate} + 15'd5;
             end
@@ -736,7 +741,7 @@ module tlsrx_tracker (
         end
       end
       CHECK: begin
-        ct_end_offset <= record_length[14:0] - 15'd11;
+        ct_end_upper  <= record_ct_end;
         record_total  <= record_length[14:0] + 15'd5;
         if (!plausible) begin
           flow_state     <= SEARCH;
