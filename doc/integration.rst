@@ -2,76 +2,408 @@ Integration notes
 =================
 
 These notes are for the team that places Mangaba-TLSRX in the NIC. The NIC has
-two engines, one per port; each is one ``tlsrx_engine`` macro with its six
-``tlsrx_slice`` macros already placed inside.
+two engines, one per port. Each is one ``tlsrx_engine`` macro of 664.560 x
+331.776 um with its six ``tlsrx_slice`` macros already placed inside, so the
+NIC sees the engine alone and never the slice.
 
-Placement and pins
-------------------
+Every figure below names the run and the database that it comes from. The
+figures marked *second routing* come from the routed databases of the second
+routing of each level (the run records "Second routing of the slice" and
+"Second routing of the engine"), which are not the release databases. The
+release column is to be filled from the release run, with the make targets
+named in Refreshing the figures.
 
-The engine is a 2:1 landscape block of 664.560 x 331.776 um. Its receive
-pins (``s_axis_*``) are spread on the west edge, on M4 and M6, over the spine's
-height and the end strips beside it (0.24 um apart, about 86 um in all), so
-that the packet parser abuts that edge. The output pins (``m_axis_*``) are on
-the east edge, toward the DMA engine across the die. ``clk`` enters on the west
-edge in the middle of the spine. The scan ports sit on the west and east edges
-beyond the data pins. The engine routes on M1 to M7 and keeps every fourth M7 track free for the
-NIC's own buses crossing it; M8 and M9 carry the engine's power grid. The
-supply is meant to enter at bumps on a 50 um grid for each rail, each over a
-pair of M9 straps 5.6 um apart (the VDD pairs centred at x = 30.88 um plus
-multiples of 50 um, y = 37.5 um plus multiples of 50 um, the VSS grid 25 um
-off in both directions). The M8 straps reach the die's edges, so the abstract
-also shows VDD and VSS pins on M8 there; they are strap ends, not supply
-entries.
+Placement and instances
+-----------------------
 
-Timing at the boundary
+The engine's receive pins are on its west edge and its output pins on its east
+edge, so each instance is placed with its west edge toward its port's packet
+parser and its east edge toward the DMA engine. An instance whose parser lies
+to its east is mirrored about the y axis (MY), which swaps the two edges.
+Mirroring about the x axis keeps them.
+
+Both instances must put their supply pins on the chip's bump grid. The pins
+repeat every 50 um from the engine's origin (see Supply), so each instance's
+origin is fixed modulo 50 um in x and in y. A mirrored instance has its own
+offset, since its pins mirror about its centre. The engine routes on M1 to M7
+and uses M8 and M9 only for its supply grid. Nothing of the NIC may be placed
+over it, and the NIC may route over it only on the reserved tracks (see
+Reserved tracks) and on M9 between the engine's straps.
+
+Pins
+----
+
+Signal pins are 0.2 um long on M4 and M6, alternating, at the die's edge. The
+positions below are from the engine's abstract (second routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span in y (um)
+     - pitch
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[66:0]``,
+       ``s_axis_tkeep[31:0]``, ``s_axis_tdata[255:0]``, ``rst_n``, in that order from south to north
+     - 122.700 to 208.620
+     - 0.24 um
+   * - west
+     - ``clk`` (M6), between the two receive pins nearest the middle
+     - 165.792
+     -
+   * - west
+     - ``scan_en`` and ``scan_in[156:0]``, half below and half above the receive pins
+     - 101.724 to 229.788
+     - 0.24 um
+   * - east
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[63:0]``,
+       ``m_axis_tkeep[31:0]``, ``m_axis_tdata[255:0]``, from south to north
+     - 144.540 to 187.020
+     - 0.12 um
+   * - east
+     - ``scan_out[156:0]``, half below and half above the output pins
+     - 133.164 to 198.588
+     - 0.12 um
+
+Every input goes through a buffer at its pin before it reaches any logic, and
+every output leaves through a buffer at its pin. The meaning of each port is
+given in the interface document (Interface, Engine ports).
+
+Clock and port budgets
 ----------------------
+
+``clk`` is the only clock, with a period of 943 ps in mode ``func`` and 10 ns
+in mode ``shift``.
+The engine builds its own tree from the pin, and its registers see the clock
+later than the pin by the mean register latency below. The NIC's tree must
+deliver ``clk`` to the engine's pin that much earlier than to the parser and
+DMA registers that talk to it, because every port budget counts from the
+mean clock arrival at the engine's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register latency behind ``clk``, second routing
+     - release
+   * - SS
+     - 679.0 ps
+     - to be filled from the release run
+   * - TT
+     - 521.3 ps
+     - to be filled from the release run
+   * - FF
+     - 430.9 ps
+     - to be filled from the release run
+
+These are the means over the top's own registers, measured on the routed
+engine with its extracted parasitics when its timing views were written, one
+session a corner. The slices' registers are tapped off the top's tree so that
+they see about the same latency. The Liberty views carry the latency in their
+arcs, so a NIC that times the views gets it without further setting.
 
 .. list-table::
    :header-rows: 1
 
    * - port group
-     - budget in mode ``func``
+     - budget in modes ``func`` and ``shift``
      - note
    * - ``s_axis_*`` inputs
-     - arrive at most 425 ps after the clock edge at ``clk``
-     - every input goes through a buffer at its pin into a register
+     - arrive at most 425 ps after the clock edge at the engine's registers
+     - minimum input delay 0 ps, so the parser's registers must not be clocked
+       earlier than the engine's
    * - ``s_axis_tready``
      - leaves the engine at most 943 - 425 ps after the edge
-     - comes from a register through a buffer at its pin
+     - from a register through the pin's buffer
    * - ``m_axis_*`` outputs
      - leave at most 943 - 470 ps after the edge
-     - come from the output register at the east pins through a buffer at each pin
+     - from the output register through the pin's buffer
    * - ``m_axis_tready``
      - arrives at most 470 ps after the edge
-     - through its pin's buffer, drives the output register's clock gate enable and the queue pop
+     - drives the output register's clock gate enable and the queue pop
+   * - ``scan_en``, ``scan_in*``
+     - arrive at most 425 ps after the edge
+     - west edge
+   * - ``scan_out*``
+     - leave at most 943 - 470 ps after the edge
+     - east edge, with no setup check in mode ``func``
 
 Minimum input and output delays are 0 ps. Inputs are characterized with a
-``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load. Budgets count from
-the mean clock arrival at the engine's registers, as the sign-off tool counts
-them, so the NIC's clock tree must deliver ``clk`` to the parser and the DMA
-engine that much later than to the engine's pin. The engine's registers see
-the clock 679.0 ps after its pin on average at SS (mean register latency of the
-routed engine's timing view); the engine's Liberty views give the figure for
-each corner.
+``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load. Setup uses 28 ps of
+clock uncertainty and hold 8 ps, with 5% on-chip variation (early 0.95, late
+1.05) on every cell and wire.
+
+Scan
+----
+
+Mode ``shift`` runs ``clk`` at 10 ns with ``scan_en`` high. In mode ``func``
+``scan_en`` must be held low. Each level stitches its own chains, and
+``scan_in[i]`` feeds the chain that ends at ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - flops a chain
+   * - ``scan_in[18:0]``
+     - the top's own 19 chains
+     - 446 (13 chains) or 447 (6 chains)
+   * - ``scan_in[19 + 23 s + c]``
+     - chain ``c`` (0 to 22) of slice ``s`` (0 to 5)
+     - 443 (54 chains) or 444 (84 chains)
+
+The scan flops have only an inverted output, so 60 of the 157 chains (those
+of 447 and 443 flops) invert their data. All 157 chains shift intact through the
+routed netlists of both levels (scan shift simulation, second routing). The
+two engines have 314 chains together.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and it is synchronized inside the
+engine, so the NIC needs no timing relation between ``rst_n`` and ``clk``. The
+engine bounds its own wire from the pin to the synchronizer to one period. The
+views turn that bound into a setup arc from ``clk`` (-620.7 ps at SS), which is
+not a requirement on the NIC, so ``rst_n`` can stay untimed at the top. The
+minimum pulse is 16 cycles of ``clk`` (Interface, Reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n``
+     - port
+     - edges of ``clk`` after ``rst_n`` changes
+   * - falls
+     - ``s_axis_tready`` low
+     - 4
+   * - falls
+     - ``m_axis_tvalid`` low
+     - 7 (six slices)
+   * - rises
+     - ``s_axis_tready`` high, at the earliest
+     - 17
+
+Both ports stay low while ``rst_n`` is low and for 16 cycles after it rises.
+A reset drops every flow and every packet in flight, and the parser must start
+a new packet after it.
+
+Supply
+------
+
+The engine's supply enters only at bumps over its M9 straps, and its abstract
+has no other supply pin. Each bump sits over a pair of M9 straps 1.6 um wide
+and 5.6 um apart, and its pad covers 16 um of both. The abstract gives each
+bump as one pin of two rectangles, the pad's 16 um of each strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - centres (um)
+   * - ``VDD``
+     - 78 (13 columns of 6)
+     - x = 30.88 + 50 i, y = 37.5 + 50 j
+   * - ``VSS``
+     - 98 (14 columns of 7)
+     - x = 5.88 + 50 i, y = 12.5 + 50 j
+
+The check of the abstract (see Views) holds every bump pin to the bump sources
+of the engine's sign-off configuration, so that the pins, the static IR drop
+analysis and the grid that the engine's power stage builds agree.
+
+The engine draws 450 mW at TT, 432 mW of it in the slices (engine sign-off run,
+power, second routing). Its static IR drop is counted from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop from the bumps
+     - ``VDD``
+     - ``VSS``
+     - source
+   * - top grid, each slice's current spread over 8 x 8 tiles
+     - 1.42%
+     - 0.90%
+     - static IR check of the hierarchy, second routing
+   * - inside a slice
+     - 0.897%
+     - 0.821%
+     - slice sign-off run, ir, second routing
+   * - engine in all
+     - 2.32%
+     - 1.72%
+     - sum of the two
+   * - release
+     - to be filled from the release run
+     - to be filled from the release run
+     -
+
+The specification splits 2% per rail as 0.5% in the slice and 1.5% at the top,
+so the engine's VDD drop is over its own share today. The NIC's budget must
+allow for the figure in the release row on top of its package and bump drop.
+
+Reserved tracks
+---------------
+
+The NIC's buses cross the engine on M7. Every fourth M7 track is free of the
+engine's metal over the whole die, counted from the first track of the
+engine's M7 grid, at x = 0.016 + 0.256 k um for k = 0 to 2,595, each track
+0.032 um wide. The abstract leaves a slot 0.096 um wide centred on each of them, so a
+minimum-width M7 wire on the track keeps its spacing to the engine's metal.
+A bus can run straight across the engine from south to north on any of them.
+
+Inside each slice every fourth M6 track of the slice's grid is free as well.
+In the engine's coordinates these are y = 189.920 + 0.256 k um in the north
+row and y = 141.856 - 0.256 k um in the south row (k = 0 to 554), across each
+slice's width only. The engine routes M6 in the spine, the channels and the end
+strips, so these openings end at each slice's edge and no M6 bus can cross the
+whole engine. Every other layer up to M8 is blocked over the whole die, and M9
+is blocked only on the straps. The check of the abstract (see Views) found no
+wire or via of the engine in any of these openings (second routing).
+
+The rule reports of both levels find no metal on any reserved track and no
+padding exception (second routing). Their clock-net rule fails on the router's
+pin access stubs on M2 to M4 (17,585 shapes in the slice and 6,103 at the top),
+which do not touch the reserved tracks. Excerpts of the reports are kept with
+the run records.
 
 Views
 -----
 
-``make`` gathers the hand-off views of both levels in ``build/handoff``: the
-GDS, the abstract LEF, Liberty at SS, TT and FF (each written in a session with
-that corner alone, from the functional SDC without its driving cell), the
-netlist without fill, the extracted SPEF and the SDC of both modes. The
-engine's GDS holds the six slice instances. The SRAM macros have no layout in
-the kit, so their cells are empty in both GDS files.
+``make`` builds both levels and gathers the hand-off views in
+``build/handoff``. Only the engine's views are needed at the NIC. The slice's
+come along because the engine's GDS holds the slice's cells.
 
-Reset and modes
----------------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` is asynchronous and active low; the engine synchronizes it. The
-minimum pulse is 16 cycles of ``clk`` (Interface, Reset). Mode ``shift`` runs
-``clk`` at 10 ns with ``scan_en`` high; in mode ``func`` ``scan_en`` must be low.
-Each level stitches its own chains; the engine's ``scan_in`` and ``scan_out``
-carry the top's own chains first, then each slice's chains in slice order.
+   * - file
+     - content
+   * - ``tlsrx_engine.gds``
+     - layout with the six slices' layout in place, filler and decap cells in
+       every free site
+   * - ``tlsrx_engine.lef``
+     - abstract: signal pins, the bump pins, and obstructions with the
+       reserved tracks open
+   * - ``tlsrx_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Liberty at SS, TT and FF
+   * - ``tlsrx_engine_latency_slow.txt`` and the others
+     - the mean register latency at each corner, in ps
+   * - ``tlsrx_engine.v``
+     - netlist without fill and taps
+   * - ``tlsrx_engine.spef``
+     - extracted parasitics
+   * - ``tlsrx_engine_func.sdc``, ``tlsrx_engine_shift.sdc``
+     - the engine's constraints of both modes
+
+The kit offers no metal fill and its design rules have no density rule, so
+the GDS has no fill shapes beyond the filler and decap cells. The kit has a
+single extraction rule file, so one SPEF serves every corner, and the corners
+differ only in their cell libraries. The sign-off run extracts the same
+parasitics again. The SRAM macros have no layout in the kit, so their cells
+are empty in the GDS, and their Liberty is typical only. Their timing at SS
+and FF is an estimate with a 10% derate on their own delays, and so is every
+figure that passes through them.
+
+``make handoff`` gathers the views only once a check has compared each
+abstract with its routed layout. Every reserved track of the level, and of the
+slices where the engine places them, must be open in the abstract, everything
+else on the layer must be blocked, and no wire or via of the level may reach
+into an opening. Every bump source of the engine's sign-off configuration must
+lie on a bump pin, and every bump pin must hold one.
+
+The Liberty views are written one corner a session from the routed level with
+its parasitics. ``clk`` has no driving cell there, so the clock's own driver is
+not counted into the arcs, while the data inputs keep the ``BUFx4_ASAP7_75t_R``
+driver of the constraints. The arcs contain the clock latency behind the pin.
+The tool that writes them leaves out the 5% on-chip variation, so the NIC must
+time them under its own derates (``set_timing_derate`` on all cells reaches
+their delay arcs), and even then their setup and hold checks miss the variation
+of the paths behind the pins. We compare each view with the routed level at its
+ports (``make view-timing``), both timed under the level's own constraints and
+derates with the budgets counted from the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine, corner
+     - setup, inputs
+     - setup, outputs
+     - hold, inputs
+     - hold, outputs
+   * - SS
+     - +39.9 ps
+     - +9.9 ps
+     - +58.8 ps
+     - -26.9 ps
+   * - TT
+     - +32.8 ps
+     - +3.7 ps
+     - +40.2 ps
+     - -25.2 ps
+   * - FF
+     - +27.9 ps
+     - +1.6 ps
+     - +30.2 ps
+     - -25.6 ps
+   * - release
+     - to be filled from the release run
+     -
+     -
+     -
+
+A positive figure means that the view reads that much more slack than the
+routed level, the largest over the ports of the group, and a negative one that
+it reads less (second routing, views written from its databases, level timed
+with the sign-off run's parasitics). ``rst_n`` is left out, since its bound
+ignores the clock latency. The views agree with the routed engine within 60 ps
+at every port and corner, which the comparison checks. For setup at SS and
+hold at FF, the checks that sign off the ports, the NIC must therefore allow
+40 ps of extra setup margin and 31 ps of extra hold margin at the engine's
+inputs, and 10 ps of extra setup margin at its outputs. Flat timing with the
+netlist and SPEF needs no such margin.
+
+The SDC files are the levels' sign-off constraints. They count the port budgets
+from a reference register inside the level through the sign-off tool's helper
+(``at_mean_arrival``), so they serve for timing the level on its own, not for
+the NIC's top.
+
+Refreshing the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make target
+     - where it is written
+   * - mean register latency
+     - ``make handoff``
+     - ``build/handoff/tlsrx_engine_latency_*.txt``
+   * - pin positions
+     - ``make handoff``
+     - ``build/handoff/tlsrx_engine.lef``
+   * - bump pins and reserved tracks against the layout
+     - ``make handoff``
+     - ``build/reports/tlsrx_engine.abstract_tracks.rpt``
+   * - views against the routed level
+     - ``make view-timing``
+     - ``build/reports/tlsrx_engine.view_timing_*.rpt``
+   * - static IR drop at the top
+     - ``make ir-hierarchy``
+     - ``build/reports/ir_hierarchy.rpt``
+   * - rule reports
+     - ``make rules-tlsrx_slice rules-tlsrx_engine``
+     - ``build/reports``
+   * - scan chains
+     - ``make scan-shift``
+     - ``build/reports/scan_shift.rpt``
+   * - power and the slice's IR drop
+     - ``make signoff``
+     - the sign-off runs' reports
 
 Configuration
 -------------

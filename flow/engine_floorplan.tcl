@@ -136,6 +136,24 @@ foreach track [$grid getGridX] {
 }
 puts "reserved $reserved $reserved_layer tracks"
 
+# The slice's abstract leaves its reserved M6 tracks open for the NIC's
+# buses, so the top keeps them free too: every fourth M6 track of each
+# slice, counted from the slice's own first track, which lies half a pitch
+# inside its edge (the south row is mirrored).
+set m6 [$tech findLayer M6]
+set m6_half [expr {[$m6 getWidth] / 2}]
+set m6_pitch [$m6 getPitch]
+set slice_reserved 0
+dict for {index inst} $slices {
+  set box [$inst getBBox]
+  for {set offset [expr {$m6_pitch / 2}]} {$offset < [$box getDY]} {incr offset [expr {$reserved_every * $m6_pitch}]} {
+    set track [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $offset : [$box yMin] + $offset}]
+    odb::dbObstruction_create $block $m6 [$box xMin] [expr {$track - $m6_half}] [$box xMax] [expr {$track + $m6_half}]
+    incr slice_reserved
+  }
+}
+puts "reserved $slice_reserved M6 tracks over the slices"
+
 # Rows only in the spine and the end strips: rows under the slices go with
 # the halo, and the pieces left in the channels are removed.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
