@@ -1,153 +1,157 @@
-# Engine: the slices' clock taps, sourced by the clock tree stage once the
-# register tree is built.
-#
-# A slice clocks its registers a fixed latency after its pin, which its
-# timing view gives, so its pin must see the clock that much before the top's
-# registers do. Each column's two slices hang on a tap buffer that branches
-# off the register tree near the column, at the latest buffer that is still
-# early enough. Padding buffers ahead of the tap then bring each column to the
-# top's mean register latency. The register tree and the slices so share the
-# path down to the branch point, and its variation cancels.
+# Engine: the clock trunk along the spine, from the pin to the taps of the
+# slices and of the register regions
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set die [$block getDieArea]
-set spine_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set slice_register_latency [string trim [read [open $slice_build/tlsrx_slice_latency.txt]]]
+if {![info exists slice_insertion]} { error "no slice insertion delay: no views in $slice_build and no SLICE_INSERTION" }
 
-proc clock_buffer {master name x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_out]
+proc um {value} { return [expr {$value / double($::dbu)}] }
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# The nearest row site to a planned point, as {x y orientation}
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend spine_rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+proc row_site {x y} {
+  set best ""
+  set best_distance 1e30
+  foreach row $::spine_rows {
+    lassign $row x0 y0 x1 orient step
+    set inside [expr {round(min(max($x, $x0), $x1 - 8 * $step))}]
+    set distance [expr {abs($y - $y0) + abs($x - $inside)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list [expr {$x0 + (($inside - $x0) / $step) * $step}] $y0 $orient]
+    }
+  }
+  return $best
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  return $net
+}
+
+# a buffer at the row site nearest (x, y), driven by net input; returns its
+# output net
+proc clock_buffer {master name x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  lassign [row_site $x $y] sx sy orient
+  $inst setOrient $orient
+  $inst setLocation $sx $sy
   $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { $iterm connect $input }
-    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  set output [clock_net ${name}_out]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# a chain of buffers along a path of points {x y ...}, one at each point
+proc buffer_path {master prefix points input} {
+  set net $input
+  set index 0
+  foreach {x y} $points {
+    set net [clock_buffer $master ${prefix}_$index $x $y $net]
+    lappend ::trunk_nets $net
+    incr index
   }
   return $net
 }
 
-# slow-corner latency at each register clock pin, in ps
-proc latency_table {} {
-  estimate_parasitics -placement
-  set table {}
-  dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-      dict set table [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners slow] * 1e12}]
+# points every length / segments along a path from (x0, y) towards x1 that
+# is length long: a branch shorter than the length runs past its end and
+# back, so that every branch of a level has the same wire and buffers
+proc branch_points {x0 x1 y length segments} {
+  set excess [expr {($length - abs($x1 - $x0)) / 2.0}]
+  if {$excess < -1} { error "branch from [um $x0] to [um $x1] um is longer than [um $length] um" }
+  set direction [expr {$x1 >= $x0 ? 1 : -1}]
+  if {$x1 == $x0} { set direction -1 }
+  set turn [expr {$x1 + $direction * max($excess, 0)}]
+  set points {}
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    set along [expr {$length * $segment / double($segments)}]
+    set out [expr {abs($turn - $x0)}]
+    if {$along <= $out} {
+      set x [expr {$x0 + $direction * $along}]
+    } else {
+      set x [expr {$turn - $direction * ($along - $out)}]
     }
+    lappend points $x $y
   }
-  return $table
+  return $points
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc top_latency {} {
-  set registers {}
-  dict for {pin value} [latency_table] {
-    if {![string match *u_slice/clk $pin]} { lappend registers $value }
-  }
-  return [mean $registers]
-}
-
-# slow-corner arrival at a clock buffer's output, in ps
-proc buffer_arrival {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {clock corners} $times { return [expr {[dict get $corners slow] * 1e12}] }
-  }
-  return ""
-}
-
-# columns by the x of their slices' clock pins
+# trunk geometry from the slices' clock pins: one node per column, the
+# spine's middle halfway between the north and south pins
 set columns {}
+set pin_ys {}
 foreach iterm $block_clocks {
   set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  dict lappend columns [expr {round($x / (10.0 * $dbu))}] $iterm
+  dict lappend columns [expr {([$box xMin] + [$box xMax]) / 2}] $iterm
+  lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+set columns [lsort -integer -stride 2 -index 0 $columns]
+set node_xs [dict keys $columns]
+set spine_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+set column_count [llength $node_xs]
+set middle [expr {$column_count / 2}]
+if {$column_count % 2} {
+  set centre_x [lindex $node_xs $middle]
+} else {
+  set centre_x [expr {([lindex $node_xs [expr {$middle - 1}]] + [lindex $node_xs $middle]) / 2}]
+}
+set branch_length [tcl::mathfunc::max {*}[lmap x $node_xs { expr {abs($x - $centre_x)} }]]
+set reach [dbu $tap_reach]
 
-# The branch point of a column: the clock buffer near it whose output is the
-# latest one still early enough for the tap and the slices behind it.
-set target [expr {[top_latency] - $slice_register_latency}]
-set buffers {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [string match clkbuf_leaf* [$inst getName]]} continue
-  lappend buffers $inst
-}
+# taps: each column's slices and registers, and the two ends
 set taps {}
-dict for {key pins} $columns {
-  set box [[lindex $pins 0] getBBox]
-  set column_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set best ""
-  set best_arrival -1
-  foreach inst $buffers {
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $column_x) + abs($y - $spine_y)) / double($dbu)}]
-    if {$distance > $tap_reach} continue
-    set arrival [buffer_arrival $inst]
-    if {$arrival eq "" || $arrival + $tap_delay + $trunk_delay_per_um * $distance > $target} continue
-    if {$arrival > $best_arrival} {
-      set best $inst
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} { error "no clock buffer within $tap_reach um of column $key is early enough for its slices" }
-  set source ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set source [$iterm getNet] }
-  }
+for {set column 0} {$column < $column_count} {incr column} {
+  set x [lindex $node_xs $column]
+  dict set taps slices_$column [list $column $x]
+  dict set taps registers_$column [list $column $x]
+}
+dict set taps west_end [list 0 [expr {[lindex $node_xs 0] - $reach}]]
+dict set taps east_end [list [expr {$column_count - 1}] [expr {[lindex $node_xs end] + $reach}]]
 
-  # a buffer every trunk_step from the branch point to the tap
-  lassign [$best getLocation] x y
-  set stages [expr {int(ceil(abs($x - $column_x) / ($trunk_step * $dbu)))}]
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set source [clock_buffer $tap_buffer clktrunk_${key}_$stage [expr {$x + ($column_x - $x) * $stage / double($stages)}] $spine_y $source]
-  }
-  set tap [clock_buffer $tap_buffer clktap_$key $column_x $spine_y $source]
-  foreach iterm $pins { $iterm connect $tap }
-  dict set taps $key [list $column_x $source [$block findInst clktap_$key] 0]
-  puts [format "column at %.1f um: tap from %s (%.1f ps, %.1f um away)" [expr {$column_x / $dbu}] [$best getName] $best_arrival \
-    [expr {abs($x - $column_x) / $dbu}]]
+# feed line from the pin to the centre
+set trunk_nets {}
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_x [[$clock_pin getBBox] xMax]
+set feed_points {}
+for {set segment 0} {$segment <= $trunk_feed_segments} {incr segment} {
+  lappend feed_points [expr {$pin_x + ($centre_x - $pin_x) * $segment / double($trunk_feed_segments)}] $spine_y
+}
+set centre_net [buffer_path $trunk_buffer clktrunk_feed $feed_points $clock_net]
+
+# level one: the centre to each column's node
+set node_nets {}
+for {set column 0} {$column < $column_count} {incr column} {
+  set x [lindex $node_xs $column]
+  set points [branch_points $centre_x $x $spine_y $branch_length $trunk_branch_segments]
+  lappend points $x $spine_y
+  dict set node_nets $column [buffer_path $trunk_buffer clktrunk_column${column} $points $centre_net]
 }
 
-# padding ahead of each tap, a buffer for each trunk_pad_delay that its
-# slices are early, never more than that
-proc slice_arrivals {columns} {
-  set table [latency_table]
-  set arrivals {}
-  dict for {key pins} $columns {
-    set times {}
-    foreach iterm $pins {
-      lappend times [dict get $table [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-    }
-    dict set arrivals $key [mean $times]
-  }
-  return $arrivals
+# level two: each node to its taps
+set tap_nets {}
+dict for {tap spec} $taps {
+  lassign $spec column x
+  set node_x [lindex $node_xs $column]
+  set points [branch_points $node_x $x $spine_y $reach $tap_segments]
+  set net [buffer_path $tap_buffer clktap_${tap} $points [dict get $node_nets $column]]
+  set net [clock_buffer $tap_buffer clktap_${tap}_end $x $spine_y $net]
+  lappend trunk_nets $net
+  dict set tap_nets $tap $net
 }
-for {set round 0} {$round < 6} {incr round} {
-  set top [top_latency]
-  set arrivals [slice_arrivals $columns]
-  set moved 0
-  dict for {key arrival} $arrivals {
-    set count [expr {int(($top - $arrival - $slice_register_latency) / $pad_delay + 0.3)}]
-    lassign [dict get $taps $key] column_x source tap_inst pads
-    for {set pad 0} {$pad < $count} {incr pad} {
-      set source [clock_buffer $pad_buffer clkpad_${key}_$pads $column_x [expr {$spine_y - 2.0 * $dbu}] $source]
-      incr pads
-      incr moved
-    }
-    foreach iterm [$tap_inst getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $source }
-    }
-    dict set taps $key [list $column_x $source $tap_inst $pads]
-  }
-  if {!$moved} break
+if {[llength $trunk_rule]} {
+  create_ndr -name clock_trunk {*}$trunk_rule
+  foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 }
-set arrivals [slice_arrivals $columns]
-puts [format "top registers at %.1f ps, slice pins at %s ps, slice registers %.1f ps behind their pins" [top_latency] \
-  [join [lmap {key value} $arrivals { format %.1f $value }] {, }] $slice_register_latency]
+
+# the slices on their column's tap
+dict for {x pins} $columns {
+  set column [lsearch $node_xs $x]
+  foreach iterm $pins { $iterm connect [dict get $tap_nets slices_$column] }
+}

@@ -1,109 +1,271 @@
-# Engine: the register tree from the west clock pin, then the slices' taps
+# Engine: balanced trunk along the spine, local trees to the slices' insertion
 
-# No wider rule on the upper clock nets: the global router gave it up net by
-# net under congestion, each time with another 50 rounds.
-set gate_clustering {}
-if {[info exists clock_gate_cluster_size]} {
-  set gate_clustering [list -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter]
+source $root/flow/slice_trunk.tcl
+
+# Register regions: each register and clock gate goes to the register tap
+# nearest in x. A gate counts where its registers are, and stands at their
+# centre, at the root of their tree.
+set region_xs {}
+dict for {tap spec} $taps {
+  if {![string match slices_* $tap]} { dict set region_xs $tap [lindex $spec 1] }
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$gate_clustering \
-  -repair_clock_nets -apply_ndr none
+proc nearest_region {x} {
+  set best ""
+  foreach {tap tap_x} $::region_xs {
+    if {$best eq "" || abs($x - $tap_x) < abs($x - [dict get $::region_xs $best])} { set best $tap }
+  }
+  return $best
+}
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 
-# The tree builder now and then hangs a register or a clock gate on a leaf
-# far from it: at the engine three registers stood 200 um east of their leaf,
-# behind one repair buffer, at 221 ps of clock slew. A clock pin farther than
-# clock_sink_reach from the buffer that feeds it moves to the nearest leaf of
-# the same tree, and a repair buffer left without loads goes.
-if {[info exists clock_sink_reach]} {
-  set reach [expr {round($clock_sink_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+# The registers that an input port's buffer drives take their own tree,
+# input_register_offset from the others (see Clocking, Hold).
+set input_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match $input_register_ports [$bterm getName]]} continue
+  foreach iterm [loads_of [$bterm getNet]] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    foreach load [loads_of [[$buffer findITerm Y] getNet]] {
+      if {[[$load getInst] isBlock] || [[$load getInst] findITerm CLK] eq "NULL"} continue
+      dict set input_registers [[$load getInst] getName] 1
     }
-    return ""
   }
-  # the tree a buffer belongs to, from the name of the first tree buffer at
-  # or above it (repair buffers on the way up are named wire*)
-  proc tree_of {inst} {
-    while {$inst ne "" && [string match wire* [$inst getName]]} {
-      set inst [driver_of [[$inst findITerm A] getNet]]
-    }
-    if {$inst ne "" && [regexp {^(?:clkbuf_leaf_\d+|clkbuf_near_\d+|delaybuf_\d+|clkbuf(?:_\d+)+|clkbuf_regs_\d+)_(.+)$} [$inst getName] -> tree]} {
-      return $tree
-    }
-    return ""
+}
+
+set region_sinks {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match clktrunk_* [$inst getName]]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    continue
   }
-  set tree_leaves {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} { dict lappend tree_leaves $tree $inst }
+  lassign [$inst getLocation] x y
+  set region [nearest_region $x]
+  if {$input_register_offset != 0 && [dict exists $input_registers [$inst getName]]} {
+    dict lappend region_sinks ${region}_inputs $iterm
+  } else {
+    dict lappend region_sinks $region $iterm
   }
-  set moved 0
-  set copied 0
-  set copies [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set driver [driver_of [$iterm getNet]]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lassign [$driver getLocation] dx dy
-    if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
-    set tree [tree_of $driver]
-    if {$tree eq "" || ![dict exists $tree_leaves $tree]} continue
-    set best ""
-    set best_distance 1e30
-    foreach leaf [dict get $tree_leaves $tree] {
-      lassign [$leaf getLocation] lx ly
-      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    # With no leaf of the tree in reach, a copy of the nearest one stands
-    # beside the pin, on the same branch.
-    if {$best_distance > $reach} {
-      set copy ""
-      if {[dict exists $copies $best]} {
-        foreach candidate [dict get $copies $best] {
-          lassign [$candidate getLocation] cx cy
-          if {abs($x - $cx) + abs($y - $cy) <= $reach} { set copy $candidate }
-        }
-      }
-      if {$copy eq ""} {
-        incr copied
-        set copy [odb::dbInst_create $block [$best getMaster] clkbuf_near_${copied}_$tree]
-        set copy_net [odb::dbNet_create $block clknet_near_${copied}_$tree]
-        $copy_net setSigType CLOCK
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        [$copy findITerm A] connect [[$best findITerm A] getNet]
-        [$copy findITerm Y] connect $copy_net
-        dict lappend copies $best $copy
-      }
-      set best $copy
-    }
+}
+
+# One tree per region for its free registers, one per clock gate. Each tree
+# has a feed buffer and one padding buffer of its own after the region's
+# shared padding, so that no net feeds both a gate or a tree buffer and
+# registers.
+set trees {}
+set tree_nets {}
+proc centre_of {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc tree_feed {tree region x y} {
+  set net [clock_buffer $::tree_pad_buffer clkpad_${tree}_0 $x $y [dict get $::tap_nets $region]]
+  return [clock_buffer $::tree_pad_buffer clkfeed_$tree [expr {$x + [dbu 1.0]}] $y $net]
+}
+dict for {tree iterms} $region_sinks {
+  set region [regsub {_inputs$} $tree {}]
+  set offset [expr {$tree eq $region ? 0.0 : $input_register_offset}]
+  lassign [centre_of $iterms] x y
+  set root [tree_feed $tree $region $x $y]
+  foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-    incr moved
+    $iterm connect $root
   }
-
-  # repair buffers left without loads
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match wire* [$inst getName]]} continue
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      incr removed
-    }
-  }
-  puts "clock pins moved to a nearer leaf: $moved, leaf copies added: $copied, repair buffers removed: $removed"
+  dict set trees $tree [list $region [list clkpad_${tree}_0 clkfeed_$tree] [lmap iterm $iterms { pin_name $iterm }] $offset]
+  lappend tree_nets [$root getName]
 }
 
+# The gated clock moves to a net of a plain name, which the tree builder's
+# net list can carry.
+foreach gate $gates {
+  set name [string map {\\ {} [ _ ] {} . _} [$gate getName]]
+  set iterms [loads_of [[$gate findITerm GCLK] getNet]]
+  set gated [clock_net clkgate_$name]
+  foreach iterm [concat [list [$gate findITerm GCLK]] $iterms] {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  lassign [centre_of $iterms] x y
+  lassign [row_site $x $y] sx sy orient
+  $gate setOrient $orient
+  $gate setLocation $sx $sy
+  set region [nearest_region $x]
+  set clock_iterm [$gate findITerm CLK]
+  $clock_iterm disconnect
+  $clock_iterm connect [tree_feed $name $region $x $y]
+  dict set trees $name [list $region [list clkpad_${name}_0 clkfeed_$name] [lmap iterm $iterms { pin_name $iterm }] 0.0]
+
+  # A gate whose enable comes late from a port fires as little ahead of its
+  # registers as can be: it drives one level of leaf buffers of its own.
+  if {[string map {\\ {}} [$gate getName]] ni $shallow_gates} {
+    lappend tree_nets [$gated getName]
+    continue
+  }
+  $gate swapMaster [[ord::get_db] findMaster $shallow_gate_cell]
+  set order [lsort -real -index 1 [lmap iterm $iterms { list $iterm [lindex [[$iterm getInst] getLocation] 1] }]]
+  set groups [expr {int(ceil([llength $order] / double($shallow_leaf_size)))}]
+  set leaf_columns [expr {int(ceil(sqrt($groups / 2.0)))}]
+  set leaf_rows [expr {int(ceil($groups / double($leaf_columns)))}]
+  set per_row [expr {int(ceil([llength $order] / double($leaf_rows)))}]
+  set leaf 0
+  for {set row 0} {$row < $leaf_rows} {incr row} {
+    set band [lrange $order [expr {$row * $per_row}] [expr {($row + 1) * $per_row - 1}]]
+    set band [lsort -real -index 1 [lmap item $band { list [lindex $item 0] [lindex [[[lindex $item 0] getInst] getLocation] 0] }]]
+    set per_leaf [expr {int(ceil([llength $band] / double($leaf_columns)))}]
+    for {set start 0} {$start < [llength $band]} {incr start $per_leaf} {
+      set members [lmap item [lrange $band $start [expr {$start + $per_leaf - 1}]] { lindex $item 0 }]
+      lassign [centre_of $members] lx ly
+      set leaf_net [clock_buffer $shallow_leaf_buffer clkleaf_${name}_$leaf $lx $ly $gated]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      incr leaf
+    }
+  }
+  puts "[$gate getName]: [llength $iterms] registers on $leaf leaf buffers"
+}
+if {[llength [loads_of $clock_net]] != 1} { error "clock pins are left on the clock port's net" }
+
+# No dummy loads: a leaf net with one is no longer a leaf for the clock-net
+# rule, and the padding below balances the trees.
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none \
+  -dont_use_dummy_load
+
+# Padding to the slices' insertion: every tree's mean register arrival at
+# SS must equal the slices' pin arrival plus their insertion delay. A
+# region's trees share the padding that all of them need, right after the
+# tap. Each tree takes the rest in whole buffers ahead of its feed, and the
+# flavours of its own buffers trim the last picoseconds.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-source $root/flow/slice_trunk.tcl
+proc slow_arrivals {} {
+  estimate_parasitics -placement
+  set table {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set table [string map {\\ {}} [get_full_name $pin]] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return $table
+}
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+set slice_pins [lmap iterm $block_clocks { pin_name $iterm }]
+
+# a buffer after the driver of net: it takes over all of the net's loads
+proc buffer_after {master name net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [$driver getLocation] x y
+  set loads [loads_of $net]
+  set output [clock_buffer $master $name [expr {$x + [dbu 1.0]}] $y $net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $output
+}
+# a buffer ahead of inst's input
+proc buffer_before {master name inst} {
+  set iterm [$inst findITerm A]
+  set input [$iterm getNet]
+  lassign [$inst getLocation] x y
+  $iterm disconnect
+  $iterm connect [clock_buffer $master $name [expr {$x - [dbu 1.0]}] $y $input]
+}
+
+proc tree_needs {target arrivals} {
+  set needs {}
+  dict for {tree spec} $::trees {
+    lassign $spec region chain pins offset
+    dict set needs $tree [expr {$target + $offset - [mean [lmap pin $pins { dict get $arrivals $pin }]]}]
+  }
+  return $needs
+}
+set pad_count 0
+set arrivals [slow_arrivals]
+set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+set region_need {}
+dict for {tree need} [tree_needs $target $arrivals] {
+  set region [lindex [dict get $trees $tree] 0]
+  if {![dict exists $region_need $region] || $need < [dict get $region_need $region]} { dict set region_need $region $need }
+}
+dict for {region need} $region_need {
+  set net [dict get $tap_nets $region]
+  for {set pad 0} {$pad < int(floor(($need - $pad_reserve) / $pad_delay))} {incr pad} {
+    set net [buffer_after $pad_buffer clkpad_${region}_shared_$pad $net]
+    incr pad_count
+  }
+}
+
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set arrivals [slow_arrivals]
+  set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+  set changed 0
+  dict for {tree need} [tree_needs $target $arrivals] {
+    lassign [dict get $trees $tree] region chain pins offset
+    if {$need > 0.6 * [dict get $pad_trim_buffers $tree_pad_buffer]} {
+      set name clkpad_${tree}_[llength $chain]
+      buffer_before $tree_pad_buffer $name [$block findInst [lindex $chain 0]]
+      dict set trees $tree [list $region [linsert $chain 0 $name] $pins $offset]
+      incr pad_count
+      incr changed
+      continue
+    }
+    if {abs($need) <= $pad_tolerance} continue
+    set best ""
+    set best_error [expr {abs($need)}]
+    foreach name $chain {
+      set inst [$block findInst $name]
+      set current [dict get $pad_trim_buffers [[$inst getMaster] getName]]
+      dict for {master delay} $pad_trim_buffers {
+        set error [expr {abs($need - ($delay - $current))}]
+        if {$error < $best_error - 1.0} {
+          set best [list $inst $master]
+          set best_error $error
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best inst master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+
+# report: the slices' pins, and each tree against the target
+set arrivals [slow_arrivals]
+set pin_times [lmap pin $slice_pins { dict get $arrivals $pin }]
+set target [expr {[mean $pin_times] + $slice_insertion}]
+puts [format "slice pins at %s ps, slice insertion %.1f ps, target %.1f ps, %d padding buffers after %d rounds" \
+  [join [lmap value $pin_times { format %.1f $value }] {, }] $slice_insertion $target $pad_count $round]
+dict for {tree spec} $trees {
+  lassign $spec region chain pins offset
+  set times [lmap pin $pins { dict get $arrivals $pin }]
+  puts [format "  %-40s %-12s %5d registers, mean %+6.1f ps, %+6.1f to %+6.1f ps from the target" $tree $region [llength $pins] \
+    [expr {[mean $times] - $target}] [expr {[tcl::mathfunc::min {*}$times] - $target}] [expr {[tcl::mathfunc::max {*}$times] - $target}]]
+}
