@@ -34,8 +34,10 @@ endef
 # The macros of the kit have no layout, so their cells stay empty. The
 # technology file's LEF paths count from the DEF's folder.
 KIT := $(FLOW_HOME)/platforms/asap7
-CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 define gds_rule
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
@@ -64,7 +66,7 @@ FLOW_COMMON := flow/kit.tcl flow/outline.tcl flow/checks.tcl flow/place_common.t
 SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
-.PHONY: all handoff own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
+.PHONY: all handoff handoff-tracks handoff-tracks-test view-timing view-timing-test own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
   check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff clean
 
 all: handoff
@@ -84,7 +86,7 @@ bench: vectors
 	signoff run signoff/tlsrx_engine.toml --only design,bench
 
 # flow slice
-$(BUILD)/tlsrx_slice/synth.v: $(SLICE_RTL) designs/tlsrx_slice.json flow/tlsrx_slice.mk constraints/tlsrx_slice_func.sdc
+$(BUILD)/tlsrx_slice/synth.v: $(SLICE_RTL) designs/tlsrx_slice.json flow/tlsrx_slice.mk flow/slice_synth.tcl constraints/tlsrx_slice_func.sdc
 	$(call synthesize,tlsrx_slice)
 
 synth-slice: $(BUILD)/tlsrx_slice/synth.v
@@ -168,19 +170,67 @@ ci-early-engine: $(BUILD)/tlsrx_engine/synth.v
 ci-floorplan: check-floorplan
 
 # Hand-off views of both levels in one folder: GDS, abstract LEF, Liberty
-# at SS, TT and FF, netlist, SPEF and the SDC of each mode.
+# at SS, TT and FF with the clock latency behind the pin, netlist, SPEF and
+# the SDC of each mode. The kit has one extraction rule file and no metal
+# fill, so one SPEF serves every corner and the GDS holds the filler and
+# decap cells only. The abstracts are checked against the routed layouts
+# before anything is gathered.
 HANDOFF := $(BUILD)/handoff
 LEVELS := tlsrx_slice tlsrx_engine
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef)
+VIEW_CORNERS := slow typical fast
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/$(level).lef) handoff-tracks
 	mkdir -p $(HANDOFF)
 	for level in $(LEVELS); do \
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
 	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typical,fast}.lib $(HANDOFF)/; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typical,fast}.lib $(BUILD)/$$level/$${level}_latency_{slow,typical,fast}.txt $(HANDOFF)/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
 	done
 	ls -l $(HANDOFF)
+
+# The engine's views read the slice's abstract and timing views.
+$(BUILD)/tlsrx_engine/tlsrx_engine.lef: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+
+# Openings of each abstract against the reserved tracks of the routed level,
+# and of the slices inside the engine, with no routed metal of the level in
+# them; the engine's supply pins against its bump sources.
+TRACKS_tlsrx_slice := --layer M6
+TRACKS_tlsrx_engine := --layer M7 --block tlsrx_slice=$(BUILD)/tlsrx_slice/final.def --sources signoff/tlsrx_engine.toml
+handoff-tracks: $(addprefix handoff-tracks-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval handoff-tracks-$(level): $(BUILD)/$(level)/$(level).lef))
+
+$(addprefix handoff-tracks-,$(LEVELS)): handoff-tracks-%:
+	mkdir -p $(REPORTS)
+	python3 scripts/abstract_tracks.py --lef $(BUILD)/$*/$*.lef --def $(BUILD)/$*/final.def $(TRACKS_$*) \
+	  --tech-lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  | tee $(REPORTS)/$*.abstract_tracks.rpt
+
+# the track check on hand-written good and bad inputs
+TRACK_CASES := $(BUILD)/abstract_tracks/cases
+handoff-tracks-test:
+	CASES=$(TRACK_CASES) tests/cases/abstract_tracks/run.sh
+
+# Each level's Liberty views against the routed level at its ports, one
+# corner a session, with the sign-off run's parasitics. The limit is the
+# agreement that the integration notes give.
+VIEW_TIMING := $(BUILD)/view_timing
+VIEW_LIMIT := 60
+VIEW_RUNS := $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(level).$(corner)))
+view-timing: $(addprefix view-timing-,$(VIEW_RUNS))
+$(foreach run,$(VIEW_RUNS),$(eval view-timing-$(run): $(BUILD)/$(basename $(run))/$(basename $(run)).lef))
+
+# the comparison on bad inputs
+view-timing-test:
+	SLICE=$(BUILD)/tlsrx_slice SPEF=$(BUILD)/signoff/tlsrx_slice/parasitics/SS.spef CASES=$(VIEW_TIMING)/cases \
+	  tests/cases/view_timing/run.sh
+
+$(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
+	mkdir -p $(REPORTS)
+	level=$(basename $*); corner=$(subst .,,$(suffix $*)); tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  SLICE_BUILD_DIR=$(BUILD)/tlsrx_slice FLOW_THREADS=4 python3 scripts/view_timing.py --level $$level --corner $$corner \
+	  --work $(VIEW_TIMING) --odb $(BUILD)/$$level/final.odb --lib $(BUILD)/$$level/$${level}_$$corner.lib \
+	  --spef $(BUILD)/signoff/$$level/parasitics/$$tag.spef --limit $(VIEW_LIMIT) | tee $(REPORTS)/$$level.view_timing_$$tag.rpt
 
 # Full sign-off of both levels, the slice first since the engine reads its
 # run, then the project's own checks on the routed databases. Every check

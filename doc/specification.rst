@@ -216,22 +216,13 @@ cycles, which the engine must pass without backpressure.
 Clocking
 --------
 
-There is one functional clock. Each level builds its own tree. In the slice
-the tree starts at the clock pin in the middle of the spine-facing edge, and
-each SRAM gets a leaf buffer of its own, driven from the branch of its nearest
-register leaf, so that it is clocked with the registers that it talks to. The
-slice's timing view gives the mean latency from its pin to its registers.
-
-At the top the register tree starts at the clock pin on the west edge. Each
-column's two slices hang on a tap buffer that branches off the register tree
-near the column, at the latest tree buffer that is still early enough for the
-tap and the slice latency behind it. The clock gates get a tree of their own
-from the tree builder, clustered within 30 um so that each gate's leaf stands
-next to it. Padding buffers ahead of the tap bring
-the slices' registers to the top's mean register latency. The slices and the
-top's registers so share the clock path down to the branch point, and the
-derates on that part cancel in every crossing. Skew across the hierarchy is at
-most 100 ps, measured on flat timing.
+There is one functional clock, and each level builds its own tree. The slice's
+tree starts at its clock pin in the middle of the spine-facing edge and gives
+each SRAM a leaf of its own beside the registers that it talks to. The engine
+builds a balanced trunk along the spine, equal in delay to every tap, with
+local trees built to the slices' insertion delay, so that the slices' and the
+top's registers see each edge together. The Clocking document gives the
+design, its skew budget and its measured figures.
 
 The port budgets count from the mean clock arrival at the registers, so the
 insertion delay does not come out of them. An ``m_axis`` output has
@@ -239,12 +230,11 @@ insertion delay does not come out of them. An ``m_axis`` output has
 buffer, and ``m_axis_tready`` has the same 445 ps to reach the output register's
 enable. The ``s_axis`` inputs have 943 - 425 - 28 = 490 ps of setup budget, and
 with a minimum input delay of 0 they need as much hold delay as their
-registers' clock is late against the mean. Port registers therefore must be
-clocked within 30 ps of the mean. The clock enters at the west edge and must
-cross about 650 um of spine, at about 0.6 ps per um with buffers on M5, so the
-top's registers cannot be reached within the 150 ps that was first planned for
-the east pins. That target and the 200 ps planned inside the slice are kept as
-figures in the run records.
+registers' clock is late against the mean. Port registers must be clocked
+within 47 ps of the mean. The clock enters at the west edge and must reach the
+east end of about 650 um of spine, so the 150 ps first planned for the east pins
+and the 200 ps planned inside the slice are kept only as figures in the run
+records.
 
 Reset
 -----
@@ -319,6 +309,9 @@ Power
 Slices have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6.
 The M5 straps stand 5.4 um apart, and each segment buffer macro, only 8.36 um
 wide, gets M5 straps of its own every 1.08 um over its M4 supply pins. The
+rows beside a segment buffer macro end at its placement halo, which can fall
+up to 5 um from the nearest core strap, so each such row end gets a strap pair
+of its own just inside the row. The
 engine adds M7, M8 and M9 straps and joins the slices' M6 pins from M7. The M7
 supply wires must stay off the reserved tracks, so they are of minimum width,
 and the M8 straps stand 10 um apart so that no M7 wire carries its current far.
@@ -327,6 +320,14 @@ VDD and VSS grids offset by 25 um. Each bump sits on a pair of M9 straps 5.6 um 
 and its pad covers 16 um of them. The static IR drop limit of 2% per rail is
 split 0.5% inside a slice and 1.5% at the top, since the drops add. Power
 figures use 2.5 mW per 64x256 macro and 1.5 mW per 128x64 macro.
+
+The macros' power is counted twice over, which is conservative. In the
+slice's power and IR figures each macro carries the internal power that its
+Liberty view gives for the workload's activity (about 2.98 mW for a 64x256
+macro and 5.83 mW for a 128x64 macro in the AES-128 workload) and, on top of
+it, the 2.5 or 1.5 mW above, 16 mW per slice in all. At the top each slice is
+one instance with the slice's whole power from its own sign-off run, so the
+same sum reaches the top's grid.
 
 Manufacturability rules
 -----------------------

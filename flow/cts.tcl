@@ -72,7 +72,7 @@ report_placed_timing tree
 write_db $build/4_0_tree.odb
 if {[info exists ::env(TREE_ONLY)]} { exit }
 
-repair_design
+repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin $setup_margin -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_placed_timing repaired
 

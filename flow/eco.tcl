@@ -12,6 +12,12 @@ read_sdc_strictly [dict get $sdc_files func]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The routed database holds only the flavours that it uses, so the fastest
+# one's layouts are read here.
+if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$eco_fast_flavour] eq "NULL"} {
+  read_lef $kit/lef/asap7sc7p5t_28_${eco_fast_flavour}_1x_220121a.lef
+}
+
 # A port's net must carry the port's name, or the written netlist joins it
 # to the net that does through the port. Placement once gave a port a new
 # net behind its buffer, and repair buffers went between them; the names
@@ -147,6 +153,27 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   if {!$swaps} break
 }
 puts "eco: $setup_swaps cells swapped for setup"
+
+# Setup still missed: every L cell on such a path becomes its SL twin, while
+# the level's SL cells stay within their share.
+set fast_limit [expr {int($eco_fast_share * [llength [$block getInsts]])}]
+set fast_swaps 0
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set fast_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_$eco_fast_flavour [[$inst getMaster] getName]]} { incr fast_cells }
+  }
+  if {$fast_cells >= $fast_limit} {
+    puts "eco: $fast_cells $eco_fast_flavour cells reach the share of $fast_limit"
+    break
+  }
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin]
+  set swaps [swap_on_paths $paths L $eco_fast_flavour ""]
+  incr fast_swaps $swaps
+  if {!$swaps} break
+}
+puts "eco: $fast_swaps cells swapped to $eco_fast_flavour for setup"
 report_placed_timing setup
 
 # Hold: on each path that misses hold at the fast corner, the first L cell

@@ -7,7 +7,10 @@ set root [file normalize [file dirname [info script]]/..]
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Vt flavours in order of preference; the first gives flops and clock buffers.
-if {![info exists flow_vts]} { set flow_vts {L R} }
+# SL is read so that the timer knows it, but the levels bar it from every
+# repair before routing (dont_use_cells): the repair after routing takes it
+# only where setup still misses.
+if {![info exists flow_vts]} { set flow_vts {L R SL} }
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt $flow_vts {

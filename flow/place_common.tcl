@@ -91,3 +91,11 @@ proc split_tie_nets {block} {
   }
   return [dict size $ports]
 }
+
+# Wire length and slew margin of the level's design repair, where set
+proc repair_design_options {} {
+  set options {}
+  if {[info exists ::repair_max_wire_length]} { lappend options -max_wire_length $::repair_max_wire_length }
+  if {[info exists ::repair_slew_margin]} { lappend options -slew_margin $::repair_slew_margin }
+  return $options
+}

@@ -20,7 +20,7 @@ puts "tie cells split: [split_tie_nets $block] kinds"
 puts "port buffers added: [buffer_ports_left $block $port_buffer_cell]"
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin 0
 global_connect
 report_placed_timing repaired

@@ -29,7 +29,7 @@ report_placed_timing routed
 
 # repair on the routed parasitics, each followed by an incremental route
 pad_cells $block $padding_pin_count
-repair_design
+repair_design {*}[repair_design_options]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt

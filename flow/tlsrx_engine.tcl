@@ -46,10 +46,14 @@ set scan_order west_east
 # placement
 set place_density 0.60
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# A long wire on the spine reached 0.355 ns of slew once routed, against
+# 0.32 ns; repair keeps wires shorter and slews lower than that.
+set repair_max_wire_length 100
+set repair_slew_margin 20
 set padding_pin_count 5
 set routing_layers {M2 M7}
 set clock_layers {M5 M7}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC* *_ASAP7_75t_SL}
 
 # checks
 proc pin_edge {name} {
@@ -57,27 +61,55 @@ proc pin_edge {name} {
   return east
 }
 
-# clock tree: the register tree from the west pin, with the slices tapped
-# off it early by the latency that their timing views give
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# clock tree: a balanced trunk along the spine from the middle column, with
+# a tap at each column's slices and at each register region, and local trees
+# built to the slices' insertion delay (doc: Clocking)
+if {[info exists ::env(SLICE_INSERTION)]} {
+  set slice_insertion $::env(SLICE_INSERTION)
+} elseif {[file exists $slice_build/tlsrx_slice_latency.txt]} {
+  set slice_insertion [string trim [read [open $slice_build/tlsrx_slice_latency.txt]]]
+}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_feed_segments 3
+set trunk_branch_segments 2
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_reach 75.0
+set tap_segments 2
+# Double width and spacing take a 109 um trunk stage from 48 to 40 ps once
+# routed (Clocking, Trunk delay).
+set trunk_rule {-width {M5:M7 *2} -spacing {M5:M7 *2}}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-# The tree builder gives the clock gates a tree of their own. With its own
-# cluster diameter, 419 um here, one leaf at x = 193 um fed the output
-# register's gate at x = 657 um, and the wire's repair buffers clocked the
-# output registers 150 ps after the output queue. Clusters of four within
-# 30 um still joined gates 160 um apart (clusters of one stop the tree
-# builder with ORD-2008), so the far gates move below.
-set clock_gate_cluster_size 4
-set clock_gate_cluster_diameter 30
-set clock_sink_reach 60
+# The padding buffer slows down at FF as the slices' insertion does (0.61
+# against 0.62 of SS).
+set pad_buffer BUFx24_ASAP7_75t_L
+set pad_delay 23.8
+set pad_reserve 20.0
+set pad_tolerance 2.0
+set pad_rounds 10
+# A tree's own buffers start in the middle of the trims, which are given
+# with their SS delay driving a like buffer.
+set tree_pad_buffer BUFx16f_ASAP7_75t_L
+set pad_trim_buffers {BUFx12f_ASAP7_75t_L 15.8 BUFx16f_ASAP7_75t_L 18.6 BUFx10_ASAP7_75t_L 20.2 BUFx12_ASAP7_75t_L 22.4
+  BUFx24_ASAP7_75t_L 23.8}
+# Input registers stand this much ahead of the others at SS, within the
+# sign-off tool's 47 ps for port registers, for hold at the ports.
+set input_register_ports s_axis_*
+set input_register_offset -30.0
+set shallow_gates {u_output_queue.u_out_gate.u_cell}
+set shallow_gate_cell ICGx5_ASAP7_75t_L
+set shallow_leaf_buffer BUFx12f_ASAP7_75t_L
+set shallow_leaf_size 24
+# Repair margins cover the drift from the global routes to the extracted
+# wires, read on the second routing: hold -18.5 ps (+4.1 to -14.4 ps at the
+# slices' egress pins); setup came out 14 ps better once routed.
 set setup_margin 5
-set hold_margin 5
+set hold_margin 20
 
-# The top's crossings to the slices share little of the clock path, so the
-# derates leave many of them short of hold. The kit's delay cells give that
-# delay in fewer cells than buffers do.
+# Scan shift and the input ports still need hold delay (Clocking, Hold). The
+# kit's delay cells give it in fewer cells than buffers do.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
@@ -87,6 +119,10 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_hold_setup_guard 30
 set eco_rounds 6
+# Where setup still misses after the R to L swaps, L cells become SL, up to
+# this share of the level's cells (the specification allows 25%).
+set eco_fast_flavour SL
+set eco_fast_share 0.02
 
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
@@ -97,12 +133,3 @@ set fill_cells {}
 foreach vt {L R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
-
-# the slices' clock taps off the register tree
-set tap_buffer BUFx12f_ASAP7_75t_L
-set tap_reach 250.0
-set trunk_step 60.0
-set trunk_delay_per_um 0.6
-set tap_delay 30.0
-set pad_buffer BUFx4_ASAP7_75t_L
-set pad_delay 25.0

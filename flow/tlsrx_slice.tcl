@@ -41,6 +41,11 @@ set vertical_strap_pitch 5.4
 set vertical_strap_offset 0.300
 set macro_strap_pitch 1.08
 set macro_strap_offset 0.300
+# The rows beside a segment buffer macro end at its placement halo, between
+# two core straps: in the second routing the drop peaked there, 5 um from the
+# nearest strap. Each such row end gets a strap pair of its own, this far
+# inside the row.
+set row_end_strap_inset 0.10
 set top_strap_layer M6
 set top_strap_pitch 1.024
 set supply_pins 1
@@ -52,10 +57,14 @@ set scan_order serpentine
 # placement
 set place_density 0.60
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# A placement buffer drove loads 180 um away at 0.3335 ns of slew, against
+# 0.32 ns, once routed; repair keeps wires shorter and slews lower than that.
+set repair_max_wire_length 80
+set repair_slew_margin 20
 set padding_pin_count 5
 set routing_layers {M2 M6}
 set clock_layers {M5 M6}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* ICGx*DC* *_ASAP7_75t_SL}
 
 # checks
 set utilization_window 0.10
@@ -67,8 +76,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
-set setup_margin 5
-set hold_margin 5
+# Repair margins cover the drift from the global routes to the extracted
+# wires, read on the second routing: setup -30 ps (+5.1 to -25.2 ps), hold
+# -6.8 ps (+4.8 to -2.0 ps).
+set setup_margin 25
+set hold_margin 10
 set hold_buffer_percent 20
 
 # post-route repair on the extracted wires; hold keeps the few picoseconds
@@ -77,6 +89,10 @@ set eco_setup_margin 5
 set eco_hold_margin 8
 set eco_hold_setup_guard 30
 set eco_rounds 6
+# Where setup still misses after the R to L swaps, L cells become SL, up to
+# this share of the level's cells (the specification allows 25%).
+set eco_fast_flavour SL
+set eco_fast_share 0.02
 
 # routing: the global router does not count the reserved M6 tracks as
 # blocked, so M6 loses a quarter of its capacity here

@@ -74,11 +74,11 @@ puts "  slice  $slice_netlist $slice_spef"
 puts "  engine $engine_netlist $engine_spef"
 puts "  constraints $sdc"
 
-# Liberty: LVT and RVT cells, and the macros' typical view at every corner.
+# Liberty: LVT, RVT and SLVT cells, and the macros' typical view at every corner.
 # The kit's cells carry timing groups on output ports, which are harmless.
 suppress_msg 1212
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz} {
     lassign [split $group _] kind date
     read_liberty [input_file $kit/asap7sc7p5t_${kind}_${vt}VT_${corner}_nldm_$date]
@@ -91,7 +91,7 @@ foreach vt {L R} {
 # condition, which leaves mode func as it was.
 set work [setting WORK build/flat]
 file mkdir $work/liberty
-foreach vt {L R} {
+foreach vt {L R SL} {
   set name asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   set channel [open [input_file $kit/$name]]
   set text [read $channel]
