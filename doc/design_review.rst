@@ -143,3 +143,68 @@ the order entry moved from the last beat to the first (C1). These were worked
 through the same cases again: the credit argument of R2 still holds because the
 order entry is still taken before the first beat is sent, and R1 holds for every
 packet that fits the ingress buffer.
+
+Clock distribution
+------------------
+
+The balanced trunk and local trees of the Clocking document changed the
+architecture, so they were reviewed the same way, with only the requirements
+and the specification as input. The reviewer worked skew at SS and FF against
+the 100 ps budget, derates on the uncommon clock path of crossings between the
+levels, hold at the slices' egress pins, the port registers against the mean
+and the ``m_axis_tready`` enable. These passed on the figures of the design's
+global-route run: skew 72.8 ps at SS and 49.4 ps at FF, slice egress hold with
+about 14 ps over the repair margin, ingress hold 64.7 ps of allowance against
+41.4 ps measured, and every port register within 47 ps of the mean at both
+corners. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - ``m_axis_tready`` into the merge's credit registers: the placer put
+       them 270 um from the pin, where the path missed setup by 0.5 ps on
+       global routes, and clocking them late breaks the 47 ps port limit.
+     - serious
+     - The credit registers are held in a placement region within 50 um of
+       the ``m_axis_tready`` pin.
+     - the engine's third routing: slack and clocks checks of its sign-off run
+   * - K2
+     - The port budgets of the specification left out the derate on the
+       insertion delay: at SS both latencies of a port path are derated, which
+       leaves about 379 ps of the 445 ps at the outputs and 288 ps less the
+       gate's setup for ``m_axis_tready`` into the output register's gate.
+     - minor
+     - The working budgets are stated with the derate term (0.1 ps per ps of
+       mean latency at SS for setup and at FF for hold).
+     - the sign-off's slack check, which applies the derate
+   * - K3
+     - The top's registers run up to 32.5 ps behind the slices' mean on
+       global routes against the 20 ps allowed, because the tree stage balances
+       with every clock wire at M5's resistance.
+     - minor
+     - Open: padding again after global routing on routed parasitics. The
+       total skew stays within 100 ps because the slice's late side sets it.
+     - flat timing (``make flat-timing``)
+   * - K4
+     - Column 2's registers that face its slices hang partly on column 1's
+       tap, so their clock path parts from the slices' at the centre, which
+       adds about 11 ps of derate in setup at SS and 7 ps in hold at FF.
+     - minor
+     - Open: assign those registers to their own column's tap by hierarchy.
+       The measured slacks pass.
+     - the engine's slack check and flat timing
+
+Open points that the reviewer could not show to fail, each waiting on one
+measured figure: the header-search gates fire about 130 ps ahead of their
+registers, which leaves about 60 ps for their enables; the output register's
+gate stands 103 ps ahead of the mean, which matters only if the sign-off's
+port check counted clock gates; no clock slew figure is given for the output
+gate's leaves; and the slices' timing views carry no derate on the insertion
+delay inside their arcs, which flat timing covers.

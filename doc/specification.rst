@@ -231,7 +231,12 @@ buffer, and ``m_axis_tready`` has the same 445 ps to reach the output register's
 enable. The ``s_axis`` inputs have 943 - 425 - 28 = 490 ps of setup budget, and
 with a minimum input delay of 0 they need as much hold delay as their
 registers' clock is late against the mean. Port registers must be clocked
-within 47 ps of the mean. The clock enters at the west edge and must reach the
+within 47 ps of the mean. The derate still applies to the whole latency of a
+port path, since the register and the budget's reference share no clock path:
+at SS about 0.1 ps per ps of mean latency comes off each budget, which leaves
+about 380 ps of the 445 ps at the outputs and about 290 ps, less the gate's
+setup, for ``m_axis_tready`` into the output register's gate, which fires about
+100 ps ahead of the mean. The clock enters at the west edge and must reach the
 east end of about 650 um of spine, so the 150 ps first planned for the east pins
 and the 200 ps planned inside the slice are kept only as figures in the run
 records.
