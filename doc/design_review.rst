@@ -172,8 +172,12 @@ corners. The faults found are below.
        them 270 um from the pin, where the path missed setup by 0.5 ps on
        global routes, and clocking them late breaks the 47 ps port limit.
      - serious
-     - The credit registers are held in a placement region within 50 um of
-       the ``m_axis_tready`` pin.
+     - Open. Moving the seven registers alone beside the pin was tried: the
+       pop and grant logic that feeds them stayed 270 um west, so the path ran
+       east, west and east again and missed by 244 ps at the tree stage, and a
+       placement region in global placement made the placer diverge on its
+       seven cells (GPL-0304). The registers and their logic cone need a
+       region together; the engine's third routing left them free.
      - the engine's third routing: slack and clocks checks of its sign-off run
    * - K2
      - The port budgets of the specification left out the derate on the

@@ -18,26 +18,6 @@ set_dont_use $dont_use_cells
 
 puts "tie cells split: [split_tie_nets $block] kinds"
 
-# m_axis_tready pops the output queue and shifts the merge's credit count in
-# the same cycle. Left free, the placer drew the credit registers 270 um west
-# toward the grant logic, and that path missed setup, so they move beside the
-# pin here, ahead of repair and legalization. (A placement region held them
-# there in global placement, but the placer diverged on its seven cells.)
-if {[info exists credit_cells]} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set ready_box [[lindex [[$block findBTerm m_axis_tready] getBPins] 0] getBBox]
-  set x [expr {[$die xMax] - round($credit_distance * $dbu)}]
-  set y [expr {([$ready_box yMin] + [$ready_box yMax]) / 2}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![string match $credit_cells [$inst getName]]} continue
-    $inst setLocation $x $y
-    incr moved
-  }
-  if {!$moved} { error "no cell matches $credit_cells" }
-  puts "credit registers moved beside m_axis_tready: $moved"
-}
 puts "port buffers added: [buffer_ports_left $block $port_buffer_cell]"
 
 estimate_parasitics -placement

@@ -24,10 +24,6 @@ set pin_step 0.12
 set receive_pin_step 0.24
 set pin_keepout 1.08
 
-# the merge's credit registers stand beside m_axis_tready
-set credit_cells {u_merge.credit*}
-set credit_distance 25.0
-
 # every fourth M7 track stays free for the NIC's buses
 set reserved_layer M7
 set reserved_every 4

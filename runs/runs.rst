@@ -173,3 +173,33 @@ estimate.
      - 0 from the router
      - 6,370 (41,348 logic cells, hold cells 11.05%)
      - engine_second_route.rst
+   * - slice designed tree (H-tree to 16 taps, gates at the root of their leaves), on the third run's placement
+     - tlsrx_slice
+     - global route, stopped (overflow not removed after 24 extra iterations)
+     - +21.1 (tree stage)
+     - 0.0 (tree stage)
+     - +5.0 (tree stage)
+     - not converged (921 on the previous placement)
+     - not routed
+     - not recorded
+     - slice_third_route.rst
+   * - slice pin access of the upper clock nets kept in their cells by cut guides
+     - tlsrx_slice
+     - detailed route, stopped (DRT-0218 on 237 nets)
+     - -5.5 (global routes)
+     - -5.5
+     - -3.6 (global routes)
+     - 0
+     - not routed
+     - not recorded
+     - slice_third_route.rst
+   * - slice routing, third run (names kept through synthesis, row-end straps, wire length limit, route drift margins)
+     - tlsrx_slice
+     - GDS and full sign-off run
+     - +6.6 (sign-off)
+     - 0.0
+     - +1.8 (sign-off)
+     - 0
+     - 0 from the router; sign-off DRC and LVS clean
+     - 9,506 (65,262 logic cells)
+     - slice_third_route.rst
