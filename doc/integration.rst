@@ -2,8 +2,8 @@ Integration notes
 =================
 
 These notes are for the team that places Mangaba-TLSRX in the NIC. The NIC has
-two engines, one per port. Each is one ``tlsrx_engine`` macro of 664.560 x
-331.776 um with its six ``tlsrx_slice`` macros already placed inside, so the
+two engines, one per port. Each is one ``tlsrx_engine`` macro of 663.264 x
+331.264 um (third routing; 664.560 x 331.776 um in the second) with its six ``tlsrx_slice`` macros already placed inside, so the
 NIC sees the engine alone and never the slice.
 
 Every figure below names the run and the database that it comes from. The

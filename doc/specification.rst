@@ -280,7 +280,12 @@ The outline was reset at RTL freeze so that each slice lands at 56%
 utilization (standard cells, taps and macros over the slice's core area). The
 floorplan stage sizes the core from the synthesized cell area times 1.28, the
 growth that the clock tree, hold repair and routing repair gave, plus the
-macros. The routed slice came to 55.87%.
+macros. The outline set at RTL freeze was 209.520 x 141.888 um, and the slice
+of the second routing came to 55.87% in it. The netlist that keeps the RTL's
+register names, without the four registers that the RTL duplicated, is 27 um2
+smaller, so the same rule now gives the slice below, 0.4% smaller in area,
+and the engine follows it. The third routing came to 57.48%, because its
+repair margins added about 400 um2 of cells.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +293,7 @@ macros. The routed slice came to 55.87%.
    * - item
      - size
    * - slice
-     - 209.520 x 141.888 um (29,728 um2), core 29,586 um2: macros 7,348 um2, standard cells and taps 9,181 um2 after the tree and repair
+     - 209.088 x 141.632 um (29,614 um2), core 29,469 um2: macros 7,348 um2, standard cells and taps 9,591 um2 after the tree and repair (third routing)
    * - slice rows
      - two rows of three, the south row mirrored about the x axis so both rows face the spine
    * - channels between slices
@@ -298,7 +303,7 @@ macros. The routed slice came to 55.87%.
    * - west and east end strips
      - 10.08 um
    * - die
-     - 664.560 x 331.776 um (220,484 um2), 2.00:1
+     - 663.264 x 331.264 um (219,716 um2), 2.00:1
 
 Inside a slice the key SRAMs stand in a column on the west side and the state
 SRAMs on the east side, each on a multiple of 2.16 um so that their M4 pins lie

@@ -103,10 +103,12 @@ set shallow_gate_cell ICGx5_ASAP7_75t_L
 set shallow_leaf_buffer BUFx12f_ASAP7_75t_L
 set shallow_leaf_size 24
 # Repair margins cover the drift from the global routes to the extracted
-# wires, read on the second routing: hold -18.5 ps (+4.1 to -14.4 ps at the
-# slices' egress pins); setup came out 14 ps better once routed.
+# wires. On the second routing hold drifted by -18.5 ps at the slices' egress
+# pins, but with the balanced trunk those paths start 31 ps clear, and a
+# 20 ps margin everywhere took 9,038 hold cells at the tree stage against
+# about 4,700 at 5 ps; setup came out 14 ps better once routed.
 set setup_margin 5
-set hold_margin 20
+set hold_margin 8
 
 # Scan shift and the input ports still need hold delay (Clocking, Hold). The
 # kit's delay cells give it in fewer cells than buffers do.

@@ -10,6 +10,12 @@ inside their cells; neither reached the final database, and both are
 described below. Floorplan, placement, routing and the later stages ran on
 eight threads, the clock tree and global routing on four.
 
+The floorplan sizes the outline from the synthesized cell area, so the new
+netlist (27 um2 smaller) gave a slice of 209.088 x 141.632 um in place of the
+209.520 x 141.888 um of the second routing. The engine placed on the second
+routing's views therefore no longer matched the slice's pins, and the engine
+was rebuilt from its floorplan on this slice (663.264 x 331.264 um).
+
 Register names through synthesis
 --------------------------------
 

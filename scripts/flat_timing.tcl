@@ -3,8 +3,10 @@
 
 set slice_count 6
 set skew_limit 100.0
-set slice_latency_limit 200.0
-set east_latency_limit 150.0
+# the skew budget's parts around the slices' mean register arrival (ps
+# ahead, ps behind), from the Clocking document
+set slice_window [expr {[info exists ::env(SLICE_WINDOW)] ? $::env(SLICE_WINDOW) : {25.0 45.0}}]
+set top_window [expr {[info exists ::env(TOP_WINDOW)] ? $::env(TOP_WINDOW) : {35.0 20.0}}]
 set failures 0
 
 proc fail {message} {
@@ -215,8 +217,19 @@ foreach slice $slices {
     [tcl::mathfunc::min {*}$inside] [tcl::mathfunc::max {*}$inside]]
   set worst_slice [expr {max($worst_slice, $insertion)}]
 }
-result [expr {$worst_slice <= $slice_latency_limit}] \
-  [format "slice insertion delay from its clock pin: %.1f ps, limit %.0f ps" $worst_slice $slice_latency_limit]
+puts [format "  slice insertion delay from its clock pin: %.1f ps at most" $worst_slice]
+
+# each level's registers against the slices' mean arrival
+set slice_times [dict values [dict filter $latencies script {pin time} { string match gen_slice* $pin }]]
+set mean [expr {[tcl::mathop::+ {*}$slice_times] / double([llength $slice_times])}]
+foreach level {tlsrx_slice tlsrx_engine} times [list $slice_times $top] window [list $slice_window $top_window] {
+  lassign $window ahead behind
+  set early [expr {$mean - [tcl::mathfunc::min {*}$times]}]
+  set late [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+  result [expr {$early <= $ahead && $late <= $behind}] \
+    [format "%s registers against the slices' mean of %.1f ps: %.1f ps ahead (at most %.0f), %.1f ps behind (at most %.0f)" \
+      $level $mean $early $ahead $late $behind]
+}
 
 # the output registers at the east pins
 set outputs [get_ports -filter "direction == output" m_axis_*]
@@ -227,9 +240,8 @@ foreach cell [get_fanin -to $outputs -flat -only_cells -startpoints_only] {
   }
 }
 if {![llength $east]} { stop "no output register found behind the m_axis outputs" }
-result [expr {[tcl::mathfunc::max {*}$east] <= $east_latency_limit}] \
-  [format "insertion delay at the east output registers: %.1f ps over %d registers, limit %.0f ps" \
-    [tcl::mathfunc::max {*}$east] [llength $east] $east_latency_limit]
+puts [format "  insertion delay at the east output registers: %.1f ps at most over %d registers" \
+  [tcl::mathfunc::max {*}$east] [llength $east]]
 
 # clock slew on every pin of the tree, against the SDC's clock limit if any
 set tree [get_pins -of_objects [get_fanin -to [all_registers -edge_triggered -clock_pins] -flat -only_cells]]

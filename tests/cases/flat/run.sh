@@ -47,6 +47,9 @@ awk '/^ *tlsrx_slice \\gen_slice\[5\]\.u_slice / { skip = 1 } !skip { print } sk
   $engine_run/layout/final.v > $cases/five_slices.v
 expect_fail five_slices "5 copies" ENGINE_NETLIST=$cases/five_slices.v
 
+# a window around the slices' mean that no top tree meets
+expect_fail tight_top_window "tlsrx_engine registers against" TOP_WINDOW="0 0"
+
 # a clock slew limit no tree meets
 expect_fail tight_clock_slew "clock slew" SDC=tests/cases/flat/tight_clock_slew.sdc
 
