@@ -77,7 +77,10 @@ set tap_reach 75.0
 set tap_segments 2
 # Double width and spacing take a 109 um trunk stage from 48 to 40 ps once
 # routed (Clocking, Trunk delay).
-set trunk_rule {-width {M5:M7 *2} -spacing {M5:M7 *2}}
+# The double-width rule on the trunk left 228 M5 RectOnly violations that the
+# detailed router could not remove (third routing), so the trunk is routed at
+# minimum width.
+set trunk_rule {}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20

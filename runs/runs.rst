@@ -203,3 +203,13 @@ estimate.
      - 0 from the router; sign-off DRC and LVS clean
      - 9,506 (65,262 logic cells)
      - slice_third_route.rst
+   * - engine third run, balanced clock trunk, trunk at double width
+     - tlsrx_engine
+     - detailed route, stopped (228 M5 RectOnly violations on the wide trunk)
+     - -2.0 (global routes)
+     - -3.5
+     - +8.0 (global routes)
+     - 0
+     - 231 after 8 passes
+     - 5,671 hold cells
+     - engine_third_route.rst

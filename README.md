@@ -9,89 +9,86 @@ parser, header search, steer and merge on a spine between the rows.
 
 ![The routed engine: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-The design is not signed off. The RTL is frozen. Both levels are routed to
-GDS with no violation left by the detailed router, the engine on the final
-views of the slice with the routed slice's GDS in its six places, and both
-have had a full sign-off run. The slice's run passes every check but rtl, ir,
-electrical and record; the engine's open items are listed below.
+The slice is signed off: its full sign-off run on the third routing gives
+SIGNOFF PASS. The engine is not signed off. It was rebuilt on that slice with
+a designed clock distribution (a balanced trunk along the spine and local
+trees padded to the slices' insertion delay) and is in detailed routing; its
+figures below come from its global routes, and its second routing's full
+sign-off run, which left hold, port skew, slew and skew across the levels
+open, is the last engine sign-off run.
 
 ## Targets and results
 
-The figures come from the second routing of each level (runs/slice_second_route.rst
-and runs/engine_second_route.rst), built with the flow of commit `69b7580` on
-the RTL frozen at `cf3c05d` (the records say where the runs differ from it), and from the sign-off tool's full run on each
-(`signoff run signoff/LEVEL.toml`) unless a row names another run. Timing on
-the SRAM macros rests on their typical-only Liberty with a 10% derate and is
-an estimate.
+The slice's figures come from its third routing (runs/slice_third_route.rst),
+built with the flow of commit `4451ef7`, and from the sign-off tool's full run
+on it (`signoff run signoff/tlsrx_slice.toml`, SIGNOFF PASS). The engine's
+figures come from its third routing (runs/engine_third_route.rst), built with
+the flow of commit `e0602cc` on that slice, read from the flow's own reports
+at global routing. Timing on the SRAM
+macros rests on their typical-only Liberty with a 10% derate and is an
+estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +3.5 ps, hold +4.6 ps | slice sign-off run, slack |
-| core clock, engine | as above | setup +13.9 ps at SS; hold -11.6 ps at FF (25 endpoints, slice egress pins into the column merge registers). Flat over both levels: setup -8.6 ps (1 endpoint), hold -16.3 ps (42 endpoints) | engine sign-off run, slack; scripts/flat_timing.tcl |
-| AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +6.6 ps, hold +1.8 ps | slice sign-off run, slack |
+| core clock, engine | as above | global routes: setup -2.0 ps (TNS -3.5 ps), hold +8.0 ps; second routing's sign-off: hold -11.6 ps | engine flow report; runs/engine_second_route.rst |
+| AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 61,499 logic cells per routed slice and 41,348 at the top, about 410,000 at six slices | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | 0% at both levels (slice 28.7% LVT, top 27.4% LVT, the rest RVT) | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 443 and 444, top 19 of 446 and 447, 157 at the engine's ports; all 157 shift intact through the routed netlists of both levels | scripts/scan_shift_sim.py |
-| slice utilization | 56% | 55.89% routed (standard cells, taps and macros over the core) | scripts/utilization.tcl |
-| outline | 2:1 landscape, two rows, spine between | slice 209.520 x 141.888 um, engine 664.560 x 331.776 um (2.00:1) | runs/slice_first_route.rst |
-| hold buffers | under 10% of cell area | slice 5.57% (7,016); engine 11.05% (9,651) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top | slice 0.897% (VDD) and 0.821% (VSS); top 1.42% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles, 5.24% and 5.03% in the sign-off tool's check, which puts each slice's current on its centre line | slice sign-off run, ir; scripts/ir_hierarchy.tcl; engine run with `--only ir` |
-| clock skew | 100 ps across the hierarchy | 185.9 ps at SS, 112.0 ps at FF (flat, mode func) | scripts/flat_timing.tcl |
-| port registers | within the port budgets' mean clock | slice met; engine 7 of 730 up to 81 ps from the mean (the ``m_axis_tready`` credit registers) against 47 ps | sign-off runs, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 17,585, engine 6,103 exceptions (pin access stubs on M3 and M4); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
-| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
+| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice (the top not yet measured on its third routing; 41,348 in the second) | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0% (28.6% LVT); engine 0% in the second routing | scripts/vt_mix.py |
+| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, shifting intact through both routed netlists in the second routing | scripts/scan_shift_sim.py, check_floorplan |
+| slice utilization | 56% | 57.48% routed (the repair margins added about 400 um2 of cells): missed | scripts/utilization.tcl |
+| outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals of 29,729 and 220,486 um2 | floorplan stage, sign-off goals |
+| hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 5,671 hold cells by global routing (9,651 and 11.05% in the second routing) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.42% and 0.90% in the second routing with each slice's current spread over 8 x 8 tiles (the sign-off tool's check puts each slice's current on its centre line) | slice sign-off run, ir; scripts/ir_hierarchy.tcl |
+| clock skew | 100 ps across the hierarchy | 72.3 ps at SS and 49.2 ps at FF on the global routes of the balanced trunk on the previous placement (185.9 ps and 112.0 ps flat in the second routing) | doc/clocking.rst; scripts/flat_timing.tcl |
+| port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine within 47 ps on the trunk's global routes (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 6,103 in the second routing; padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
+| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles (second routing) | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review; Murphi models of the
-flow protocol and the context pipeline; the Python reference model; the full
-RTL at six slices, frozen; both self-checking benches (12 runs each, all
-passing, 99% line and branch coverage); mutants at both levels. The slice's
-sign-off run passes lock, size, design, bench, coverage, mutants, gate
-simulation, equivalence, structure, crossings, placement, macros, grid,
-power, parasitics, corners, clocks, sdc, constrained and exceptions, and its
-routing, DRC, LVS and slack checks failed only on their own pending rows,
-which are now removed. The scan chains of both levels shift intact through
-the routed netlists.
+Closed: the specification, interface and design review, with a second review
+of the clock distribution; Murphi models of the flow protocol and the context
+pipeline; the Python reference model; the full RTL at six slices; both
+self-checking benches (12 runs each, all passing, 99% line and branch
+coverage); mutants at both levels (the four survivors at the slice change no
+output that the interface fixes, see doc/verification.rst). The slice is
+signed off: its sign-off run passes every check, rtl (synthesis now keeps the
+RTL's register names, and four registers that the RTL duplicated are gone),
+ir (0.377% with strap pairs at the row ends beside the segment buffer macros),
+electrical (worst slew 0.301 ns) and record included.
 
-Open at the slice, each in `signoff/pending` with its figure: the static IR
-drop (0.897% against 0.5%, at the ends of the rows cut by the egress macro's
-halo, 5 um from the nearest strap), seven slew misses on long wires from
-placement buffers (worst 0.3335 ns against 0.32 ns), the RTL check's
-registers without a partner by name (synthesis merged two registers that load
-the same word and recoded state machines; equivalence with the synthesized
-netlist and gate simulation pass), and the record.
+The hand-off views are built by `make handoff`: abstracts that leave the
+reserved M6 and M7 tracks open, with a check of the openings against the
+routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
+SPEF and SDC. doc/integration.rst is written for chip integration. The views
+carry no derate: compared with the routed levels at their ports, the engine's
+views read up to 58.8 ps more hold slack at the inputs at SS, which the notes
+state as the agreement and as margins for the NIC.
 
-The engine's sign-off run (136 minutes) passes lock, size, design, bench,
-coverage, mutants, gate simulation, equivalence, rtl, structure, placement,
-macros, grid, routing, power, parasitics, corners, sdc, constrained and
-exceptions; crossings, LVS, DRC (456 of the die's 2,278 windows) and goals
-(13.556 and 9.681 Gb/s per slice) failed only on their own pending rows, now
-removed. Setup is met with +13.9 ps.
+Open at the engine: its third routing is in detailed routing, so its
+sign-off run, flat timing and the own checks on it are still to come. The
+clock distribution was reviewed (doc/design_review.rst, K1 to K4): the
+credit registers behind ``m_axis_tready`` still stand 270 um from the pin
+(two fixes were tried and taken out, runs/engine_third_route.rst), and the
+top's trees are balanced on placement estimates. The engine's IR check stays
+a fault of the sign-off tool, which puts each slice's current on its centre
+line; the project's own check spreads it over the slice.
 
-Open at the engine: hold after routing (-11.6 ps at FF on 25 endpoints from
-the slices' egress pins into the column merge registers, -16.3 ps flat), the
-merge's seven credit registers up to 81 ps from the mean clock arrival, three
-slew misses, hold cells at 11.05% of the cell area, skew across the levels
-(185.9 ps at SS flat), and the levels and record checks, which wait for the
-slice's run to pass. The static IR drop at the top is a fault of
-the sign-off tool's check: it gives a slice's 72 mW to the solver as one
-instance, which puts it on the slice's centre line and reads 5.24%. The
-project's own check (`make ir-hierarchy`) spreads each slice's current over
-tiles of its supply wires and reads 1.42%, within the top's 1.5%; it stands
-in for the tool's check at this level, which stays open with a row that says
-so. With the slice's own 0.897% the two levels still exceed 2% together.
-
-At both levels the clock-net rule fails on the router's pin access stubs, and
-the insertion-delay targets first planned (150 ps at the east pins, 200 ps in
-the slice) are not met. Post-route repair swaps cells only between their L and
-R twins, which share a layout, because incremental rerouting on a routed
-database swept the whole die and stalled (runs/slice_second_route.rst); hold
-misses that need a delay buffer and slew misses that need a larger driver stay
-open.
+Open at the slice, outside the sign-off tool: the utilization (57.48%
+against 56%), and the clock-net rule (17,220 exceptions). A designed tree for
+the slice (an H-tree with each clock gate at the root of its registers, which
+would leave no net that mixes buffers and registers) clocked the registers
+266 ps after the pin against 302 ps, but global routing did not converge on
+it; keeping the pin access of the upper clock nets inside their cells by
+cutting the router's guides stopped the detailed router (DRT-0218). Both are
+described in runs/slice_third_route.rst. A repair round that inserts delay
+cells on the routed database works up to its own open-net check
+(runs/eco_insert.rst) and is not yet part of the flow, so post-route repair
+still swaps cells only between their L, R and SL twins.
 
 ## Using it
 
@@ -104,24 +101,26 @@ tool's lock, design, bench, mutants and coverage checks at both levels,
 synthesizes and places the slice, runs the early sign-off checks at both
 levels, and checks the floorplan and scan settings. `make model` runs the
 Murphi models (outside CI). `make` builds both levels to GDS and gathers the
-hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC) in
-`build/handoff`; `make signoff` then runs the full sign-off at both levels and
-the project's own checks on the routed databases (rule reports, hold-buffer
-area, Vt mix, utilization, scan shift simulation, four-state simulation,
-flat timing across the hierarchy, and the top's static IR drop with each
-slice's current spread over its area). Both take hours.
+hand-off views in `build/handoff`; `make signoff` then runs the full sign-off
+at both levels and the project's own checks on the routed databases (rule
+reports, hold-buffer area, Vt mix, utilization, scan shift simulation,
+four-state simulation, flat timing and skew across the hierarchy, and the
+top's static IR drop with each slice's current spread over its area). Both
+take hours.
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and OpenSTA, Yosys
-with read_slang, Verilator, Icarus Verilog, rumur, and Python 3 with the
-`cryptography` package (for the model's self-test).
+with read_slang, Verilator, Icarus Verilog, rumur, KLayout with its Python
+module, and Python 3 with the `cryptography` package (for the model's
+self-test).
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with floorplan, clocking and budgets
+- `doc/specification.rst`: the specification, with floorplan, power and budgets
+- `doc/clocking.rst`: the clock distribution of both levels and its skew budget
 - `doc/interface.rst`: ports, packet formats, status word and outcomes
-- `doc/design_review.rst`: the review table
+- `doc/design_review.rst`: the review tables
 - `doc/slice.rst`, `doc/engine.rst`, `doc/crypto.rst`: how the units are built
 - `doc/protocol_models.rst`, `doc/verification.rst`, `doc/verification_bench.rst`: verification
 - `doc/integration.rst`: notes for chip integration
