@@ -135,6 +135,6 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
 # fill
 # Each flavour takes fillers of its own implant, so both sets are listed.
 set fill_cells {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
