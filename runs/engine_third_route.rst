@@ -5,7 +5,8 @@ This run rebuilt the engine from its floorplan on the slice of the third
 slice routing (209.088 x 141.632 um, mean register latency 239.6 ps at SS and
 148.6 ps at FF behind its pin), with the balanced clock distribution of the
 Clocking document in place of the tree builder's clustering. Every stage ran
-on eight threads with the flow of commit ``e0602cc``.
+on eight threads with the flow of commit ``e0602cc``; the trunk rule and the
+fill list changed during the run, as described below, and are committed so.
 
 Clock distribution
 ------------------
@@ -70,8 +71,25 @@ again from the same guides, so this run's trunk is routed at minimum width
 (0.42 to 0.44 ps/um on the earlier measurement, against 0.36 with the rule),
 and the flow now sets no rule on the trunk.
 
-Results at global routing
--------------------------
+Results
+-------
+
+Detailed routing on the minimum-width trunk ended with no violation (43
+minutes). The repair stage swapped 18 cells to SL on the few paths under its
+5 ps setup margin (the ``m_axis_tready`` paths) and 220 to R for hold::
+
+    timing extracted
+    worst slack max 3.1
+    worst slack min 3.5
+    eco: 18 cells swapped to SL for setup
+    eco: 220 cells swapped for hold
+
+The finish stage then stopped on the SL cells, since the fill list held only
+L and R fillers::
+
+    [ERROR DPL-0050] No fillers found for SLVTN.
+
+and ran again with SL fillers and decaps in the list.
 
 .. list-table::
    :header-rows: 1
@@ -79,18 +97,39 @@ Results at global routing
    * - figure
      - second routing
      - this run
-   * - setup at SS, global routes, repaired
-     - -15.8 ps
-     - -2.0 ps (TNS -3.5 ps)
-   * - hold at FF, global routes, repaired
-     - +4.1 ps
-     - +8.0 ps
-   * - hold cells after global routing
-     - 9,651 (final)
-     - 5,671
-   * - global-route overflow
-     - 0
-     - 0
+   * - setup at SS, sign-off
+     - +13.9 ps
+     - +45.7 ps
+   * - hold at FF, sign-off
+     - -11.6 ps (25 endpoints)
+     - +3.6 ps
+   * - port registers against the mean (limit 47 ps)
+     - 7 credit registers at up to 81 ps
+     - all within the limit
+   * - slew (limit 0.32 ns)
+     - 3 pins over
+     - none over
+   * - hold cells (limit 10% of cell area)
+     - 11.05% (9,651)
+     - 6.02% (5,671)
+   * - flat setup at SS, both levels
+     - -8.6 ps
+     - +17.3 ps
+   * - flat skew across the levels, SS
+     - 185.9 ps
+     - 79.1 ps
+   * - clock-net rule exceptions
+     - 6,103
+     - 1,892
+   * - IR in the sign-off tool's check (centre-line injection)
+     - 5.24% VDD, 5.03% VSS
+     - 4.99% VDD, 5.17% VSS
 
-Detailed routing, the repair stage, the sign-off run and the own checks on
-this run had not finished when this record was written.
+The sign-off run, with every check but drc, failed only on the pending rows
+of slack, clocks, electrical, levels and record, which this run closed and
+which are now removed, and on ir, which stays open as a fault of the tool.
+DRC was not run on this routing (it took 100 minutes of the second routing's
+run). In flat timing the top's registers stand up to 45.8 ps ahead of the
+slices' mean at SS, against the 35 ps of the Clocking document's split (the
+input registers' tree, built 30 ps early, and the balancing on placement
+estimates, review finding K3).

@@ -213,3 +213,13 @@ estimate.
      - 231 after 8 passes
      - 5,671 hold cells
      - engine_third_route.rst
+   * - engine third run, balanced clock trunk at minimum width, on the slice's third run
+     - tlsrx_engine
+     - GDS and sign-off run without drc
+     - +45.7 (sign-off); +17.3 flat
+     - 0.0
+     - +3.6 (sign-off)
+     - 0
+     - 0 from the router; DRC not run
+     - 6,666 (41,297 cells, hold cells 6.02%)
+     - engine_third_route.rst

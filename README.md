@@ -12,10 +12,9 @@ parser, header search, steer and merge on a spine between the rows.
 The slice is signed off: its full sign-off run on the third routing gives
 SIGNOFF PASS. The engine is not signed off. It was rebuilt on that slice with
 a designed clock distribution (a balanced trunk along the spine and local
-trees padded to the slices' insertion delay) and is in detailed routing; its
-figures below come from its global routes, and its second routing's full
-sign-off run, which left hold, port skew, slew and skew across the levels
-open, is the last engine sign-off run.
+trees padded to the slices' insertion delay) and routed to GDS. Its sign-off
+run, with every check but DRC, passes all but the IR check, which stays open
+as a fault of the sign-off tool; DRC was not run on this routing.
 
 ## Targets and results
 
@@ -23,29 +22,30 @@ The slice's figures come from its third routing (runs/slice_third_route.rst),
 built with the flow of commit `4451ef7`, and from the sign-off tool's full run
 on it (`signoff run signoff/tlsrx_slice.toml`, SIGNOFF PASS). The engine's
 figures come from its third routing (runs/engine_third_route.rst), built with
-the flow of commit `e0602cc` on that slice, read from the flow's own reports
-at global routing. Timing on the SRAM
+the flow of commit `e0602cc` on that slice (the trunk at minimum width and SL
+fillers added, as committed after it), and from the sign-off tool's run on it
+with every check but drc (`signoff run signoff/tlsrx_engine.toml --only ...`). Timing on the SRAM
 macros rests on their typical-only Liberty with a 10% derate and is an
 estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +6.6 ps, hold +1.8 ps | slice sign-off run, slack |
-| core clock, engine | as above | global routes: setup -2.0 ps (TNS -3.5 ps), hold +8.0 ps; second routing's sign-off: hold -11.6 ps | engine flow report; runs/engine_second_route.rst |
+| core clock, engine | as above | met: setup +45.7 ps, hold +3.6 ps; flat over both levels at SS: setup +17.3 ps | engine sign-off run, slack; scripts/flat_timing.tcl |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice (the top not yet measured on its third routing; 41,348 in the second) | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | slice 0% (28.6% LVT); engine 0% in the second routing | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, shifting intact through both routed netlists in the second routing | scripts/scan_shift_sim.py, check_floorplan |
+| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice and 41,297 at the top, about 433,000 at six slices | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0% (28.6% LVT), engine 0.04% (18 cells swapped after routing) | scripts/vt_mix.py |
+| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact through both routed netlists | scripts/scan_shift_sim.py, check_floorplan |
 | slice utilization | 56% | 57.48% routed (the repair margins added about 400 um2 of cells): missed | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals of 29,729 and 220,486 um2 | floorplan stage, sign-off goals |
-| hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 5,671 hold cells by global routing (9,651 and 11.05% in the second routing) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.42% and 0.90% in the second routing with each slice's current spread over 8 x 8 tiles (the sign-off tool's check puts each slice's current on its centre line) | slice sign-off run, ir; scripts/ir_hierarchy.tcl |
-| clock skew | 100 ps across the hierarchy | 72.3 ps at SS and 49.2 ps at FF on the global routes of the balanced trunk on the previous placement (185.9 ps and 112.0 ps flat in the second routing) | doc/clocking.rst; scripts/flat_timing.tcl |
-| port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine within 47 ps on the trunk's global routes (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 6,103 in the second routing; padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
-| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles (second routing) | scripts/four_state_sim.py |
+| hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 6.02% (5,671; 11.05% and 9,651 in the second routing) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.41% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles of its supply wires, so at most 1.79% and 1.28% with the slice's own worst drop added (a sum of the two worst points, worked by hand: the script does not report the sum yet); the sign-off tool's check reads 4.99% and 5.17% because it puts each slice's current on its centre line | slice sign-off run, ir; scripts/ir_hierarchy.tcl; engine sign-off run, ir |
+| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels (185.9 ps and 112.0 ps in the second routing); the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them | doc/clocking.rst; scripts/flat_timing.tcl |
+| port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine met (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 1,892 (6,103 in the second routing); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
+| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
 
 ## What is closed and what is open
@@ -69,9 +69,10 @@ carry no derate: compared with the routed levels at their ports, the engine's
 views read up to 58.8 ps more hold slack at the inputs at SS, which the notes
 state as the agreement and as margins for the NIC.
 
-Open at the engine: its third routing is in detailed routing, so its
-sign-off run, flat timing and the own checks on it are still to come. The
-clock distribution was reviewed (doc/design_review.rst, K1 to K4): the
+Open at the engine: DRC on the third routing (not run), the IR check (a
+fault of the sign-off tool, see below), the top's registers against the
+skew split (45.8 ps ahead of the slices' mean against 35 ps, flat at SS) and
+the clock-net rule. The clock distribution was reviewed (doc/design_review.rst, K1 to K4): the
 credit registers behind ``m_axis_tready`` still stand 270 um from the pin
 (two fixes were tried and taken out, runs/engine_third_route.rst), and the
 top's trees are balanced on placement estimates. The engine's IR check stays
