@@ -42,7 +42,7 @@ estimate.
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals of 29,729 and 220,486 um2 | floorplan stage, sign-off goals |
 | hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 6.02% (5,671; 11.05% and 9,651 in the second routing) | scripts/hold_buffer_area.tcl |
 | static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.41% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles of its supply wires, so at most 1.79% and 1.28% with the slice's own worst drop added (a sum of the two worst points, worked by hand: the script does not report the sum yet); the sign-off tool's check reads 4.99% and 5.17% because it puts each slice's current on its centre line | slice sign-off run, ir; scripts/ir_hierarchy.tcl; engine sign-off run, ir |
-| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels (185.9 ps and 112.0 ps in the second routing); the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them | doc/clocking.rst; scripts/flat_timing.tcl |
+| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels in both modes (185.9 ps and 112.0 ps in the second routing); hold flat at FF +1.8 ps; the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them | doc/clocking.rst; scripts/flat_timing.tcl |
 | port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine met (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
 | manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 1,892 (6,103 in the second routing); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
