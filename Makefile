@@ -67,7 +67,7 @@ SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
 .PHONY: all handoff handoff-tracks handoff-tracks-test view-timing view-timing-test own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
-  check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff clean
+  check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff signoff-tlsrx_slice signoff-tlsrx_engine clean
 
 all: handoff
 
@@ -235,11 +235,18 @@ $(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
 # Full sign-off of both levels, the slice first since the engine reads its
 # run, then the project's own checks on the routed databases. Every check
 # runs to its end, and any failure fails the target.
+# With make -j2 the slice's run goes on while the engine is built. A
+# release passes SIGNOFF_FLAGS=--release.
 REPORTS := $(BUILD)/reports
-signoff: handoff
-	signoff run signoff/tlsrx_slice.toml
-	signoff run signoff/tlsrx_engine.toml
+SIGNOFF_FLAGS :=
+signoff: handoff signoff-tlsrx_engine
 	$(MAKE) -k own-checks
+
+signoff-tlsrx_slice: $(BUILD)/tlsrx_slice/final.gds $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+	signoff run signoff/tlsrx_slice.toml $(SIGNOFF_FLAGS)
+
+signoff-tlsrx_engine: signoff-tlsrx_slice $(BUILD)/tlsrx_engine/final.gds $(BUILD)/tlsrx_engine/tlsrx_engine.lef
+	signoff run signoff/tlsrx_engine.toml $(SIGNOFF_FLAGS)
 
 own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing ir-hierarchy
 

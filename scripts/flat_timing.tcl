@@ -186,6 +186,12 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$time eq ""} { lappend unclocked [get_full_name $pin]; continue }
   dict set latencies [get_full_name $pin] $time
 }
+# optional table of every register's arrival, for reading the tree
+if {[set latency_file [setting LATENCY_FILE ""]] ne ""} {
+  set channel [open $latency_file w]
+  dict for {pin time} $latencies { puts $channel [format "%s %.2f" $pin $time] }
+  close $channel
+}
 result [expr {![llength $unclocked]}] "clock reaches every register clock pin ([dict size $latencies] reached, [llength $unclocked] not)"
 foreach pin [lrange $unclocked 0 9] { puts "  no clock at $pin" }
 if {![dict size $latencies]} { stop "no register clock pin has a clock arrival" }

@@ -221,6 +221,9 @@ if {[catch {
   set tiles [setting TILES 8x8]
   set supply_volts 0.7
   set limit_percent 1.5
+  # the specification's 2% per rail for both levels' drops added
+  set sum_limit_percent 2.0
+  set slice_ir [setting SLICE_IR $root/build/signoff/tlsrx_slice/ir]
   if {![regexp {^([1-9][0-9]*)x([1-9][0-9]*)$} $tiles whole columns rows]} {
     error "TILES '$tiles' is not of the form COLUMNSxROWS"
   }
@@ -489,8 +492,38 @@ if {[catch {
     puts "$net_name: [llength $points] source points from $source_config"
   }
 
+  # the slice's own worst drop on each rail, from its sign-off run
+  set slice_drops [dict create]
+  foreach net_name {VDD VSS} {
+    set path $slice_ir/$net_name.voltage.csv
+    require_file $path "slice voltage file"
+    set channel [open $path r]
+    set header [gets $channel]
+    if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+      close $channel
+      error "$path: unexpected header '$header'"
+    }
+    set worst ""
+    while {[gets $channel line] >= 0} {
+      set fields [split $line ,]
+      set volts [lindex $fields 5]
+      if {[llength $fields] != 6 || ![string is double -strict $volts]} {
+        close $channel
+        error "$path: cannot parse '$line'"
+      }
+      set drop [expr {$net_name eq "VDD" ? $supply_volts - $volts : $volts}]
+      if {$worst eq "" || $drop > $worst} { set worst $drop }
+    }
+    close $channel
+    if {$worst eq ""} { error "$path holds no node" }
+    dict set slice_drops $net_name $worst
+    puts [format "%s: slice's own worst drop %.2f mV (%.2f %%) from %s" $net_name [expr {$worst * 1e3}] \
+      [expr {100.0 * $worst / $supply_volts}] $path]
+  }
+
   # solve
   set results [dict create]
+  set sums [dict create]
   foreach net_name {VDD VSS} {
     set voltage_file $work/$net_name.voltage.csv
     file delete $voltage_file
@@ -514,6 +547,7 @@ if {[catch {
     }
     set worst_node ""
     set worst_cell ""
+    set worst_tiles [dict create]
     set nodes 0
     while {[gets $channel line] >= 0} {
       set fields [split $line ,]
@@ -527,6 +561,12 @@ if {[catch {
       set instance [string map {\\ {}} $instance]
       set row [list $drop $instance $layer $x $y]
       if {$worst_node eq "" || $drop > [lindex $worst_node 0]} { set worst_node $row }
+      if {[dict exists $tile_power $instance]} {
+        set slice [lindex [dict get $tile_power $instance] 0]
+        if {![dict exists $worst_tiles $slice] || $drop > [lindex [dict get $worst_tiles $slice] 0]} {
+          dict set worst_tiles $slice $row
+        }
+      }
       if {![dict exists $tile_power $instance] && [dict exists $drawing $instance] && ($worst_cell eq "" || $drop > [lindex $worst_cell 0])} { set worst_cell $row }
     }
     close $channel
@@ -548,6 +588,23 @@ if {[catch {
       $net_name $instance [expr {$cell_drop * 1e3}] [expr {100.0 * $cell_drop / $supply_volts}] $x $y]
     puts [format "%s: solved in %.0f s over %d instance nodes" $net_name $seconds $nodes]
     dict set results $net_name $percent
+
+    # Both levels added at each slice's worst point: the top's worst node on
+    # the slice's tiles plus the slice's own worst drop, wherever it lies in
+    # the slice, which is conservative.
+    if {[dict size $worst_tiles] != [llength $slices]} {
+      error "$net_name: [dict size $worst_tiles] of [llength $slices] slices have a node in the voltage file"
+    }
+    set worst_sum 0.0
+    dict for {slice row} $worst_tiles {
+      lassign $row tile_drop instance layer x y
+      set sum [expr {$tile_drop + [dict get $slice_drops $net_name]}]
+      puts [format "%s: %s, top %.2f mV at (%s, %s) plus the slice's %.2f mV: %.2f mV (%.2f %%)" $net_name \
+        [string map {\\ {}} $slice] [expr {$tile_drop * 1e3}] $x $y [expr {[dict get $slice_drops $net_name] * 1e3}] \
+        [expr {$sum * 1e3}] [expr {100.0 * $sum / $supply_volts}]]
+      set worst_sum [expr {max($worst_sum, $sum)}]
+    }
+    dict set sums $net_name [expr {100.0 * $worst_sum / $supply_volts}]
   }
 
 } message]} {
@@ -559,5 +616,9 @@ set over 0
 dict for {net_name percent} $results {
   puts [format "IR %s %.2f %% (at most %s)" $net_name $percent $limit_percent]
   if {$percent > $limit_percent} { set over 1 }
+}
+dict for {net_name percent} $sums {
+  puts [format "IR %s both levels %.2f %% at the worst slice (at most %s)" $net_name $percent $sum_limit_percent]
+  if {$percent > $sum_limit_percent} { set over 1 }
 }
 exit $over
