@@ -53,6 +53,34 @@ loaded per session):
 Its insertion at FF is 0.618 of that at SS. The top's local trees must scale the
 same way, which decides their padding cell below.
 
+The views' figure is for an ideal edge at the pin. In the engine a tap buffer
+drives the pin with a slower edge, and the slice's insertion grows with it. On
+the third routing of the slice (239.6 ps at an ideal edge), timed with its
+sign-off parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge at the slice's clock pin
+     - mean register latency behind the pin
+   * - ideal
+     - 239.6 ps
+   * - 20 ps
+     - 245.0 ps
+   * - 40 ps
+     - 248.8 ps
+   * - 60 ps
+     - 252.2 ps
+   * - driven by ``BUFx4`` (the slice's SDC, as the sign-off tool times it)
+     - 270.3 ps
+
+The taps drive a 40 ps edge (flat timing of the third routing), and there
+the slices' registers stand 256.8 to 257.2 ps after the tap buffer's output,
+which includes the 24 um of wire to each pin. The top's trees are built to
+the ideal-edge figure, so they aim about 17 ps early. Once routed they came
+out about 11 ps later than the tree stage built them, and on the third
+routing the top's registers stood 5.7 ps ahead of the slices' on average.
+
 Engine trunk
 ------------
 
@@ -100,9 +128,10 @@ them by a few rows at most.
 
 The trunk runs horizontally, so it is routed on M6, the one horizontal layer
 among the clock layers M5 to M7. The vertical pieces (the slice pins' stubs and
-the vias to the buffers) use M5 and M7. Every trunk net carries a
-non-default rule of double width and double spacing on M5 to M7
-(``trunk_rule``), for the reason given under trunk delay below.
+the vias to the buffers) use M5 and M7. The trunk is routed at minimum
+width. A rule of double width and spacing would save 16% of its delay (see
+Trunk delay), but the detailed router left 228 M5 spacing violations on it
+in the third routing that it could not remove, so ``trunk_rule`` is empty.
 
 Local trees
 -----------
@@ -144,7 +173,7 @@ the root of their tree, never among another tree's leaves. Below each tap:
 Every tree is built to the same latency, the target: the mean SS arrival at
 its registers must equal the mean arrival at the slice pins plus
 ``slice_insertion``. The one exception is the tree of the registers that the
-``s_axis`` pin buffers drive, which is built 30 ps ahead of the target
+``s_axis`` pin buffers drive, which is built 15 ps ahead of the target
 (``input_register_offset``, see Hold).
 
 After the tree builder has run, the stage measures each tree and pads it. The
@@ -159,6 +188,15 @@ matched at SS stays close at FF.
 Sharing the padding keeps the clock path of a region's trees common as far as
 the last few buffers, so that the derates cancel over most of it in crossings
 between the region's gated and free registers.
+
+The tree builder sometimes hangs a register on a net of an upper level of its
+tree, beside the next level's buffers. Such a register is clocked about 30 ps
+ahead of its tree (in the third routing one column register of column 1 stood
+41 ps ahead of the slices' mean once routed, on a net named
+``clknet_4_0__leaf_...``). After padding, every register more than
+``early_register_limit`` ahead of its tree's target is found, and the
+registers of its net move behind a ``BUFx16f`` of their own, so that the net
+feeds buffers only.
 
 The output register's gate (``u_output_queue.u_out_gate``) takes
 ``m_axis_tready`` through the pop logic at the east pins, and the later it
@@ -189,7 +227,7 @@ split as follows:
      - 25 ps
      - 45 ps
    * - top registers
-     - 35 ps (input registers, 30 ps by design)
+     - 35 ps (input registers, 15 ps by design)
      - 20 ps
    * - tap mismatch
      - 5 ps in all
@@ -300,10 +338,11 @@ capacitance (SS, placement parasitics):
 On the trunk's global routes a feed stage of 114.6 um takes 48.5 ps at SS with
 wires of minimum width (run B1), 0.42 ps/um, and 41.0 ps with the double rule
 (run B2), 0.36 ps/um; a level-one stage of 108.72 um takes 48.3 and 40.3 ps.
-The wide wire saves 7 to 8 ps a stage, 16%, which is why every trunk net
-carries it. In run B0 the global router also took part of one minimum-width
-branch of level one down to M4, which left column 2's slice pins 19 ps late;
-with the rule no trunk net has a global route below M5 away from its buffers. The estimate that the clock tree
+The wide wire saves 7 to 8 ps a stage, 16%. In run B0 the global router also
+took part of one minimum-width branch of level one down to M4, which left
+column 2's slice pins 19 ps late. With the trunk at minimum width again since
+the third routing, the slice pins of the third routing stand within 2.2 ps of
+each other at SS (flat timing), so the taps still match. The estimate that the clock tree
 stage balances on (every clock wire at M5's resistance) reads 45 to 50 ps for
 the same stages.
 
@@ -399,11 +438,14 @@ At the ports, the input delay's reference is a register near the mean, and
 no clock path is shared between it and an input register, so the 5% derates
 apply to both whole latencies: about 40 ps at FF and 60 ps at SS. An input
 that goes straight into a register through its pin buffer therefore needs hold
-delay unless its register is early. The input registers' tree is built 30 ps
-ahead of the target for that reason, which moves the worst hold slack of the
+delay unless its register is early. The input registers' tree was built 30 ps
+ahead of the target for that reason, which moved the worst hold slack of the
 357 ``s_axis`` inputs at FF from -69.9 ps to -40.4 ps before repair (tree
-stages of B1 and B3). Their
-setup budget of 490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
+stages of B1 and B3). Once routed and extracted, those registers stood 37 to
+46 ps ahead of the slices' mean at SS (flat timing of the third routing),
+beyond the 35 ps of the skew split, so the offset is now 15 ps and the hold
+repair adds the rest as delay cells on the inputs. Their setup budget of
+490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
 of hold at FF with their registers on the mean.
 
 Hold cells, by what their chain connects and the corner at which the path
@@ -521,8 +563,8 @@ The clock tree block of the engine's flow settings holds every figure above:
      - 75 um
      - length of level two, from the end columns' nodes to the end taps
    * - ``trunk_rule``
-     - double width and spacing, M5 to M7
-     - non-default rule of every trunk net
+     - none (minimum width)
+     - non-default rule of the trunk nets
    * - ``clock_root_buffer``, ``clock_buffers``, ``clock_cluster_size``, ``clock_cluster_diameter``
      - ``BUFx12f``; ``BUFx4``, ``BUFx8``, ``BUFx12``; 20; 50 um
      - the local trees
@@ -533,8 +575,11 @@ The clock tree block of the engine's flow settings holds every figure above:
      - ``BUFx16f``; five flavours; 2 ps; 10
      - each tree's own padding and its trim
    * - ``input_register_ports``, ``input_register_offset``
-     - ``s_axis_*``, -30 ps
+     - ``s_axis_*``, -15 ps
      - the input registers' tree, ahead of the target
+   * - ``early_register_limit``
+     - 12 ps
+     - registers further ahead of their tree's target move behind a buffer
    * - ``shallow_gates``, ``shallow_gate_cell``, ``shallow_leaf_buffer``, ``shallow_leaf_size``
      - the output register's gate, ``ICGx5``, ``BUFx12f``, 24
      - gates with one level of leaves of their own

@@ -6,6 +6,19 @@ read_db $build/5_1_grt.odb
 if {![grt::have_routes]} { error "$build/5_1_grt.odb holds no global routes" }
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+
+# a trunk rule that serves global routing only
+if {[info exists trunk_rule_detailed] && !$trunk_rule_detailed} {
+  set released 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      $net setNonDefaultRule NULL
+      incr released
+    }
+  }
+  puts "trunk rule taken off $released nets for detailed routing"
+}
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/antenna.rpt
 write_db $build/5_2_route.odb

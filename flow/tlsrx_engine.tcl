@@ -77,10 +77,14 @@ set tap_reach 75.0
 set tap_segments 2
 # Double width and spacing take a 109 um trunk stage from 48 to 40 ps once
 # routed (Clocking, Trunk delay).
-# The double-width rule on the trunk left 228 M5 RectOnly violations that the
-# detailed router could not remove (third routing), so the trunk is routed at
-# minimum width.
-set trunk_rule {}
+# The trunk's double width and spacing hold it on M5 to M7 with room in
+# global routing. Detailed routing takes the rule off again: the wide M5
+# pieces left 228 RectOnly violations that the router could not remove
+# (third routing), so the trunk is routed at minimum width on the wide
+# guides. Without the rule in global routing, the fourth routing's trunk
+# came out 10 to 24 ps slower a level, and one column 8.8 ps late.
+set trunk_rule {-width {M5:M7 *2} -spacing {M5:M7 *2}}
+set trunk_rule_detailed 0
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
@@ -92,15 +96,18 @@ set pad_delay 23.8
 set pad_reserve 20.0
 set pad_tolerance 2.0
 set pad_rounds 10
+set early_register_limit 12.0
 # A tree's own buffers start in the middle of the trims, which are given
 # with their SS delay driving a like buffer.
 set tree_pad_buffer BUFx16f_ASAP7_75t_L
 set pad_trim_buffers {BUFx12f_ASAP7_75t_L 15.8 BUFx16f_ASAP7_75t_L 18.6 BUFx10_ASAP7_75t_L 20.2 BUFx12_ASAP7_75t_L 22.4
   BUFx24_ASAP7_75t_L 23.8}
 # Input registers stand this much ahead of the others at SS, within the
-# sign-off tool's 47 ps for port registers, for hold at the ports.
+# sign-off tool's 47 ps for port registers, for hold at the ports. Built
+# 30 ps ahead, they came out 37 to 46 ps ahead of the slices' mean once
+# routed and extracted, beyond the 35 ps that the skew split gives them.
 set input_register_ports s_axis_*
-set input_register_offset -30.0
+set input_register_offset -15.0
 set shallow_gates {u_output_queue.u_out_gate.u_cell}
 set shallow_gate_cell ICGx5_ASAP7_75t_L
 set shallow_leaf_buffer BUFx12f_ASAP7_75t_L

@@ -67,6 +67,7 @@ foreach iterm [$clock_net getITerms] {
 # registers.
 set trees {}
 set tree_nets {}
+set pin_iterms {}
 proc centre_of {iterms} {
   set xs {}
   set ys {}
@@ -91,6 +92,7 @@ dict for {tree iterms} $region_sinks {
     $iterm connect $root
   }
   dict set trees $tree [list $region [list clkpad_${tree}_0 clkfeed_$tree] [lmap iterm $iterms { pin_name $iterm }] $offset]
+  foreach iterm $iterms { dict set pin_iterms [pin_name $iterm] $iterm }
   lappend tree_nets [$root getName]
 }
 
@@ -113,6 +115,7 @@ foreach gate $gates {
   $clock_iterm disconnect
   $clock_iterm connect [tree_feed $name $region $x $y]
   dict set trees $name [list $region [list clkpad_${name}_0 clkfeed_$name] [lmap iterm $iterms { pin_name $iterm }] 0.0]
+  foreach iterm $iterms { dict set pin_iterms [pin_name $iterm] $iterm }
 
   # A gate whose enable comes late from a port fires as little ahead of its
   # registers as can be: it drives one level of leaf buffers of its own.
@@ -256,6 +259,41 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
   }
   if {!$changed} break
 }
+
+# The tree builder can hang a register on a net of an upper level of its
+# tree, beside the next level's buffers, which clocks it about 30 ps ahead.
+# In the third routing one such column register stood 41 ps ahead of the
+# slices' mean once routed. The registers of such a net move behind a
+# buffer of their own, and the net then feeds buffers only.
+set early_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set arrivals [slow_arrivals]
+  set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+  set early_nets {}
+  dict for {tree spec} $trees {
+    lassign $spec region chain pins offset
+    foreach pin $pins {
+      if {$target + $offset - [dict get $arrivals $pin] <= $early_register_limit} continue
+      dict set early_nets [[[dict get $pin_iterms $pin] getNet] getName] 1
+    }
+  }
+  if {![dict size $early_nets]} break
+  foreach name [dict keys $early_nets] {
+    set net [$block findNet $name]
+    set registers {}
+    foreach iterm [loads_of $net] {
+      if {[dict exists $pin_iterms [pin_name $iterm]]} { lappend registers $iterm }
+    }
+    lassign [centre_of $registers] x y
+    set output [clock_buffer $tree_pad_buffer clkpad_early_$early_count $x $y $net]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr early_count
+  }
+}
+puts "$early_count buffers behind leaves that clock registers early"
 
 # report: the slices' pins, and each tree against the target
 set arrivals [slow_arrivals]
