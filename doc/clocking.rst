@@ -128,10 +128,13 @@ them by a few rows at most.
 
 The trunk runs horizontally, so it is routed on M6, the one horizontal layer
 among the clock layers M5 to M7. The vertical pieces (the slice pins' stubs and
-the vias to the buffers) use M5 and M7. The trunk is routed at minimum
-width. A rule of double width and spacing would save 16% of its delay (see
-Trunk delay), but the detailed router left 228 M5 spacing violations on it
-in the third routing that it could not remove, so ``trunk_rule`` is empty.
+the vias to the buffers) use M5 and M7. In global routing every trunk net
+carries a non-default rule of double width and double spacing on M5 to M7
+(``trunk_rule``), which keeps it on those layers with room to spare. The
+detailed routing stage takes the rule off again, because the router left
+228 M5 spacing violations on the wide pieces in the third routing that it
+could not remove. The trunk is therefore routed at minimum width on guides
+planned for double width.
 
 Local trees
 -----------
@@ -338,11 +341,13 @@ capacitance (SS, placement parasitics):
 On the trunk's global routes a feed stage of 114.6 um takes 48.5 ps at SS with
 wires of minimum width (run B1), 0.42 ps/um, and 41.0 ps with the double rule
 (run B2), 0.36 ps/um; a level-one stage of 108.72 um takes 48.3 and 40.3 ps.
-The wide wire saves 7 to 8 ps a stage, 16%. In run B0 the global router also
-took part of one minimum-width branch of level one down to M4, which left
-column 2's slice pins 19 ps late. With the trunk at minimum width again since
-the third routing, the slice pins of the third routing stand within 2.2 ps of
-each other at SS (flat timing), so the taps still match. The estimate that the clock tree
+The wide wire saves 7 to 8 ps a stage, 16%, but the detailed router cannot
+draw it. In run B0 the global router also took part of one minimum-width
+branch of level one down to M4, which left column 2's slice pins 19 ps late.
+Routed at minimum width on the wide rule's guides, the third routing's slice
+pins stood within 2.2 ps of each other at SS (flat timing). The fourth
+routing, whose global routes had no rule, drove them 8.8 ps apart, with every
+trunk level 10 to 24 ps slower. The estimate that the clock tree
 stage balances on (every clock wire at M5's resistance) reads 45 to 50 ps for
 the same stages.
 
@@ -562,9 +567,9 @@ The clock tree block of the engine's flow settings holds every figure above:
    * - ``tap_reach``
      - 75 um
      - length of level two, from the end columns' nodes to the end taps
-   * - ``trunk_rule``
-     - none (minimum width)
-     - non-default rule of the trunk nets
+   * - ``trunk_rule``, ``trunk_rule_detailed``
+     - double width and spacing, M5 to M7; off
+     - non-default rule of the trunk nets, in global routing only
    * - ``clock_root_buffer``, ``clock_buffers``, ``clock_cluster_size``, ``clock_cluster_diameter``
      - ``BUFx12f``; ``BUFx4``, ``BUFx8``, ``BUFx12``; 20; 50 um
      - the local trees
