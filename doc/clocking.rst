@@ -176,7 +176,7 @@ the root of their tree, never among another tree's leaves. Below each tap:
 Every tree is built to the same latency, the target: the mean SS arrival at
 its registers must equal the mean arrival at the slice pins plus
 ``slice_insertion``. The one exception is the tree of the registers that the
-``s_axis`` pin buffers drive, which is built 15 ps ahead of the target
+``s_axis`` pin buffers drive, which is built 30 ps ahead of the target
 (``input_register_offset``, see Hold).
 
 After the tree builder has run, the stage measures each tree and pads it. The
@@ -196,10 +196,11 @@ The tree builder sometimes hangs a register on a net of an upper level of its
 tree, beside the next level's buffers. Such a register is clocked about 30 ps
 ahead of its tree (in the third routing one column register of column 1 stood
 41 ps ahead of the slices' mean once routed, on a net named
-``clknet_4_0__leaf_...``). After padding, every register more than
-``early_register_limit`` ahead of its tree's target is found, and the
-registers of its net move behind a ``BUFx16f`` of their own, so that the net
-feeds buffers only.
+``clknet_4_0__leaf_...``). With ``early_register_limit`` set, every register
+further ahead of its tree's target is found after padding, and the registers
+of its net move behind a ``BUFx16f`` of their own, so that the net feeds
+buffers only. The fourth and fifth routings used it (one buffer), but the
+setting is off for now, for the reason given under Trunk delay.
 
 The output register's gate (``u_output_queue.u_out_gate``) takes
 ``m_axis_tready`` through the pop logic at the east pins, and the later it
@@ -230,7 +231,7 @@ split as follows:
      - 25 ps
      - 45 ps
    * - top registers
-     - 35 ps (input registers, 15 ps by design)
+     - 35 ps (input registers, 30 ps by design)
      - 20 ps
    * - tap mismatch
      - 5 ps in all
@@ -347,7 +348,14 @@ branch of level one down to M4, which left column 2's slice pins 19 ps late.
 Routed at minimum width on the wide rule's guides, the third routing's slice
 pins stood within 2.2 ps of each other at SS (flat timing). The fourth
 routing, whose global routes had no rule, drove them 8.8 ps apart, with every
-trunk level 10 to 24 ps slower. The estimate that the clock tree
+trunk level 10 to 24 ps slower. The fifth, with the rule in global routing
+again, drove them at 372.9, 367.0 and 356.3 ps by column, 16.6 ps apart. The
+trunk's buffers and taps are the same in all three runs, so the spread comes
+from how the routers draw the minimum-width trunk, which changes with any
+change elsewhere in the netlist. Equal delay by construction therefore holds
+only up to that spread, which the 5 ps for tap mismatch in the skew split
+does not cover. The flow keeps the third routing's settings, the only run
+whose trunk met it, until the trunk is balanced after routing as well. The estimate that the clock tree
 stage balances on (every clock wire at M5's resistance) reads 45 to 50 ps for
 the same stages.
 
@@ -448,9 +456,11 @@ ahead of the target for that reason, which moved the worst hold slack of the
 357 ``s_axis`` inputs at FF from -69.9 ps to -40.4 ps before repair (tree
 stages of B1 and B3). Once routed and extracted, those registers stood 37 to
 46 ps ahead of the slices' mean at SS (flat timing of the third routing),
-beyond the 35 ps of the skew split, so the offset is now 15 ps and the hold
-repair adds the rest as delay cells on the inputs. Their setup budget of
-490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
+beyond the 35 ps of the skew split. Built 15 ps ahead in the fourth and
+fifth routings, they stood 21 to 26 ps ahead, and the hold repair took the
+rest as delay cells on the inputs (hold cells 6.2% of the cell area in both,
+against 6.0%). The offset is back at 30 ps for the reason given under Trunk
+delay. Their setup budget of 490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
 of hold at FF with their registers on the mean.
 
 Hold cells, by what their chain connects and the corner at which the path
@@ -580,10 +590,10 @@ The clock tree block of the engine's flow settings holds every figure above:
      - ``BUFx16f``; five flavours; 2 ps; 10
      - each tree's own padding and its trim
    * - ``input_register_ports``, ``input_register_offset``
-     - ``s_axis_*``, -15 ps
+     - ``s_axis_*``, -30 ps
      - the input registers' tree, ahead of the target
    * - ``early_register_limit``
-     - 12 ps
+     - none (12 ps in the fourth and fifth routings)
      - registers further ahead of their tree's target move behind a buffer
    * - ``shallow_gates``, ``shallow_gate_cell``, ``shallow_leaf_buffer``, ``shallow_leaf_size``
      - the output register's gate, ``ICGx5``, ``BUFx12f``, 24

@@ -193,9 +193,18 @@ corners. The faults found are below.
        global routes against the 20 ps allowed, because the tree stage balances
        with every clock wire at M5's resistance.
      - minor
-     - Open: padding again after global routing on routed parasitics. The
-       total skew stays within 100 ps because the slice's late side sets it.
-     - flat timing (``make flat-timing``)
+     - Open. Once routed (third routing) the late side held, but the input
+       registers stood 45.8 ps ahead against 35 ps. Building them 15 ps
+       ahead and moving registers off upper-level clock nets brought the top
+       within its window in the fourth and fifth routings, but those runs'
+       trunks drove the columns' slice pins 8.8 and 16.6 ps apart, against
+       5 ps in the split, so the flow keeps the third routing's settings until
+       the taps are balanced after routing. The slices' views give their
+       insertion for an ideal edge (239.6 ps), while the taps' 40 ps edge
+       makes it about 249 ps. The total skew stays within 100 ps in all three
+       runs.
+     - flat timing (``make flat-timing``); runs: Fourth and fifth routing of
+       the engine
    * - K4
      - Column 2's registers that face its slices hang partly on column 1's
        tap, so their clock path parts from the slices' at the centre, which

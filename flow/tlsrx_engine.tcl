@@ -96,7 +96,11 @@ set pad_delay 23.8
 set pad_reserve 20.0
 set pad_tolerance 2.0
 set pad_rounds 10
-set early_register_limit 12.0
+# Registers further ahead of their tree's target than this move behind a
+# buffer of their own (empty: none). The fourth and fifth routings used
+# 12 ps, and both came out with the trunk's columns further apart than the
+# third routing's, which was built without it.
+set early_register_limit {}
 # A tree's own buffers start in the middle of the trims, which are given
 # with their SS delay driving a like buffer.
 set tree_pad_buffer BUFx16f_ASAP7_75t_L
@@ -106,8 +110,10 @@ set pad_trim_buffers {BUFx12f_ASAP7_75t_L 15.8 BUFx16f_ASAP7_75t_L 18.6 BUFx10_A
 # sign-off tool's 47 ps for port registers, for hold at the ports. Built
 # 30 ps ahead, they came out 37 to 46 ps ahead of the slices' mean once
 # routed and extracted, beyond the 35 ps that the skew split gives them.
+# At 15 ps (fourth and fifth routings) they stood 21 to 26 ps ahead, but
+# those runs' trunks matched their columns worse (Clocking, Trunk delay).
 set input_register_ports s_axis_*
-set input_register_offset -15.0
+set input_register_offset -30.0
 set shallow_gates {u_output_queue.u_out_gate.u_cell}
 set shallow_gate_cell ICGx5_ASAP7_75t_L
 set shallow_leaf_buffer BUFx12f_ASAP7_75t_L

@@ -266,7 +266,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 # slices' mean once routed. The registers of such a net move behind a
 # buffer of their own, and the net then feeds buffers only.
 set early_count 0
-for {set round 0} {$round < 3} {incr round} {
+for {set early_round 0} {$early_register_limit ne "" && $early_round < 3} {incr early_round} {
   set arrivals [slow_arrivals]
   set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
   set early_nets {}

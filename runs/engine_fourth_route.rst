@@ -102,3 +102,95 @@ Own checks on the fourth routing: hold cells 6.23% of the cell area (5,853),
 SLVT 0.05% of cells, clock-net rule 1,935 exceptions, scan shift 157 of 157
 chains intact. Its sign-off run was stopped once flat timing had found the
 trunk, and the database was set aside.
+
+Fifth routing: the rule back in global routing
+----------------------------------------------
+
+The fifth routing ran the same clock tree stage (its report is the fourth's,
+line for line) with the trunk rule in global routing and taken off for
+detailed routing. Global routing ended at +5.3 ps setup and +8.0 ps hold
+(-10.7 ps and +8.0 ps in the fourth), detailed routing with no violation
+after 38 minutes. The repair stage's extraction read +20.7 ps setup and
+-2.9 ps hold, and its threshold swaps could not mend the two hold misses::
+
+    worst slack max 20.7
+    worst slack min -2.9
+    eco: 0 cells swapped to SL for setup
+    eco: 248 cells swapped for hold
+
+Both misses are scan shift paths from column 0's merge registers into
+column 1's steer registers, whose clock paths part at the centre node, so
+the derates act on the 200 ps of each column's own branch. The launching
+flop is already R and drives the capturing flop's scan input directly, so no
+swap adds delay. The sign-off run, stopped after its first checks, failed
+slack on them and passed every other check that had run::
+
+    FAIL  slack        28 of 30 items passed, 213 s
+        fail hold/func/FF: -0.002942 ns (at least 0), gen_column[0].u_column.merge_data_out[246]$_DFF_P_/QN to gen_column[1].u_column.steer_tail_out[36]$_DFF_P_/SI; 2 of 19743 endpoints miss, by 0.003096 ns in all
+
+Flat timing with the sign-off parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third routing
+     - fourth routing
+     - fifth routing
+   * - slice clock pins by column, SS
+     - 367.0, 367.2, 369.2 ps
+     - 385.9, 383.7, 392.5 ps
+     - 372.9, 367.0, 356.3 ps
+   * - setup at SS
+     - +17.3 ps
+     - +17.3 ps
+     - +8.3 ps
+   * - hold at FF
+     - +1.8 ps
+     - +1.8 ps
+     - -2.9 ps (2 endpoints)
+   * - skew across the levels, SS / FF
+     - 79.1 / 48.7 ps
+     - 64.1 / 42.3 ps
+     - 72.0 / 48.6 ps
+   * - slice registers ahead of / behind the slices' mean, SS (25 / 45 ps)
+     - 24.1 / 33.3 ps
+     - 26.6 / 37.5 ps
+     - 32.8 / 39.2 ps
+   * - top registers ahead of / behind the slices' mean, SS (35 / 20 ps)
+     - 45.8 / 9.2 ps
+     - 25.7 / 11.8 ps
+     - 21.4 / 22.4 ps
+   * - hold cells, share of cell area
+     - 6.02%
+     - 6.23%
+     - 6.22%
+   * - clock-net rule exceptions
+     - 1,892
+     - 1,935
+     - 1,857
+
+The changes did what they were meant to: the top's registers came within
+their 35 ps ahead of the slices' mean in both runs. But the trunk, whose
+buffers and taps were the same in all three runs, drove the three columns'
+slice pins 2.2, 8.8 and 16.6 ps apart, and with each spread the slices'
+registers of the early column fell out of their window, and in the fifth
+also the top's registers on the late column's side. The tap mismatch comes
+from how the routers draw the minimum-width trunk, which moves with any
+change in the netlist, so the Clocking document's 5 ps for it holds only by
+chance.
+
+Decision
+--------
+
+The third routing stays the engine's best database: its sign-off slack
+passes and its flat timing misses only the top's window. The flow returns to
+its settings (input registers 30 ps ahead, ``early_register_limit`` off) and
+keeps the trunk rule for global routing only, as the third routing was
+built. A rerun of the clock tree stage and global routing with those settings, from
+the same placed database, gave the third routing's tree stage report line for
+line and its global routing guides byte for byte, with the same repair
+figures; detailed routing from the same guides was not repeated. The next change to the trunk must
+balance its taps after routing, for example by threshold swaps of the tap
+buffers on the extracted wires, before the input offset and the early
+registers come back.

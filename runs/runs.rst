@@ -223,3 +223,33 @@ estimate.
      - 0 from the router; DRC not run
      - 6,666 (41,297 cells, hold cells 6.02%)
      - engine_third_route.rst
+   * - slice rebuilt from a clean clone of 255984c
+     - tlsrx_slice
+     - GDS and views (92 minutes)
+     - +6.6 (repair stage)
+     - 0.0
+     - +1.8 (repair stage)
+     - 0
+     - 0 from the router
+     - byte for byte the third run's final DEF and netlist
+     - slice_clean_rebuild.rst
+   * - engine fourth run, input registers 15 ps ahead, early registers moved, trunk without rule
+     - tlsrx_engine
+     - GDS, sign-off run stopped after flat timing
+     - +17.3 flat
+     - 0.0
+     - +1.8 flat
+     - 0
+     - 0 from the router
+     - hold cells 6.23%; slice pins 8.8 ps apart
+     - engine_fourth_route.rst
+   * - engine fifth run, as the fourth with the trunk rule in global routing only
+     - tlsrx_engine
+     - GDS, sign-off run stopped after its first checks
+     - +8.3 flat
+     - 0.0
+     - -2.9 (2 scan endpoints)
+     - 0
+     - 0 from the router
+     - hold cells 6.22%; slice pins 16.6 ps apart
+     - engine_fourth_route.rst

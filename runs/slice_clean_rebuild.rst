@@ -41,3 +41,15 @@ its repair stage ends on the same slack::
 So the slice half of ``make signoff`` rebuilds the signed-off slice. The
 sign-off run was not repeated on the clean build, since its inputs are the
 same files.
+
+The same clone then ran ``make place-engine`` on that slice. The engine's
+detailed placement ends on the same legalized wire length as the placement
+that the engine's third to fifth routings started from::
+
+    legalized HPWL         727272.2 u
+
+so a clean checkout places the engine as those runs did, given the same
+eight threads. Its later stages were not repeated in the clone. From that
+placement, the committed flow's clock tree stage and global routing give the
+third routing's tree and guides byte for byte (runs: Fourth and fifth
+routing of the engine).
