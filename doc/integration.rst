@@ -7,11 +7,11 @@ two engines, one per port. Each is one ``tlsrx_engine`` macro of 663.264 x
 NIC sees the engine alone and never the slice.
 
 Every figure below names the run and the database that it comes from. The
-figures marked *second routing* come from the routed databases of the second
-routing of each level (the run records "Second routing of the slice" and
-"Second routing of the engine"), which are not the release databases. The
-release column is to be filled from the release run, with the make targets
-named in Refreshing the figures.
+figures marked *third routing* come from the routed databases of the third
+routing of each level (the run records "Third routing of the slice" and
+"Third routing of the engine"), the best databases so far but not release
+databases. The release column is to be filled from the release run, with the
+make targets named in Refreshing the figures.
 
 Placement and instances
 -----------------------
@@ -34,7 +34,7 @@ Pins
 ----
 
 Signal pins are 0.2 um long on M4 and M6, alternating, at the die's edge. The
-positions below are from the engine's abstract (second routing).
+positions below are from the engine's abstract (third routing).
 
 .. list-table::
    :header-rows: 1
@@ -46,24 +46,24 @@ positions below are from the engine's abstract (second routing).
    * - west
      - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[66:0]``,
        ``s_axis_tkeep[31:0]``, ``s_axis_tdata[255:0]``, ``rst_n``, in that order from south to north
-     - 122.700 to 208.620
+     - 122.412 to 208.332
      - 0.24 um
    * - west
      - ``clk`` (M6), between the two receive pins nearest the middle
-     - 165.792
+     - 165.536
      -
    * - west
      - ``scan_en`` and ``scan_in[156:0]``, half below and half above the receive pins
-     - 101.724 to 229.788
+     - 101.484 to 229.548
      - 0.24 um
    * - east
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``, ``m_axis_tuser[63:0]``,
        ``m_axis_tkeep[31:0]``, ``m_axis_tdata[255:0]``, from south to north
-     - 144.540 to 187.020
+     - 144.252 to 186.732
      - 0.12 um
    * - east
      - ``scan_out[156:0]``, half below and half above the output pins
-     - 133.164 to 198.588
+     - 132.924 to 198.348
      - 0.12 um
 
 Every input goes through a buffer at its pin before it reaches any logic, and
@@ -85,22 +85,25 @@ mean clock arrival at the engine's registers.
    :header-rows: 1
 
    * - corner
-     - mean register latency behind ``clk``, second routing
+     - mean register latency behind ``clk``, third routing
      - release
    * - SS
-     - 679.0 ps
+     - 609.8 ps
      - to be filled from the release run
    * - TT
-     - 521.3 ps
+     - 475.9 ps
      - to be filled from the release run
    * - FF
-     - 430.9 ps
+     - 398.6 ps
      - to be filled from the release run
 
 These are the means over the top's own registers, measured on the routed
 engine with its extracted parasitics when its timing views were written, one
-session a corner. The slices' registers are tapped off the top's tree so that
-they see about the same latency. The Liberty views carry the latency in their
+session a corner, for an ideal edge at the pin. A slower edge adds to them
+(about 0.2 ps for each ps of transition, as the slice measures in Clocking,
+Slice). The slices' registers hang on the same trunk and see about the same
+latency (flat timing of the third routing: the slices' mean stands 5.7 ps
+after the top's at SS). The Liberty views carry the latency in their
 arcs, so a NIC that times the views gets it without further setting.
 
 .. list-table::
@@ -156,7 +159,7 @@ Mode ``shift`` runs ``clk`` at 10 ns with ``scan_en`` high. In mode ``func``
 
 The scan flops have only an inverted output, so 60 of the 157 chains (those
 of 447 and 443 flops) invert their data. All 157 chains shift intact through the
-routed netlists of both levels (scan shift simulation, second routing). The
+routed netlists of both levels (scan shift simulation, third routing). The
 two engines have 314 chains together.
 
 Reset
@@ -165,7 +168,7 @@ Reset
 ``rst_n`` is asynchronous and active low, and it is synchronized inside the
 engine, so the NIC needs no timing relation between ``rst_n`` and ``clk``. The
 engine bounds its own wire from the pin to the synchronizer to one period. The
-views turn that bound into a setup arc from ``clk`` (-620.7 ps at SS), which is
+views turn that bound into a setup arc from ``clk`` (-548.7 ps at SS), which is
 not a requirement on the NIC, so ``rst_n`` can stay untimed at the top. The
 minimum pulse is 16 cycles of ``clk`` (Interface, Reset).
 
@@ -214,8 +217,8 @@ The check of the abstract (see Views) holds every bump pin to the bump sources
 of the engine's sign-off configuration, so that the pins, the static IR drop
 analysis and the grid that the engine's power stage builds agree.
 
-The engine draws 450 mW at TT, 432 mW of it in the slices (engine sign-off run,
-power, second routing). Its static IR drop is counted from the bumps.
+The engine draws 452.5 mW at TT, 433.9 mW of it in the slices (engine sign-off
+run, power, third routing). Its static IR drop is counted from the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -225,49 +228,51 @@ power, second routing). Its static IR drop is counted from the bumps.
      - ``VSS``
      - source
    * - top grid, each slice's current spread over 8 x 8 tiles
-     - 1.42%
+     - 1.41%
      - 0.90%
-     - static IR check of the hierarchy, second routing
+     - static IR check of the hierarchy, third routing
    * - inside a slice
-     - 0.897%
-     - 0.821%
-     - slice sign-off run, ir, second routing
-   * - engine in all
-     - 2.32%
-     - 1.72%
-     - sum of the two
+     - 0.377%
+     - 0.377%
+     - slice sign-off run, ir, third routing
+   * - engine in all, at the worst slice
+     - 1.79%
+     - 1.28%
+     - static IR check of the hierarchy, the top's worst node on a slice plus
+       the slice's worst drop
    * - release
      - to be filled from the release run
      - to be filled from the release run
      -
 
 The specification splits 2% per rail as 0.5% in the slice and 1.5% at the top,
-so the engine's VDD drop is over its own share today. The NIC's budget must
-allow for the figure in the release row on top of its package and bump drop.
+and both levels keep to their shares. The NIC's budget must allow for the
+figure in the release row on top of its package and bump drop.
 
 Reserved tracks
 ---------------
 
 The NIC's buses cross the engine on M7. Every fourth M7 track is free of the
 engine's metal over the whole die, counted from the first track of the
-engine's M7 grid, at x = 0.016 + 0.256 k um for k = 0 to 2,595, each track
+engine's M7 grid, at x = 0.016 + 0.256 k um for k = 0 to 2,590, each track
 0.032 um wide. The abstract leaves a slot 0.096 um wide centred on each of them, so a
 minimum-width M7 wire on the track keeps its spacing to the engine's metal.
 A bus can run straight across the engine from south to north on any of them.
 
 Inside each slice every fourth M6 track of the slice's grid is free as well.
-In the engine's coordinates these are y = 189.920 + 0.256 k um in the north
-row and y = 141.856 - 0.256 k um in the south row (k = 0 to 554), across each
+In the engine's coordinates these are y = 189.664 + 0.256 k um in the north
+row and y = 141.600 - 0.256 k um in the south row (k = 0 to 553), across each
 slice's width only. The engine routes M6 in the spine, the channels and the end
 strips, so these openings end at each slice's edge and no M6 bus can cross the
 whole engine. Every other layer up to M8 is blocked over the whole die, and M9
 is blocked only on the straps. The check of the abstract (see Views) found no
-wire or via of the engine in any of these openings (second routing).
+wire or via of the engine in any of these openings (third routing).
 
 The rule reports of both levels find no metal on any reserved track and no
-padding exception (second routing). Their clock-net rule fails on the router's
-pin access stubs on M2 to M4 (17,585 shapes in the slice and 6,103 at the top),
-which do not touch the reserved tracks. Excerpts of the reports are kept with
+padding exception (third routing). Their clock-net rule fails on the router's
+pin access stubs on M2 to M4 and, in the slice, on nets that feed both tree
+buffers and registers (17,220 shapes in the slice and 1,892 at the top), none
+of which touch the reserved tracks. Excerpts of the reports are kept with
 the run records.
 
 Views
@@ -335,20 +340,20 @@ derates with the budgets counted from the pin.
      - hold, inputs
      - hold, outputs
    * - SS
-     - +39.9 ps
-     - +9.9 ps
-     - +58.8 ps
-     - -26.9 ps
+     - +32.4 ps
+     - +8.2 ps
+     - +49.5 ps
+     - +27.8 ps
    * - TT
-     - +32.8 ps
-     - +3.7 ps
-     - +40.2 ps
-     - -25.2 ps
+     - +27.2 ps
+     - +5.6 ps
+     - +36.7 ps
+     - +19.7 ps
    * - FF
-     - +27.9 ps
-     - +1.6 ps
-     - +30.2 ps
-     - -25.6 ps
+     - +24.5 ps
+     - +4.4 ps
+     - +29.7 ps
+     - +14.8 ps
    * - release
      - to be filled from the release run
      -
@@ -357,14 +362,14 @@ derates with the budgets counted from the pin.
 
 A positive figure means that the view reads that much more slack than the
 routed level, the largest over the ports of the group, and a negative one that
-it reads less (second routing, views written from its databases, level timed
+it reads less (third routing, views written from its databases, level timed
 with the sign-off run's parasitics). ``rst_n`` is left out, since its bound
 ignores the clock latency. The views agree with the routed engine within 60 ps
 at every port and corner, which the comparison checks. For setup at SS and
 hold at FF, the checks that sign off the ports, the NIC must therefore allow
-40 ps of extra setup margin and 31 ps of extra hold margin at the engine's
-inputs, and 10 ps of extra setup margin at its outputs. Flat timing with the
-netlist and SPEF needs no such margin.
+33 ps of extra setup margin and 30 ps of extra hold margin at the engine's
+inputs, and 9 ps of extra setup margin and 15 ps of extra hold margin at its
+outputs. Flat timing with the netlist and SPEF needs no such margin.
 
 The SDC files are the levels' sign-off constraints. They count the port budgets
 from a reference register inside the level through the sign-off tool's helper
