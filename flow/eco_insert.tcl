@@ -174,7 +174,7 @@ if {[info exists ::env(ECO_INSERT_ROUTE)]} {
   }
   if {$open_nets} { error "eco_insert: $open_nets rerouted nets are open" }
   puts "eco_insert: [llength $guided] rerouted nets, none open"
-  return
+  exit
 }
 
 set eco_insert_start [clock seconds]

@@ -234,4 +234,49 @@ What is left
   and each stop cost 9 to 11 minutes.
 - The repair stage must take ``eco_inserted.odb`` as its result, because its
   own session holds the new placement but not the new wires.
-- The round was tried on the slice only.
+- The round has been tried once on the engine, below, and is still not
+  part of the flow.
+
+Trial on the engine's fifth routing
+-----------------------------------
+
+The engine's fifth routing (runs: Fourth and fifth routing of the engine)
+ended its repair stage with two scan shift hold misses of -2.9 ps that no
+threshold swap could mend. The round ran on that stage's result with a 3 ps
+hold margin and the 30 ps setup guard, on 4 threads and at low priority
+beside a sign-off run::
+
+    eco_insert: round 0, 2 hold endpoints under 3 ps, 2 delay cells
+    eco_insert: 4 nets to route
+    eco_insert: routing attempt 0, 480 s
+    eco_insert: u_merge.gen_ring\[1\].count\[4\]$_SDFFE_PN0P_/SE has no access point, net4811 is routed again
+    eco_insert: routing attempt 1, 1995 s
+    eco_insert: 0 routing violations
+    eco_insert: 5 rerouted nets, none open
+
+The routing session then stopped on its own last line, a ``return`` outside
+any procedure, which only shows when the file runs as the session's script
+rather than sourced, so the round took the attempt as failed. The line is an
+``exit`` now. The database that the session had written was extracted and
+timed by hand, as the round would have done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the round
+     - after
+   * - setup at SS (flow's extraction)
+     - +20.7 ps
+     - +20.7 ps
+   * - hold at FF
+     - -2.9 ps (2 endpoints)
+     - +4.7 ps
+   * - routing violations, open rerouted nets
+     - 0
+     - 0, 0
+
+Again the first attempt stopped on a scan enable pin that the changed nets
+do not touch (DRT-1231), and the second attempt's detailed routing swept the
+whole die (30 minutes under load). The patched database was not taken
+further to fill, GDS or a sign-off run.
