@@ -236,17 +236,23 @@ $(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
 # run, then the project's own checks on the routed databases. Every check
 # runs to its end, and any failure fails the target.
 # With make -j2 the slice's run goes on while the engine is built. A
-# release passes SIGNOFF_FLAGS=--release.
+# release passes SIGNOFF_FLAGS=--release. A failed sign-off run leaves a
+# mark, so that the own checks still run and the target fails at the end.
 REPORTS := $(BUILD)/reports
 SIGNOFF_FLAGS :=
 signoff: handoff signoff-tlsrx_engine
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks; status=$$?; \
+	for level in $(LEVELS); do \
+	  if [ -e $(BUILD)/signoff/$$level.failed ]; then echo "signoff run of $$level failed"; status=1; fi; \
+	done; exit $$status
 
 signoff-tlsrx_slice: $(BUILD)/tlsrx_slice/final.gds $(BUILD)/tlsrx_slice/tlsrx_slice.lef
-	signoff run signoff/tlsrx_slice.toml $(SIGNOFF_FLAGS)
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/tlsrx_slice.failed
+	signoff run signoff/tlsrx_slice.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/tlsrx_slice.failed
 
 signoff-tlsrx_engine: signoff-tlsrx_slice $(BUILD)/tlsrx_engine/final.gds $(BUILD)/tlsrx_engine/tlsrx_engine.lef
-	signoff run signoff/tlsrx_engine.toml $(SIGNOFF_FLAGS)
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/tlsrx_engine.failed
+	signoff run signoff/tlsrx_engine.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/tlsrx_engine.failed
 
 own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing ir-hierarchy
 
