@@ -128,8 +128,18 @@ and ran again with SL fillers and decaps in the list.
 The sign-off run, with every check but drc, failed only on the pending rows
 of slack, clocks, electrical, levels and record, which this run closed and
 which are now removed, and on ir, which stays open as a fault of the tool.
-DRC was not run on this routing (it took 100 minutes of the second routing's
-run). In flat timing the top's registers stand up to 45.8 ps ahead of the
-slices' mean at SS, against the 35 ps of the Clocking document's split (the
-input registers' tree, built 30 ps early, and the balancing on placement
+DRC was left out of that run. A later full run on the same database, with
+the constraints and sign-off settings unchanged, took 80 minutes in all. It
+ran DRC on 456 of the die's 2,278 windows and passed it, with 168,835 markers
+in the 17 rules that stock blocks break too, which the tool does not judge::
+
+    PASS  drc          3 of 3 items passed, 4768 s
+    PASS  lvs          7 of 7 items passed, 2100 s
+    SIGNOFF OPEN tlsrx_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure that it recorded equals the first run's.
+
+In flat timing the top's registers stand up to 45.8 ps ahead of the slices'
+mean at SS, against the 35 ps of the Clocking document's split (the input
+registers' tree, built 30 ps early, and the balancing on placement
 estimates, review finding K3).

@@ -215,12 +215,12 @@ estimate.
      - engine_third_route.rst
    * - engine third run, balanced clock trunk at minimum width, on the slice's third run
      - tlsrx_engine
-     - GDS and sign-off run without drc
+     - GDS and full sign-off run (SIGNOFF OPEN, ir a fault of the tool)
      - +45.7 (sign-off); +17.3 flat
      - 0.0
      - +3.6 (sign-off)
      - 0
-     - 0 from the router; DRC not run
+     - 0 from the router; sign-off DRC and LVS clean
      - 6,666 (41,297 cells, hold cells 6.02%)
      - engine_third_route.rst
    * - slice rebuilt from a clean clone of 255984c

@@ -10,23 +10,28 @@ parser, header search, steer and merge on a spine between the rows.
 ![The routed engine: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
 The slice is signed off: its full sign-off run on the third routing gives
-SIGNOFF PASS. The engine is not signed off. It was rebuilt on that slice with
-a designed clock distribution (a balanced trunk along the spine and local
-trees padded to the slices' insertion delay) and routed to GDS. Its sign-off
-run, with every check but DRC, passes all but the IR check, which stays open
-as a fault of the sign-off tool; DRC was not run on this routing.
+SIGNOFF PASS, and a clean checkout rebuilds that database byte for byte. The
+engine is not signed off. Its best database is its third routing, with a
+designed clock distribution (a balanced trunk along the spine and local
+trees padded to the slices' insertion delay). Its full sign-off run passes
+every check, DRC and LVS included, but ir, which stays open as a fault of
+the sign-off tool (SIGNOFF OPEN). Release 1.0 has not been made: it needs
+one `make signoff` from a clean checkout, five to six hours.
 
 ## Targets and results
 
 The slice's figures come from its third routing (runs/slice_third_route.rst),
-built with the flow of commit `4451ef7`, and from the sign-off tool's full run
-on it (`signoff run signoff/tlsrx_slice.toml`, SIGNOFF PASS). The engine's
-figures come from its third routing (runs/engine_third_route.rst), built with
-the flow of commit `e0602cc` on that slice (the trunk at minimum width and SL
-fillers added, as committed after it), and from the sign-off tool's run on it
-with every check but drc (`signoff run signoff/tlsrx_engine.toml --only ...`). Timing on the SRAM
-macros rests on their typical-only Liberty with a 10% derate and is an
-estimate.
+built with the flow of commit `4451ef7` and rebuilt unchanged from a clean
+clone of `255984c` (runs/slice_clean_rebuild.rst), and from the sign-off
+tool's full run on it (`signoff run signoff/tlsrx_slice.toml`, SIGNOFF PASS).
+The engine's figures come from its third routing (runs/engine_third_route.rst),
+built with the flow of commit `e0602cc` on that slice, and from the sign-off
+tool's full run on it (`signoff run signoff/tlsrx_engine.toml`), made with
+the constraints and sign-off settings of `255984c`, which later commits leave
+unchanged. The committed flow gives that routing's clock tree and global
+routes byte for byte (runs/engine_fourth_route.rst); its detailed routing
+from them was not repeated. Timing on the SRAM macros rests on their
+typical-only Liberty with a 10% derate and is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,8 +46,8 @@ estimate.
 | slice utilization | 56% | 57.48% routed (the repair margins added about 400 um2 of cells): missed | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals of 29,729 and 220,486 um2 | floorplan stage, sign-off goals |
 | hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 6.02% (5,671; 11.05% and 9,651 in the second routing) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.41% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles of its supply wires, so at most 1.79% and 1.28% with the slice's own worst drop added (a sum of the two worst points, worked by hand: the script does not report the sum yet); the sign-off tool's check reads 4.99% and 5.17% because it puts each slice's current on its centre line | slice sign-off run, ir; scripts/ir_hierarchy.tcl; engine sign-off run, ir |
-| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels in both modes (185.9 ps and 112.0 ps in the second routing); hold flat at FF +1.8 ps; the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them | doc/clocking.rst; scripts/flat_timing.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.41% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles of its supply wires; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.99% and 5.17% because it puts each slice's current on its centre line | slice sign-off run, ir; make ir-hierarchy; engine sign-off run, ir |
+| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels in both modes (185.9 ps and 112.0 ps in the second routing); hold flat at FF +1.8 ps; the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them (the fourth and fifth routings brought them within it, but their trunks drove the three columns 8.8 and 16.6 ps apart) | doc/clocking.rst; scripts/flat_timing.tcl; runs/engine_fourth_route.rst |
 | port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine met (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
 | manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 1,892 (6,103 in the second routing); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
@@ -56,28 +61,33 @@ pipeline; the Python reference model; the full RTL at six slices; both
 self-checking benches (12 runs each, all passing, 99% line and branch
 coverage); mutants at both levels (the four survivors at the slice change no
 output that the interface fixes, see doc/verification.rst). The slice is
-signed off: its sign-off run passes every check, rtl (synthesis now keeps the
-RTL's register names, and four registers that the RTL duplicated are gone),
-ir (0.377% with strap pairs at the row ends beside the segment buffer macros),
-electrical (worst slew 0.301 ns) and record included.
+signed off: its sign-off run passes every check, and the committed flow
+rebuilds its database byte for byte from a clean checkout.
 
 The hand-off views are built by `make handoff`: abstracts that leave the
 reserved M6 and M7 tracks open, with a check of the openings against the
 routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
-SPEF and SDC. doc/integration.rst is written for chip integration. The views
-carry no derate: compared with the routed levels at their ports, the engine's
-views read up to 58.8 ps more hold slack at the inputs at SS, which the notes
-state as the agreement and as margins for the NIC.
+SPEF and SDC. doc/integration.rst is written for chip integration, with the
+third routing's figures. The views carry no derate: compared with the routed
+engine at its ports, they read up to 49.5 ps more slack (hold at `m_axis_tready`, SS), which
+the notes state as margins for the NIC. `make ir-hierarchy` adds each slice's
+own worst drop to the top's worst node on it and judges the sum against the
+specification's 2% per rail.
 
-Open at the engine: DRC on the third routing (not run), the IR check (a
-fault of the sign-off tool, see below), the top's registers against the
-skew split (45.8 ps ahead of the slices' mean against 35 ps, flat at SS) and
-the clock-net rule. The clock distribution was reviewed (doc/design_review.rst, K1 to K4): the
-credit registers behind ``m_axis_tready`` still stand 270 um from the pin
-(two fixes were tried and taken out, runs/engine_third_route.rst), and the
-top's trees are balanced on placement estimates. The engine's IR check stays
-a fault of the sign-off tool, which puts each slice's current on its centre
-line; the project's own check spreads it over the slice.
+Open at the engine: the IR check stays a fault of the sign-off
+tool, which puts each slice's current on its centre line (tried again with
+signoff 1.6d: 4.99% and 5.17%); the project's own check spreads it over the
+slice. In flat timing the top's registers stand 45.8 ps ahead of the slices'
+mean at SS against the 35 ps of the skew split. Building the input registers
+15 ps ahead instead of 30 ps and moving registers off upper-level clock nets
+fixed that in the fourth and fifth routings, but their trunks, unchanged in
+buffers and taps, drove the three columns' slice pins 8.8 and 16.6 ps apart
+once routed, and the fifth left two scan hold misses of -2.9 ps between
+columns that no threshold swap can mend. The flow therefore keeps the third
+routing's settings until the taps are balanced after routing
+(runs/engine_fourth_route.rst). The credit registers behind ``m_axis_tready``
+still stand 270 um from the pin (review K1), and the clock-net rule has 1,892
+exceptions at the top.
 
 Open at the slice, outside the sign-off tool: the utilization (57.48%
 against 56%), and the clock-net rule (17,220 exceptions). A designed tree for
@@ -87,9 +97,15 @@ would leave no net that mixes buffers and registers) clocked the registers
 it; keeping the pin access of the upper clock nets inside their cells by
 cutting the router's guides stopped the detailed router (DRT-0218). Both are
 described in runs/slice_third_route.rst. A repair round that inserts delay
-cells on the routed database works up to its own open-net check
-(runs/eco_insert.rst) and is not yet part of the flow, so post-route repair
-still swaps cells only between their L, R and SL twins.
+cells on the routed database (runs/eco_insert.rst) is not yet part of the
+flow, so post-route repair still swaps cells only between their L, R and SL
+twins. On the engine's fifth routing the round closed two scan hold misses (-2.9 to +4.7 ps) with two delay cells, tried by hand outside the flow.
+
+Release 1.0 is open: one `make -j2 signoff SIGNOFF_FLAGS=--release` from a
+clean checkout rebuilds both levels, runs the sign-off tool with its release
+bars at both levels and the project's own checks. The slice half took 92
+minutes from a clean clone, the engine's build about 95 and its sign-off run
+80 to 136, so the whole run takes five to six hours and has not been made.
 
 ## Using it
 
@@ -102,8 +118,8 @@ tool's lock, design, bench, mutants and coverage checks at both levels,
 synthesizes and places the slice, runs the early sign-off checks at both
 levels, and checks the floorplan and scan settings. `make model` runs the
 Murphi models (outside CI). `make` builds both levels to GDS and gathers the
-hand-off views in `build/handoff`; `make signoff` then runs the full sign-off
-at both levels and the project's own checks on the routed databases (rule
+hand-off views in `build/handoff`; `make signoff` (with `-j2`, the slice's sign-off
+runs beside the engine's build) then runs the full sign-off at both levels and the project's own checks on the routed databases (rule
 reports, hold-buffer area, Vt mix, utilization, scan shift simulation,
 four-state simulation, flat timing and skew across the hierarchy, and the
 top's static IR drop with each slice's current spread over its area). Both
