@@ -191,6 +191,18 @@ built. A rerun of the clock tree stage and global routing with those settings, f
 the same placed database, gave the third routing's tree stage report line for
 line and its global routing guides byte for byte, with the same repair
 figures; detailed routing from the same guides was not repeated. The next change to the trunk must
-balance its taps after routing, for example by threshold swaps of the tap
-buffers on the extracted wires, before the input offset and the early
+balance its taps after routing, before the input offset and the early
 registers come back.
+
+Threshold swaps of the trunk's last buffers can do that without touching a
+wire. On the fifth routing's database (flow's extraction, SS, late arrival at
+the slice taps' outputs), column 2's three tap buffers and its last trunk
+buffer moved its taps as follows::
+
+    VT base: slice taps 399.9, 393.5, 382.6
+    VT column 2 tap and last trunk buffers R: slice taps 399.9, 393.5, 414.5
+    VT column 2 tap and last trunk buffers SL: slice taps 399.9, 393.5, 364.6
+
+That is about 8 ps a buffer from L to R and 4.5 ps from L to SL, enough to
+bring the three columns within a few ps of each other in the repair stage.
+This was measured, not yet built into the flow.
