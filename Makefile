@@ -39,7 +39,7 @@ CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
   $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 define gds_rule
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(patsubst $(ROOT)/%,%,$(3))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt --output $(BUILD)/$(1)/klayout.lyt \
 	  --lef-files $(2) --reference-dir $(BUILD)/$(1)
 	cd $(BUILD)/$(1) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=final.def -rd in_files="$(3)" \
