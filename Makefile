@@ -129,7 +129,7 @@ $(eval $(call stage_rule,tlsrx_engine,cts,4_1_cts.odb,3_3_place.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_global,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_detail,5_2_route.odb,5_1_grt.odb))
 $(eval $(call stage_rule,tlsrx_engine,eco,5_3_eco.odb,5_2_route.odb))
-$(BUILD)/tlsrx_engine/5_3_eco.odb: flow/extract.tcl
+$(BUILD)/tlsrx_engine/5_3_eco.odb: flow/extract.tcl flow/trunk_balance.tcl flow/eco_insert.tcl
 $(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_3_eco.odb))
 $(eval $(call views_rule,tlsrx_engine))
 $(eval $(call gds_rule,tlsrx_engine,$(CELL_LEFS) $(BUILD)/tlsrx_slice/tlsrx_slice.lef,$(CELL_GDS) $(ROOT)/$(BUILD)/tlsrx_slice/final.gds))

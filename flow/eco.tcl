@@ -88,6 +88,14 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
 
+# The trunk's slice taps are matched first, since every later swap reads
+# the clock arrivals that they set (engine only).
+if {[info exists balance_taps] && [llength $balance_taps]} {
+  source $root/flow/trunk_balance.tcl
+  balance_trunk_taps $balance_taps $balance_flavours
+  report_placed_timing balanced
+}
+
 # The cells are chosen from every path first and swapped after, since a
 # swap invalidates the paths that the timer returned. A path's points begin
 # with its clock path, whose buffers stay as they are. The clocks and setup
@@ -223,4 +231,23 @@ report_placed_timing final
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
 report_checks -path_delay min -scenes fast -digits 1
-write_db $build/5_3_eco.odb
+
+# What the swaps left: hold endpoints under the insertion margin at FF, and
+# pins over their slew limit. A level that sets eco_insert_hold_margin gets
+# the insertion round on them (delay cells, stronger drivers, only the
+# changed nets routed again), whose routed database is the stage's result.
+set insert_hold 0
+set insert_slew 0
+if {[info exists eco_insert_hold_margin]} {
+  set insert_hold [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $eco_insert_hold_margin]]
+  sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  set insert_slew [regexp -all -line {\(VIOLATED\)} $slew_report]
+  puts "eco: $insert_hold hold endpoints under $eco_insert_hold_margin ps and $insert_slew slew violators left for the insertion round"
+}
+if {$insert_hold || $insert_slew} {
+  source $root/flow/eco_insert.tcl
+  file copy -force $eco_insert_database $build/5_3_eco.odb
+} else {
+  write_db $build/5_3_eco.odb
+}

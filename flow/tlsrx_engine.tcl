@@ -97,23 +97,20 @@ set pad_reserve 20.0
 set pad_tolerance 2.0
 set pad_rounds 10
 # Registers further ahead of their tree's target than this move behind a
-# buffer of their own (empty: none). The fourth and fifth routings used
-# 12 ps, and both came out with the trunk's columns further apart than the
-# third routing's, which was built without it.
-set early_register_limit {}
+# buffer of their own, so that no upper tree net carries a register (empty:
+# none).
+set early_register_limit 12.0
 # A tree's own buffers start in the middle of the trims, which are given
 # with their SS delay driving a like buffer.
 set tree_pad_buffer BUFx16f_ASAP7_75t_L
 set pad_trim_buffers {BUFx12f_ASAP7_75t_L 15.8 BUFx16f_ASAP7_75t_L 18.6 BUFx10_ASAP7_75t_L 20.2 BUFx12_ASAP7_75t_L 22.4
   BUFx24_ASAP7_75t_L 23.8}
-# Input registers stand this much ahead of the others at SS, within the
-# sign-off tool's 47 ps for port registers, for hold at the ports. Built
-# 30 ps ahead, they came out 37 to 46 ps ahead of the slices' mean once
-# routed and extracted, beyond the 35 ps that the skew split gives them.
-# At 15 ps (fourth and fifth routings) they stood 21 to 26 ps ahead, but
-# those runs' trunks matched their columns worse (Clocking, Trunk delay).
+# Input registers stand this much ahead of the others at SS, for hold at
+# the ports. Routing and extraction add 7 to 16 ps to what the tree stage
+# builds, and 30 ps put them up to 45.8 ps ahead of the slices' mean,
+# beyond the 35 ps of the skew split.
 set input_register_ports s_axis_*
-set input_register_offset -30.0
+set input_register_offset -15.0
 set shallow_gates {u_output_queue.u_out_gate.u_cell}
 set shallow_gate_cell ICGx5_ASAP7_75t_L
 set shallow_leaf_buffer BUFx12f_ASAP7_75t_L
@@ -141,6 +138,13 @@ set eco_rounds 6
 # this share of the level's cells (the specification allows 25%).
 set eco_fast_flavour SL
 set eco_fast_share 0.02
+# The slice taps are matched after routing by threshold swaps of their
+# buffers, since the routed trunk moved the columns 2.2 to 16.6 ps apart.
+set balance_taps {slices_0 slices_1 slices_2}
+set balance_flavours {SL L R}
+# Hold misses that no swap can mend get delay cells on the routed database.
+set eco_insert_hold_margin 3
+set eco_insert_setup_guard 30
 
 # routing
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
