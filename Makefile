@@ -238,6 +238,7 @@ $(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
 # With make -j2 the slice's run goes on while the engine is built. A
 # release passes SIGNOFF_FLAGS=--release. A failed sign-off run leaves a
 # mark, so that the own checks still run and the target fails at the end.
+# The benches, gate-level simulation and power read the vectors.
 REPORTS := $(BUILD)/reports
 SIGNOFF_FLAGS :=
 signoff: handoff signoff-tlsrx_engine
@@ -246,11 +247,11 @@ signoff: handoff signoff-tlsrx_engine
 	  if [ -e $(BUILD)/signoff/$$level.failed ]; then echo "signoff run of $$level failed"; status=1; fi; \
 	done; exit $$status
 
-signoff-tlsrx_slice: $(BUILD)/tlsrx_slice/final.gds $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+signoff-tlsrx_slice: vectors $(BUILD)/tlsrx_slice/final.gds $(BUILD)/tlsrx_slice/tlsrx_slice.lef
 	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/tlsrx_slice.failed
 	signoff run signoff/tlsrx_slice.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/tlsrx_slice.failed
 
-signoff-tlsrx_engine: signoff-tlsrx_slice $(BUILD)/tlsrx_engine/final.gds $(BUILD)/tlsrx_engine/tlsrx_engine.lef
+signoff-tlsrx_engine: vectors signoff-tlsrx_slice $(BUILD)/tlsrx_engine/final.gds $(BUILD)/tlsrx_engine/tlsrx_engine.lef
 	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/tlsrx_engine.failed
 	signoff run signoff/tlsrx_engine.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/tlsrx_engine.failed
 

@@ -199,8 +199,7 @@ ahead of its tree (in the third routing one column register of column 1 stood
 ``clknet_4_0__leaf_...``). With ``early_register_limit`` set, every register
 further ahead of its tree's target is found after padding, and the registers
 of its net move behind a ``BUFx16f`` of their own, so that the net feeds
-buffers only. The fourth and fifth routings used it (one buffer), but the
-setting is off for now, for the reason given under Trunk delay.
+buffers only (one buffer in the fifth routing).
 
 The output register's gate (``u_output_queue.u_out_gate``) takes
 ``m_axis_tready`` through the pop logic at the east pins, and the later it
@@ -231,7 +230,7 @@ split as follows:
      - 25 ps
      - 45 ps
    * - top registers
-     - 35 ps (input registers, 30 ps by design)
+     - 35 ps (input registers, 15 ps by design)
      - 20 ps
    * - tap mismatch
      - 5 ps in all
@@ -354,8 +353,17 @@ trunk's buffers and taps are the same in all three runs, so the spread comes
 from how the routers draw the minimum-width trunk, which changes with any
 change elsewhere in the netlist. Equal delay by construction therefore holds
 only up to that spread, which the 5 ps for tap mismatch in the skew split
-does not cover. The flow keeps the third routing's settings, the only run
-whose trunk met it, until the trunk is balanced after routing as well. The estimate that the clock tree
+does not cover.
+
+The repair stage therefore balances the slice taps once the wires are
+extracted. Each tap ends in three ``BUFx12f`` buffers, and a buffer's L, R
+and SL twins share their layout, so a swap moves the tap's slice pins without
+touching a wire: about +8 ps a buffer from L to R and -4.5 ps from L to SL at
+SS. The stage times each tap's 27 flavour combinations and gives every tap
+the one nearest a common arrival. On the fifth routing it took the taps from
+408.0, 402.4 and 390.6 ps to within 0.3 ps of 405.5 ps with seven swaps, and
+flat timing then met every window (runs: Trunk tap balance on the engine's
+fifth routing). The estimate that the clock tree
 stage balances on (every clock wire at M5's resistance) reads 45 to 50 ps for
 the same stages.
 
@@ -459,8 +467,7 @@ stages of B1 and B3). Once routed and extracted, those registers stood 37 to
 beyond the 35 ps of the skew split. Built 15 ps ahead in the fourth and
 fifth routings, they stood 21 to 26 ps ahead, and the hold repair took the
 rest as delay cells on the inputs (hold cells 6.2% of the cell area in both,
-against 6.0%). The offset is back at 30 ps for the reason given under Trunk
-delay. Their setup budget of 490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
+against 6.0%). The flow builds them 15 ps ahead. Their setup budget of 490 ps is barely used. The ``m_axis`` outputs keep +35.5 ps
 of hold at FF with their registers on the mean.
 
 Hold cells, by what their chain connects and the corner at which the path
@@ -590,11 +597,14 @@ The clock tree block of the engine's flow settings holds every figure above:
      - ``BUFx16f``; five flavours; 2 ps; 10
      - each tree's own padding and its trim
    * - ``input_register_ports``, ``input_register_offset``
-     - ``s_axis_*``, -30 ps
+     - ``s_axis_*``, -15 ps
      - the input registers' tree, ahead of the target
    * - ``early_register_limit``
-     - none (12 ps in the fourth and fifth routings)
+     - 12 ps
      - registers further ahead of their tree's target move behind a buffer
+   * - ``balance_taps``, ``balance_flavours``
+     - the three slice taps; SL, L and R
+     - taps matched after routing by threshold swaps of their buffers
    * - ``shallow_gates``, ``shallow_gate_cell``, ``shallow_leaf_buffer``, ``shallow_leaf_size``
      - the output register's gate, ``ICGx5``, ``BUFx12f``, 24
      - gates with one level of leaves of their own

@@ -193,18 +193,21 @@ corners. The faults found are below.
        global routes against the 20 ps allowed, because the tree stage balances
        with every clock wire at M5's resistance.
      - minor
-     - Open. Once routed (third routing) the late side held, but the input
+     - Met after the tap balance, open in release 1.0. Once routed (third
+       routing) the late side held, but the input
        registers stood 45.8 ps ahead against 35 ps. Building them 15 ps
        ahead and moving registers off upper-level clock nets brought the top
        within its window in the fourth and fifth routings, but those runs'
        trunks drove the columns' slice pins 8.8 and 16.6 ps apart, against
-       5 ps in the split, so the flow keeps the third routing's settings until
-       the taps are balanced after routing. The slices' views give their
-       insertion for an ideal edge (239.6 ps), while the taps' 40 ps edge
-       makes it about 249 ps. The total skew stays within 100 ps in all three
-       runs.
+       5 ps in the split. The repair stage now balances the slice taps by
+       threshold swaps of their buffers on the extracted wires. On the fifth
+       routing that put the columns within 0.3 ps, and flat timing met every
+       window (top 26.2 ps ahead and 17.6 ps behind, slices 23.5 and 32.8 ps,
+       at SS). Release 1.0 was built before this change and keeps the third
+       routing's 45.8 ps. The slices' views give their insertion for an ideal
+       edge (239.6 ps), while the taps' 40 ps edge makes it about 249 ps.
      - flat timing (``make flat-timing``); runs: Fourth and fifth routing of
-       the engine
+       the engine, Trunk tap balance on the engine's fifth routing
    * - K4
      - Column 2's registers that face its slices hang partly on column 1's
        tap, so their clock path parts from the slices' at the centre, which
