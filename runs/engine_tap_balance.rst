@@ -110,8 +110,54 @@ clocks, electrical) pass, with setup at +12.6 ps and hold at +4.7 ps::
     PASS  clocks       10 of 10 items passed, 736 s
     figures: period_ns=0.943 setup_slack_ns=0.012621 hold_slack_ns=0.004678
 
-Scan shift simulation through both routed netlists: 157 chains of 442 to
-447 flops, all intact.
+The full sign-off run on this database then passed 26 checks, DRC (115
+minutes) and LVS included, with ir open as the tool's fault (4.99% and
+5.17%, the same figures as on the third routing)::
+
+    PASS  drc          3 of 3 items passed, 6916 s
+    PASS  lvs          7 of 7 items passed, 2175 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       20 of 21 items passed, 0 s
+            fail setup_slack_ns: 0.012621, recorded as 0.045657 (within 0.0189)
+    SIGNOFF FAIL tlsrx_engine (not signed off): 26 passed; failed: design, record; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The design check failed only because the run's folder had no bench vectors
+when it started. The vectors were linked in before the benches ran, and a
+second run of the design and lock checks passed both. The record check
+compares with the third routing's figures in runs/signoff.csv, which this
+database does not replace, so its 12.6 ps of setup slack fails against
+45.7 ps. The run's folder lay outside the project's usual place, so the first
+run judged the lock N/A.
+
+The project's own checks on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third routing
+     - fifth routing, taps balanced
+   * - scan shift through both netlists
+     - 157 of 157 chains
+     - 157 of 157 chains (442 to 447 flops)
+   * - hold cells, share of cell area
+     - 6.02%
+     - 6.22% (5,860 cells)
+   * - SLVT share of cells
+     - 0.04%
+     - 0.01%
+   * - clock-net rule exceptions
+     - 1,892
+     - 1,857
+   * - padding and reserved tracks
+     - 0 and 0
+     - 0 and 0
+   * - IR drop at the top, VDD / VSS (own check)
+     - 1.41% / 0.90%
+     - 1.41% / 0.90%
+   * - both levels at the worst slice, VDD / VSS
+     - 1.79% / 1.28%
+     - 1.79% / 1.28%
 
 What was not done
 -----------------

@@ -253,3 +253,13 @@ estimate.
      - 0 from the router
      - hold cells 6.22%; slice pins 16.6 ps apart
      - engine_fourth_route.rst
+   * - engine fifth run with the slice taps balanced after routing and two delay cells inserted
+     - tlsrx_engine
+     - GDS and full sign-off run (26 checks pass, ir a fault of the tool)
+     - +12.6 (sign-off); +3.8 flat
+     - 0.0
+     - +4.7 (sign-off); +1.8 flat
+     - 0
+     - 0 from the router
+     - hold cells 6.22%; slice pins within 0.3 ps; all four flat runs pass
+     - engine_tap_balance.rst
