@@ -9,9 +9,8 @@ NIC sees the engine alone and never the slice.
 Every figure below names the run and the database that it comes from. The
 figures marked *third routing* come from the routed databases of the third
 routing of each level (the run records "Third routing of the slice" and
-"Third routing of the engine"), the best databases so far but not release
-databases. The release column is to be filled from the release run, with the
-make targets named in Refreshing the figures.
+"Third routing of the engine"). Release 1.0 rebuilt those databases and
+their views byte for byte (Release 1.0), so the figures are the release's.
 
 Placement and instances
 -----------------------
@@ -89,13 +88,13 @@ mean clock arrival at the engine's registers.
      - release
    * - SS
      - 609.8 ps
-     - to be filled from the release run
+     - 609.8 ps
    * - TT
      - 475.9 ps
-     - to be filled from the release run
+     - 475.9 ps
    * - FF
      - 398.6 ps
-     - to be filled from the release run
+     - 398.6 ps
 
 These are the means over the top's own registers, measured on the routed
 engine with its extracted parasitics when its timing views were written, one
@@ -240,10 +239,11 @@ run, power, third routing). Its static IR drop is counted from the bumps.
      - 1.28%
      - static IR check of the hierarchy, the top's worst node on a slice plus
        the slice's worst drop
-   * - release
-     - to be filled from the release run
-     - to be filled from the release run
-     -
+   * - release 1.0, engine in all, at the worst slice
+     - 1.79%
+     - 1.28%
+     - static IR check of the hierarchy in the release run (top 1.41% and
+       0.90%)
 
 The specification splits 2% per rail as 0.5% in the slice and 1.5% at the top,
 and both levels keep to their shares. The NIC's budget must allow for the
@@ -354,11 +354,11 @@ derates with the budgets counted from the pin.
      - +4.4 ps
      - +29.7 ps
      - +14.8 ps
-   * - release
-     - to be filled from the release run
-     -
-     -
-     -
+   * - release 1.0, SS / TT / FF
+     - +32.4 / +27.2 / +24.5 ps
+     - +8.2 / +5.6 / +4.4 ps
+     - +49.5 / +36.7 / +29.7 ps
+     - +27.8 / +19.7 / +14.8 ps
 
 A positive figure means that the view reads that much more slack than the
 routed level, the largest over the ports of the group, and a negative one that

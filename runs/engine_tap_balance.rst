@@ -159,11 +159,21 @@ The project's own checks on the same database:
      - 1.79% / 1.28%
      - 1.79% / 1.28%
 
+Rebuild with the committed flow
+-------------------------------
+
+A clean clone of commit ``0ad0f2b`` ran ``make route-engine`` from the
+release run's placed engine database and slice (the placement stages and the
+slice are the same at both commits), on eight threads at low priority beside
+the release's sign-off run. It gave the fifth routing's clock tree, global
+routes and routed database byte for byte, the same balance and insertion
+(two delay cells, the same DRT-1231 retry, 1,188 s of routing), and the same
+final DEF and netlist as this run. The repair stage took 32 minutes.
+
 What was not done
 -----------------
 
-The database comes from the fifth routing's routed database and the new
-repair stage, not from a clean checkout. The committed flow is expected to
-give it, since the clock tree stage and global routing have repeated exactly
-from the same placement before, but that was not run. Release 1.0 was built
-from the commit before these changes, on the third routing's settings.
+The rebuild started from a placed database, not from a clean checkout, and
+no ``make signoff`` has run on the committed flow since these changes.
+Release 1.0 was built from the commit before them, on the third routing's
+settings, and runs/signoff.csv still holds the third routing's figures.

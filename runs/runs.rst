@@ -263,3 +263,13 @@ estimate.
      - 0 from the router
      - hold cells 6.22%; slice pins within 0.3 ps; all four flat runs pass
      - engine_tap_balance.rst
+   * - release 1.0, make -j2 signoff SIGNOFF_FLAGS=--release from a clean clone of 5a247cd
+     - both levels
+     - GDS, views, sign-off with the release bars, own checks (5 h 36 min)
+     - +6.6 slice, +45.7 engine (sign-off); +17.3 flat
+     - 0.0
+     - +1.8 slice, +3.6 engine (sign-off); +1.8 flat
+     - 0
+     - sign-off DRC and LVS clean at both levels
+     - slice SIGNOFF PASS; engine SIGNOFF FAIL on ir alone (the tool's fault); both levels' third routings rebuilt byte for byte
+     - release_1_0.rst

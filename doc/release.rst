@@ -1,0 +1,172 @@
+Release 1.0
+===========
+
+Release 1.0 is the engine ``tlsrx_engine`` with its six ``tlsrx_slice``
+macros as commit ``5a247cd`` builds them. One
+``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of that
+commit built both levels to GDS, gathered the hand-off views and ran the
+sign-off tool with its release bars at both levels and the project's own
+checks. The databases are the third routings of both levels (runs: Third
+routing of the slice, Third routing of the engine). The release rebuilt the
+slice's DEF, netlist, abstract and Liberty views byte for byte, and the
+engine's routed database, DEF, netlist, abstract and Liberty views likewise.
+
+The slice is signed off. The engine is not: its release run passes 29
+checks, DRC and LVS included, and fails only ir, a fault of the sign-off tool
+that the release bars do not accept. The project's own checks miss three
+targets, listed under Known limits.
+
+Contents
+--------
+
+``make handoff`` gathers the views of both levels in ``build/handoff``. The
+NIC needs the engine's. The slice's come along because the engine's GDS holds
+the slice's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tlsrx_engine.gds``, ``tlsrx_slice.gds``
+     - layouts, with filler and decap cells in every free site
+   * - ``tlsrx_engine.lef``, ``tlsrx_slice.lef``
+     - abstracts with the reserved tracks open and, at the engine, the M9
+       supply pins at the bump grid
+   * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
+     - Liberty at SS, TT and FF with the clock latency in the arcs
+   * - ``*_latency_slow.txt`` and the others
+     - mean register latency behind the clock pin (engine: 609.8, 475.9 and
+       398.6 ps at SS, TT and FF)
+   * - ``tlsrx_engine.v``, ``tlsrx_slice.v``
+     - netlists without fill and taps
+   * - ``tlsrx_engine.spef``, ``tlsrx_slice.spef``
+     - parasitics from the flow's extraction, one file for every corner
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - the sign-off constraints of each mode
+
+The sign-off runs extract their own parasitics for each corner
+(``build/signoff/LEVEL/parasitics``), and the rule reports are in
+``build/reports``. The integration notes describe how the NIC uses the
+views, and their figures are this release's.
+
+Sign-off
+--------
+
+Both runs used signoff 1.6d with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup / hold slack
+     - checks
+   * - ``tlsrx_slice``
+     - SIGNOFF PASS
+     - +6.6 / +1.8 ps
+     - 29 pass; frozen, antenna, rebuilt, levels and faults have nothing to
+       judge
+   * - ``tlsrx_engine``
+     - SIGNOFF FAIL
+     - +45.7 / +3.6 ps
+     - 29 pass, DRC (456 windows, 106 minutes) and LVS among them; ir fails
+       at 4.99% (VDD) and 5.17% (VSS) against 1.5%; frozen, antenna,
+       rebuilt and faults have nothing to judge
+
+The record check of both runs found every main figure within 2% of
+runs/signoff.csv. The engine's ir check gives each slice's power (72.3 mW)
+to its solver as one instance on the slice's centre line. The project's own
+check spreads each slice's current over 8 x 8 tiles of its supply wires and
+reads 1.41% (VDD) and 0.90% (VSS) at the top, and 1.79% and 1.28% for both
+levels together at the worst slice, within the 1.5% and 2% of the
+specification.
+
+The first sign-off run of the slice failed design, bench, coverage, mutants,
+gate-level simulation, power, ir and record, because ``make signoff`` at
+``5a247cd`` did not make the bench vectors that those checks read::
+
+    FAIL  design       13 of 14 items passed, 92 s
+            fail files: 1 named files do not exist: build/vectors
+    SIGNOFF FAIL tlsrx_slice (not signed off): 21 passed; failed: design, bench, coverage, mutants, gatesim, power, ir, record
+
+Two hours into the run, once the slice's run had ended and before the
+engine's began, the vectors were made in the same checkout with
+``make vectors`` (the same 52 files as in the working build), and the slice's
+run was repeated with ``--release`` on the unchanged databases. Commit
+``05c5a71`` makes the sign-off runs depend on the vectors. The own-check
+target at the end of ``make signoff`` still reports the first run's failure
+mark.
+
+Known limits
+------------
+
+The project's own checks ran at the end of the release run. These targets
+stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 1.0
+     - limit
+     - cause
+   * - static IR drop, sign-off tool (engine)
+     - 4.99% / 5.17%
+     - 1.5%
+     - the tool puts each slice's current on its centre line; the own check
+       passes (see Sign-off)
+   * - top registers against the slices' mean, flat at SS
+     - 45.8 ps ahead
+     - 35 ps
+     - the input registers' tree is built 30 ps ahead and comes out 7 to
+       16 ps further ahead once routed; the tap balance after the release
+       meets it (below)
+   * - slice utilization
+     - 57.48%
+     - 56%
+     - the repair margins at global routing added about 400 um2 of cells
+   * - clock nets below M5 (rule report)
+     - slice 17,220, engine 1,892
+     - none
+     - the tree builder's nets that mix buffers and registers, and pin
+       access on M2 to M4 outside the cells
+
+Every other own check passed: scan shift through all 157 chains of both
+routed netlists, the four-state reset simulation, hold cells (slice 7.18%,
+engine 6.02% of the cell area), SLVT share (0.00% and 0.04%), the padding and
+reserved-track reports (no exception), flat timing at FF and its skew (79.1
+ps at SS, 48.7 ps at FF, hold +1.8 ps), and the abstracts against the routed
+layouts. The views agree with the routed levels at their ports within 49.5
+ps at every corner (``make view-timing``, run after the release run on its
+build).
+
+Timing on the SRAM macros rests on their typical-only Liberty with a 10%
+derate on their own delays, and is an estimate at SS and FF. The kit has no
+metal fill, no density rule and one set of RC rules for every corner.
+
+Rebuilding
+----------
+
+A checkout of the commit rebuilds the release on a machine with the tools
+that the README lists, about 40 GB of free disk and 40 GB of memory::
+
+    git checkout 5a247cd
+    make vectors
+    make -j2 signoff SIGNOFF_FLAGS=--release
+
+``make vectors`` first is needed at this commit only. The run took
+5 hours 36 minutes: the slice's build 97 minutes, the engine's 103 minutes
+after it, and the engine's sign-off run 104 minutes, with the slice's sign-off
+run beside the engine's build. The flow is repeatable at its fixed thread
+count (eight), so the databases come out the same on every run.
+
+After the release
+-----------------
+
+Later commits change the engine's repair stage: it matches the three columns'
+slice taps by threshold swaps of their buffers and inserts delay cells on the
+hold misses that swaps leave, with the input registers built 15 ps ahead
+instead of 30 ps. On the fifth routing that passed all four flat-timing runs
+and every sign-off check but ir (runs: Trunk tap balance on the engine's
+fifth routing). It is not part of release 1.0.
