@@ -168,5 +168,5 @@ Later commits change the engine's repair stage: it matches the three columns'
 slice taps by threshold swaps of their buffers and inserts delay cells on the
 hold misses that swaps leave, with the input registers built 15 ps ahead
 instead of 30 ps. On the fifth routing that passed all four flat-timing runs
-and every sign-off check but ir (runs: Trunk tap balance on the engine's
-fifth routing). It is not part of release 1.0.
+and every sign-off check but ir and the record (runs: Trunk tap balance on
+the engine's fifth routing). It is not part of release 1.0.

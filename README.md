@@ -21,8 +21,9 @@ timing, the slice's utilization and the clock-net rule (listed below).
 
 Since the release, the committed flow balances the engine's slice taps after
 routing. On the fifth routing that brought every flat-timing window within
-the skew split, and that database passes every sign-off check but ir, DRC
-and LVS included (runs/engine_tap_balance.rst). The committed flow rebuilds
+the skew split, and that database passes every sign-off check, DRC and LVS
+included, but ir and the record check, which compares it with the release's
+figures (runs/engine_tap_balance.rst). The committed flow rebuilds
 that database byte for byte from the release's placement, but no
 `make signoff` has run on it, so it is not part of release 1.0.
 
@@ -90,7 +91,7 @@ that swaps cannot mend. On the fifth routing that brought the columns within
 0.3 ps, closed its two scan hold misses, and passed all four flat-timing runs
 (top 26.2 ps ahead and 17.6 ps behind the slices' mean, slices 23.5 and
 32.8 ps, skew 59.0 ps at SS). Its full sign-off run passed every check but ir
-(runs/engine_tap_balance.rst). The committed flow carries these settings
+and the record (runs/engine_tap_balance.rst). The committed flow carries these settings
 after the release and rebuilds that database, but has not yet run
 `make signoff` from a clean checkout. The credit
 registers behind `m_axis_tready` still stand 270 um from the pin (review K1),
