@@ -81,6 +81,16 @@ the ideal-edge figure, so they aim about 17 ps early. Once routed they came
 out about 11 ps later than the tree stage built them, and on the third
 routing the top's registers stood 5.7 ps ahead of the slices' on average.
 
+Inside the slice, the tree builder builds the tree from the pin, with clusters
+of 20 sinks within 50 um and no dummy loads. A dummy load would make its leaf
+net an upper net, which the clock-net rule judges with all its register pins.
+Each macro gets a leaf buffer of its own beside the register leaf nearest its
+clock pins, driven from that leaf's branch. Once the tree is built the scan
+chains are stitched again leaf by leaf (Specification, Design for test), so
+that a shift path sees the skew of one leaf net only. In the fourth routing
+that left 871 hold buffers on scan inputs, against 7,065 in the third, and
+the slice's insertion delay stayed at 239.9 ps (SS) and 148.7 ps (FF).
+
 Engine trunk
 ------------
 

@@ -273,6 +273,16 @@ its own chains of at most 450 flops, which leaves room for ECO flops under the
 500-flop limit. ``SLICE_CHAINS`` and ``TOP_CHAINS`` follow the flop counts of
 the first synthesis and are declared in the RTL.
 
+The chains are first stitched by location after global placement, so that
+placement sees their wires. Once the clock tree is built they are stitched
+again, one leaf net after another: each chain takes a run of whole leaves
+(up its strip's west half and down its east half in a slice, west to east at
+the top) and, inside a leaf, goes from each flop to the nearest one left. A
+shift path between two flops of one leaf net then sees no skew beyond the
+leaf wire's and needs no hold delay. Stitched by location alone, about 7,000
+of the slice's 9,452 hold buffers sat on scan inputs (third routing), on
+paths whose two flops hung on different leaves up to 43 ps apart at FF.
+
 Floorplan
 ---------
 

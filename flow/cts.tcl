@@ -59,6 +59,23 @@ puts "macro clock pins off the tree: [llength $macro_clocks], hardened blocks: [
 # the level's own tree
 source $root/flow/${design}_clock.tcl
 
+if {[info exists scan_restitch] && $scan_restitch} {
+  source [file dirname [info script]]/scan_insert.tcl
+  # this level's own chains come first; at the top the others feed the slices
+  set chains 0
+  while {[set bterm [$block findBTerm "scan_in\[$chains\]"]] ne "NULL"} {
+    set head [$bterm getNet]
+    set loads [$head getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set head [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    if {![llength [lsearch -all -glob [lmap iterm [$head getITerms] { [[$iterm getInst] getMaster] getName }] SDFH*]]} break
+    incr chains
+  }
+  lassign [restitch_scan_chains $block $chains $scan_order] lengths crossings removed
+  puts "scan chains by leaf: $chains, lengths $lengths, $crossings changes of leaf, $removed buffers removed"
+}
+
 # From here the port budgets follow the tree's mean register latency.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -2,6 +2,8 @@
 # cells for their twins of another threshold flavour
 
 source [file dirname [info script]]/$::env(LEVEL).tcl
+# The sign-off tool reads clock pin slew at TT.
+if {[info exists eco_clock_slew_limit]} { set flow_corners {slow typical fast} }
 source $root/flow/kit.tcl
 source $root/flow/place_common.tcl
 source $root/flow/checks.tcl
@@ -94,6 +96,38 @@ if {[info exists balance_taps] && [llength $balance_taps]} {
   source $root/flow/trunk_balance.tcl
   balance_trunk_taps $balance_taps $balance_flavours
   report_placed_timing balanced
+}
+
+# Clock pins: the sign-off tool holds the slew at every register's clock
+# pin to 60 ps at TT, a corner that the repair reads nowhere else. The
+# engine's sixth routing came to 60.03 ps on three registers of one leaf. A
+# leaf buffer whose register pins come within eco_clock_slew_margin of the
+# limit becomes its SL twin, whose edge is faster from the same layout.
+if {[info exists eco_clock_slew_limit]} {
+  set leaf_drivers [dict create]
+  set worst_clock_slew 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    sta::with_output_to_variable report { report_slews -scenes typical -digits 2 [get_pins [$inst getName]/CLK] }
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $report -> rise fall]} { error "no TT slew read at [$inst getName]/CLK: $report" }
+    set slew [expr {max($rise, $fall)}]
+    set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
+    if {$slew < $eco_clock_slew_limit - $eco_clock_slew_margin} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} { dict set leaf_drivers [[$load getInst] getName] [$load getInst] }
+    }
+  }
+  set clock_slew_swaps 0
+  dict for {name driver} $leaf_drivers {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.+)_ASAP7_75t_[LR]$} $master -> base]} continue
+    replace_cell [get_cells $name] ${base}_ASAP7_75t_SL
+    incr clock_slew_swaps
+  }
+  puts [format "eco: worst clock pin slew at TT %.2f ps, %d leaf buffers swapped to SL" $worst_clock_slew $clock_slew_swaps]
 }
 
 # The cells are chosen from every path first and swapped after, since a

@@ -42,6 +42,9 @@ set supply_pins 0
 # scan
 set scan_chain_limit 450
 set scan_order west_east
+# Once the tree is built the chains are stitched again leaf net by leaf net,
+# so that shift paths need no hold delay.
+set scan_restitch 1
 
 # placement
 set place_density 0.60
@@ -123,8 +126,9 @@ set shallow_leaf_size 24
 set setup_margin 5
 set hold_margin 8
 
-# Scan shift and the input ports still need hold delay (Clocking, Hold). The
-# kit's delay cells give it in fewer cells than buffers do.
+# Scan shift and the input ports still need hold delay (Clocking, Hold). Hold
+# repair may also take the kit's delay cells. So far it has chosen BUFx2_R
+# for every hold buffer, and delay cells come only from the insertion round.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40
 
@@ -142,6 +146,9 @@ set eco_fast_share 0.02
 # buffers, since the routed trunk moved the columns 2.2 to 16.6 ps apart.
 set balance_taps {slices_0 slices_1 slices_2}
 set balance_flavours {SL L R}
+# clock pin slew at TT, the sign-off tool's limit on ASAP7
+set eco_clock_slew_limit 60.0
+set eco_clock_slew_margin 2.0
 # Hold misses that no swap can mend get delay cells on the routed database.
 set eco_insert_hold_margin 3
 set eco_insert_setup_guard 30

@@ -53,6 +53,9 @@ set supply_pins 1
 # scan
 set scan_chain_limit 450
 set scan_order serpentine
+# Once the tree is built the chains are stitched again leaf net by leaf net,
+# so that shift paths need no hold delay.
+set scan_restitch 1
 
 # placement
 set place_density 0.60
@@ -82,6 +85,9 @@ set clock_cluster_diameter 50
 set setup_margin 25
 set hold_margin 10
 set hold_buffer_percent 20
+# Hold repair may also take the kit's delay cells. So far it has chosen
+# BUFx2_R for every hold buffer.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # post-route repair on the extracted wires; hold keeps the few picoseconds
 # that flat timing across the levels reads worse than the level alone

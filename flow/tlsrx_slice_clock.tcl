@@ -1,14 +1,16 @@
 # Flow slice: the register tree from the clock pin, with the macros on leaves of their own
 
 # No wider rule on the upper clock nets: the global router gave it up net by
-# net under congestion, each time with another 50 rounds.
+# net under congestion, each time with another 50 rounds. No dummy loads
+# either: each one made its leaf net an upper net for the clock-net rule
+# (367 nets and 13,087 of the third routing's 17,220 exceptions).
 set gate_clustering {}
 if {[info exists clock_gate_cluster_size]} {
   set gate_clustering [list -macro_clustering_size $clock_gate_cluster_size -macro_clustering_max_diameter $clock_gate_cluster_diameter]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$gate_clustering \
-  -repair_clock_nets -apply_ndr none
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # The tree builder now and then hangs a register or a clock gate on a leaf
 # far from it: at the engine three registers stood 200 um east of their leaf,
