@@ -111,7 +111,8 @@ if {[info exists eco_clock_slew_limit]} {
     if {[$master isBlock] || ![$master isSequential]} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    sta::with_output_to_variable report { report_slews -scenes typical -digits 2 [get_pins [$inst getName]/CLK] }
+    # the report's body runs in a scope of its own, so the pin goes in by value
+    sta::with_output_to_variable report [list report_slews -scenes typical -digits 2 [get_pins [$inst getName]/CLK]]
     if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $report -> rise fall]} { error "no TT slew read at [$inst getName]/CLK: $report" }
     set slew [expr {max($rise, $fall)}]
     set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
