@@ -544,6 +544,13 @@ within 10 ps of each other), so the derates on the parted clock paths and the
 the derates on the whole latency as described above. Both count from the
 latency: every picosecond of insertion costs 0.1 ps of hold at the ports.
 
+The chains are now stitched again by leaf once the tree is built
+(Specification, Design for test), so a shift path's two registers share
+their clock path down to the leaf net, where no derate applies to the common
+part. In the sixth routing the tree stage found 752 hold endpoints under the
+margin instead of 3,620, and the engine kept 2,549 hold buffers (2.80% of its
+cell area) against 5,671 in the third routing.
+
 Runs
 ----
 

@@ -177,7 +177,10 @@ corners. The faults found are below.
        east, west and east again and missed by 244 ps at the tree stage, and a
        placement region in global placement made the placer diverge on its
        seven cells (GPL-0304). The registers and their logic cone need a
-       region together; the engine's third routing left them free.
+       region together; the engine's third routing left them free. The
+       sixth routing's first attempt kept -25.4 ps on this path after the
+       repair at global routing, where its second attempt reached +5.7 ps,
+       so the path's margin depends on the repair's luck.
      - the engine's third routing: slack and clocks checks of its sign-off run
    * - K2
      - The port budgets of the specification left out the derate on the

@@ -154,9 +154,9 @@ Mode ``shift`` runs ``clk`` at 10 ns with ``scan_en`` high. In mode ``func``
      - 446 (13 chains) or 447 (6 chains)
    * - ``scan_in[19 + 23 s + c]``
      - chain ``c`` (0 to 22) of slice ``s`` (0 to 5)
-     - 443 (54 chains) or 444 (84 chains)
+     - 442 (36 chains) or 443 (102 chains)
 
-The scan flops have only an inverted output, so 60 of the 157 chains (those
+The scan flops have only an inverted output, so 108 of the 157 chains (those
 of 447 and 443 flops) invert their data. All 157 chains shift intact through the
 routed netlists of both levels (scan shift simulation, third routing). The
 two engines have 314 chains together.

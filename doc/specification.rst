@@ -295,7 +295,9 @@ of the second routing came to 55.87% in it. The netlist that keeps the RTL's
 register names, without the four registers that the RTL duplicated, is 27 um2
 smaller, so the same rule now gives the slice below, 0.4% smaller in area,
 and the engine follows it. The third routing came to 57.48%, because its
-repair margins added about 400 um2 of cells.
+repair margins added about 400 um2 of cells. The fourth routing, whose scan
+chains follow the clock tree's leaves, needs a third as many hold buffers
+and came to 55.77%.
 
 .. list-table::
    :header-rows: 1

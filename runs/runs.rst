@@ -273,3 +273,63 @@ estimate.
      - sign-off DRC and LVS clean at both levels
      - slice SIGNOFF PASS; engine SIGNOFF FAIL on ir alone (the tool's fault); both levels' third routings rebuilt byte for byte
      - release_1_0.rst
+   * - slice fourth run, from the third run's placement: scan chains stitched again by clock leaf, no dummy loads
+     - tlsrx_slice
+     - GDS, views and full sign-off run (28 checks pass, record compares with the third run)
+     - +10.5 (sign-off)
+     - 0.0
+     - +6.2 (sign-off)
+     - 0
+     - 0 from the router; sign-off DRC and LVS clean
+     - 9,002 (hold buffers 3,046, 2.44%; utilization 55.77%)
+     - slice_fourth_route.rst
+   * - slice fourth run with keep-outs against the cells' edges on M2 to M4 around the upper clock cells
+     - tlsrx_slice
+     - detailed route, stopped after 15 passes
+     - +6.1 (global routes)
+     - 0.0
+     - +9.6 (global routes)
+     - 0
+     - 47,145 after the first pass, 756 after the fifteenth
+     - as the fourth run to global routing
+     - slice_fourth_route.rst
+   * - slice fourth run with keep-outs one minimum spacing off the cells' edges
+     - tlsrx_slice
+     - detailed route, stopped after 37 passes (2 h 46 min)
+     - +6.1 (global routes)
+     - 0.0
+     - +9.6 (global routes)
+     - 0
+     - 45,708 after the first pass, 52 after the thirty-seventh
+     - as the fourth run to global routing
+     - slice_fourth_route.rst
+   * - engine sixth run, first attempt, with the same keep-outs
+     - tlsrx_engine
+     - detailed route, stopped in its first pass
+     - -25.4 (global routes, K1 path)
+     - -139.1
+     - +8.0 (global routes)
+     - 0
+     - 20,835 after the first pass
+     - hold buffers 1,442 at the tree stage
+     - engine_sixth_route.rst
+   * - engine sixth run, from release 1.0's placement on the slice's fourth run: top scan chains stitched again by clock leaf
+     - tlsrx_engine
+     - GDS, sign-off run without DRC (clocks fail: 60.026 ps clock pin slew at TT)
+     - +18.7 (sign-off); +18.7 flat
+     - 0.0
+     - +8.0 (sign-off); +8.0 flat
+     - 0
+     - 0 from the router
+     - 6,438 (hold buffers 2,549, 2.80%); all four flat runs pass
+     - engine_sixth_route.rst
+   * - engine sixth run, repair stage repeated with the clock pin slew read at TT
+     - tlsrx_engine
+     - GDS, sign-off run without DRC (26 checks pass; record and levels compare with release 1.0)
+     - +18.7 (sign-off); +14.8 flat
+     - 0.0
+     - +8.0 (sign-off); +8.0 flat
+     - 0
+     - 0 from the router
+     - 6,438 (hold buffers 2,549, 2.80%); clock pin slew at TT 57.7 ps; all four flat runs pass
+     - engine_sixth_route.rst

@@ -5,30 +5,30 @@ tlsrx_engine,bench_aes128_gbps,81.336
 tlsrx_engine,bench_aes256_gbps,58.084
 tlsrx_engine,bench_slices,6
 tlsrx_engine,bench_small_packet_mpps,149.29
-tlsrx_engine,cell_area_um2,6665.98
+tlsrx_engine,cell_area_um2,6437.97
 tlsrx_engine,core_area_um2,217399
 tlsrx_engine,die_area_um2,219715
 tlsrx_engine,excepted_endpoints,299
 tlsrx_engine,exceptions,8
-tlsrx_engine,hold_slack_ns,0.003573
+tlsrx_engine,hold_slack_ns,0.00802
 tlsrx_engine,max_delays_ns,10.943
 tlsrx_engine,period_ns,0.943
-tlsrx_engine,power_mw,452.544
-tlsrx_engine,setup_slack_ns,0.045657
+tlsrx_engine,power_mw,451.126
+tlsrx_engine,setup_slack_ns,0.018706
 tlsrx_engine,synth_cells,27405
 tlsrx_engine,timed_endpoints,40493
-tlsrx_engine,wire_length_um,803022
+tlsrx_engine,wire_length_um,810094
 tlsrx_slice,bench_slice_aes128_gbps,13.558
 tlsrx_slice,bench_slice_aes256_gbps,9.681
-tlsrx_slice,cell_area_um2,9505.99
+tlsrx_slice,cell_area_um2,9001.62
 tlsrx_slice,core_area_um2,29468.9
 tlsrx_slice,die_area_um2,29613.6
 tlsrx_slice,excepted_endpoints,0
 tlsrx_slice,exceptions,2
-tlsrx_slice,hold_slack_ns,0.001782
+tlsrx_slice,hold_slack_ns,0.006154
 tlsrx_slice,period_ns,0.943
-tlsrx_slice,power_mw,72.3207
-tlsrx_slice,setup_slack_ns,0.006569
+tlsrx_slice,power_mw,72.0907
+tlsrx_slice,setup_slack_ns,0.010477
 tlsrx_slice,synth_cells,51501
 tlsrx_slice,timed_endpoints,44348
-tlsrx_slice,wire_length_um,550644
+tlsrx_slice,wire_length_um,550339

@@ -11,49 +11,56 @@ parser, header search, steer and merge on a spine between the rows.
 
 Release 1.0 is commit `5a247cd`, built and judged by one
 `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(doc/release.rst). It gives the third routings of both levels again, the
-slice byte for byte in its DEF, netlist and views, the engine in its routed
-database, DEF and netlist. The slice is signed off: its release run gives
-SIGNOFF PASS. The engine is not signed off: its release run passes 29
-checks, DRC and LVS included, and fails ir, which stays open as a fault of
-the sign-off tool. The project's own checks miss the top's window in flat
-timing, the slice's utilization and the clock-net rule (listed below).
+(doc/release.rst). It gives the third routings of both levels again, byte
+for byte. The slice is signed off: its release run gives SIGNOFF PASS. The
+engine is not signed off: its release run passes 29 checks, DRC and LVS
+included, and fails ir, which stays open as a fault of the sign-off tool.
+The project's own checks missed the top's window in flat timing, the slice's
+utilization and the clock-net rule.
 
-Since the release, the committed flow balances the engine's slice taps after
-routing. On the fifth routing that brought every flat-timing window within
-the skew split, and that database passes every sign-off check, DRC and LVS
-included, but ir and the record check, which compares it with the release's
-figures (runs/engine_tap_balance.rst). The committed flow rebuilds
-that database byte for byte from the release's placement, but no
-`make signoff` has run on it, so it is not part of release 1.0.
+The committed flow has moved on since the release, and no `make signoff`
+from a clean checkout has run on it yet. It balances the engine's slice taps
+after routing, stitches the scan chains of both levels again by clock leaf
+once the tree is built, builds the slice's tree without dummy loads, and
+reads the clock pin slew at TT in the repair stage. Its runs so far are the
+slice's fourth routing and the engine's sixth, each started from the placed
+database of release 1.0 (runs/slice_fourth_route.rst,
+runs/engine_sixth_route.rst). On them every own check passes but the
+clock-net rule, and the sign-off runs (the engine's without DRC) fail only
+what compares them with release 1.0 (record, and levels through it) and ir.
+DRC at the engine, the hand-off views and their check were not run on them.
+The picture above is release 1.0's engine.
 
 ## Targets and results
 
-The figures come from release 1.0 (commit `5a247cd`, doc/release.rst)
-unless a row names another run. Its databases are the third routings
-(runs/slice_third_route.rst, runs/engine_third_route.rst), and the release
-run's sign-off and own checks measured them again. Timing on the SRAM macros
-rests on their typical-only Liberty with a 10% derate and is an estimate.
+The release column comes from release 1.0 (commit `5a247cd`,
+doc/release.rst), whose databases are the third routings. The last column
+comes from the slice's fourth and the engine's sixth routing (flow of commit
+`1212afa`), each measured by a sign-off run (the engine's without DRC) and the
+own checks named. Timing on the SRAM macros rests on their typical-only
+Liberty with a 10% derate and is an estimate.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | met: setup +6.6 ps, hold +1.8 ps | release run, slice sign-off, slack |
-| core clock, engine | as above | met: setup +45.7 ps, hold +3.6 ps; flat over both levels at SS: setup +17.3 ps (after the release, with the taps balanced: +12.6 ps, +4.7 ps, flat +3.8 ps) | release run, engine sign-off, slack, and make flat-timing; runs/engine_tap_balance.rst |
-| AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | release run, engine bench, workload_aes128 |
-| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | release run, engine bench, workload_aes256 |
-| 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | release run, engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice and 41,297 at the top, about 433,000 at six slices | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | slice 0% (28.6% LVT), engine 0.04% (18 cells swapped after routing) | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact through both routed netlists | scripts/scan_shift_sim.py, check_floorplan |
-| slice utilization | 56% | 57.48% routed (the repair margins added about 400 um2 of cells): missed | scripts/utilization.tcl |
-| outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals of 29,729 and 220,486 um2 | floorplan stage, sign-off goals |
-| hold buffers | under 10% of cell area | slice 7.18% (9,452); engine 6.02% (5,671; 11.05% and 9,651 in the second routing) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% (VDD) and 0.377% (VSS); top 1.41% (VDD) and 0.90% (VSS) with each slice's current spread over 8 x 8 tiles of its supply wires; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.99% and 5.17% because it puts each slice's current on its centre line | slice sign-off run, ir; make ir-hierarchy; engine sign-off run, ir |
-| clock skew | 100 ps across the hierarchy | 79.1 ps at SS and 48.7 ps at FF, flat over both levels in both modes (185.9 ps and 112.0 ps in the second routing); hold flat at FF +1.8 ps; the top's registers stand up to 45.8 ps ahead of the slices' mean against the 35 ps that the skew split gives them: missed. After the release, the fifth routing with its taps balanced: 59.0 and 46.4 ps, top 26.2 ps ahead and slices 23.5 ps, every window met | release run, make flat-timing; doc/clocking.rst; runs/engine_tap_balance.rst |
-| port registers | within 47 ps of the mean clock | slice met (7.8 ps at most); engine met (7 credit registers at 81 ps in the second routing) | sign-off runs, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 17,220 exceptions (pin access and nets that mix buffers and registers), engine 1,892 (6,103 in the second routing); padding and reserved tracks: 0 at both levels | scripts/rule_reports.tcl |
-| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
-| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage check |
+| target | specification | release 1.0 | fourth slice and sixth engine routing | measured by |
+|---|---|---|---|---|
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +6.6 ps, hold +1.8 ps | setup +10.5 ps, hold +6.2 ps | sign-off, slack |
+| core clock, engine | as above | setup +45.7 ps, hold +3.6 ps | setup +18.7 ps, hold +8.0 ps | sign-off, slack |
+| flat timing across the levels | setup at SS, hold at FF | +17.3 ps, +1.8 ps | +14.8 ps, +8.0 ps | make flat-timing |
+| clock skew | 100 ps across the hierarchy | 79.1 ps SS, 48.7 ps FF; the top's registers 45.8 ps ahead of the slices' mean against 35 ps: missed | 60.5 ps SS, 39.5 ps FF; slices 23.9 ps ahead (25), top 26.0 ps ahead (35): every window met | make flat-timing; doc/clocking.rst |
+| AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | the same | engine bench, workload_aes128 |
+| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | the same | engine bench, workload_aes256 |
+| 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | the same | engine bench, small_packets |
+| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice and 41,297 at the top, about 433,000 at six slices | 58,485 per slice and 38,162 at the top, about 389,000 at six slices | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0%, engine 0.04% | slice 0%, engine 0.01% | scripts/vt_mix.py |
+| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | the same lengths, stitched by clock leaf; 157 of 157 shift intact | scripts/scan_shift_sim.py |
+| slice utilization | 56% | 57.48%: missed | 55.77% | scripts/utilization.tcl |
+| outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals | the same | floorplan stage, sign-off goals |
+| hold buffers | under 10% of cell area | slice 7.18% (9,452), engine 6.02% (5,671) | slice 2.44% (3,046), engine 2.80% (2,549) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% and 0.377%; top 1.41% and 0.90% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.99% and 5.17% (its fault, see below) | slice 0.384% and 0.381%; top 1.41% and 0.90%, both levels 1.79% and 1.28% (sixth routing with the slice's fourth); the tool 4.98% and 5.15% | sign-off ir; make ir-hierarchy |
+| port registers | within 47 ps of the mean clock | met at both levels | met at both levels | sign-off, clocks |
+| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | 54.5 ps | 57.7 ps (60.03 ps before the repair stage read TT) | sign-off, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 17,220, engine 1,892; padding and reserved tracks: 0 | clock nets: slice 4,124, engine 1,876; padding and reserved tracks: 0 | scripts/rule_reports.tcl |
+| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | the same (RTL) | scripts/four_state_sim.py |
+| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | the same | sign-off coverage |
 
 ## What is closed and what is open
 
@@ -62,50 +69,40 @@ of the clock distribution; Murphi models of the flow protocol and the context
 pipeline; the Python reference model; the full RTL at six slices; both
 self-checking benches (12 runs each, all passing, 99% line and branch
 coverage); mutants at both levels (the four survivors at the slice change no
-output that the interface fixes, see doc/verification.rst). The slice is
-signed off: its release run passes every check with the release bars, on a
-database that a clean checkout rebuilt byte for byte. Release 1.0 is made
-and recorded (doc/release.rst).
+output that the interface fixes, see doc/verification.rst). The slice of
+release 1.0 is signed off. Release 1.0 is made and recorded
+(doc/release.rst).
 
 The hand-off views are built by `make handoff`: abstracts that leave the
 reserved M6 and M7 tracks open, with a check of the openings against the
 routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
 SPEF and SDC. doc/integration.rst is written for chip integration, with the
 figures of release 1.0. The views carry no derate: compared with the routed
-engine at its ports, they read up to 49.5 ps more slack (hold at `m_axis_tready`, SS), which
-the notes state as margins for the NIC. `make ir-hierarchy` adds each slice's
-own worst drop to the top's worst node on it and judges the sum against the
-specification's 2% per rail.
+engine at its ports, they read up to 49.5 ps more slack (hold at
+`m_axis_tready`, SS), which the notes state as margins for the NIC.
+`make ir-hierarchy` adds each slice's own worst drop to the top's worst node
+on it and judges the sum against the specification's 2% per rail.
 
-Open in release 1.0 at the engine: the IR check stays a fault of the
-sign-off tool, which puts each slice's current on its centre line (4.99% and
-5.17%, the same in the release run); the project's own check spreads it over
-the slice and passes. In flat timing the top's registers stand 45.8 ps ahead
-of the slices' mean at SS against the 35 ps of the skew split. The fourth and
-fifth routings built the input registers 15 ps ahead instead of 30 ps and
-moved registers off upper-level clock nets, which met the top's window, but
-their routed trunks drove the three columns' slice pins 8.8 and 16.6 ps
-apart (runs/engine_fourth_route.rst). The repair stage now matches the taps
-by threshold swaps of their buffers and puts delay cells on the hold misses
-that swaps cannot mend. On the fifth routing that brought the columns within
-0.3 ps, closed its two scan hold misses, and passed all four flat-timing runs
-(top 26.2 ps ahead and 17.6 ps behind the slices' mean, slices 23.5 and
-32.8 ps, skew 59.0 ps at SS). Its full sign-off run passed every check but ir
-and the record (runs/engine_tap_balance.rst). The committed flow carries these settings
-after the release and rebuilds that database, but has not yet run
-`make signoff` from a clean checkout. The credit
-registers behind `m_axis_tready` still stand 270 um from the pin (review K1),
-and the clock-net rule has 1,892 exceptions at the top (1,857 on the
-balanced database).
+Open at the engine: the IR check stays a fault of the sign-off tool, which
+puts each slice's current on its centre line (4.99% and 5.17% in release
+1.0, 4.98% and 5.15% on the sixth routing); the project's own check spreads
+it over the slice and passes. The top's window in flat timing, missed in
+release 1.0, is met by the committed flow on the fifth and sixth routings.
+The credit registers behind `m_axis_tready` still stand 270 um from the pin
+(review K1); on the sixth routing's first attempt that path kept -25.4 ps
+after the repair at global routing, and the attempt that went on met it
+(+5.7 ps there).
 
-Open at the slice, outside the sign-off tool: the utilization (57.48%
-against 56%), and the clock-net rule (17,220 exceptions). A designed tree for
-the slice (an H-tree with each clock gate at the root of its registers, which
-would leave no net that mixes buffers and registers) clocked the registers
-266 ps after the pin against 302 ps, but global routing did not converge on
-it; keeping the pin access of the upper clock nets inside their cells by
-cutting the router's guides stopped the detailed router (DRT-0218). Both are
-described in runs/slice_third_route.rst.
+Open at both levels: the clock-net rule. Removing the dummy loads from the
+slice's tree took its exceptions from 17,220 to 4,124. What is left, there
+and in the engine's 1,876, is pin access: the router leaves a tree buffer or
+clock gate on M3 or M4 to reach a free M5 track. Three ways to
+keep that access inside the cells have been tried on the slice: a designed
+tree, the router's guides cut to the cells' outlines (DRT-0218), and routing
+keep-outs around the cells, which stalled the detailed router at 756
+violations against the cells' edges and still left 52 after 37 passes one
+spacing off them (runs/slice_third_route.rst, runs/slice_fourth_route.rst).
+These stand as three missed attempts.
 
 ## Using it
 
