@@ -159,7 +159,17 @@ the root of their tree, never among another tree's leaves. Below each tap:
   that feeds a clock gate or a tree buffer feeds nothing else;
 * a tree built by the tree builder from the feed buffer's net (free registers)
   or from the gate's output (gated registers), clustered 20 sinks within 50 um
-  and without dummy loads, so that every leaf net carries register pins only.
+  and without dummy loads, so that every leaf net carries register pins only;
+* no leaf net whose registers span more than ``clock_leaf_span`` (60 um of
+  width plus height). The tree builder keeps its 50 um only loosely: on the
+  first placement with the registered output credit one leaf drove 17
+  registers over 145 by 19 um, and their clock pins saw 104 ps of slew at TT
+  in the sign-off run, against 60 ps. Such a net is split along its longer
+  side into parts of equal count, again until no part spans more; the first
+  part keeps the driver, moved to its centre, and each other part gets a
+  like buffer at its centre, driven from the same net, so that no register
+  gains or loses a tree level. The split runs before the padding and again
+  after the early registers have moved.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +461,11 @@ enable. On B3's global routes that path passes. The credit registers, which
 ``m_axis_tready`` also reaches, were placed at x = 394 um, 270 um from its
 pin, and miss setup there by 0.5 ps. Run P met that path only because it
 clocked them 53 ps late, beyond the port limit.
+The committed RTL registers the pop beside the queue before it returns a
+credit (Engine document, section Output port), so ``m_axis_tready`` now reaches
+only the output queue's registers and gate at the east pins, and the credit
+registers take a register-to-register path from there. The figures in the
+table above are from the layout before that change.
 
 Hold
 ----
@@ -616,6 +631,9 @@ The clock tree block of the engine's flow settings holds every figure above:
    * - ``input_register_ports``, ``input_register_offset``
      - ``s_axis_*``, -15 ps
      - the input registers' tree, ahead of the target
+   * - ``clock_leaf_span``
+     - 60 um
+     - widest leaf net, width plus height of its registers
    * - ``early_register_limit``
      - 12 ps
      - registers further ahead of their tree's target move behind a buffer

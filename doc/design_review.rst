@@ -172,16 +172,25 @@ corners. The faults found are below.
        them 270 um from the pin, where the path missed setup by 0.5 ps on
        global routes, and clocking them late breaks the 47 ps port limit.
      - serious
-     - Open. Moving the seven registers alone beside the pin was tried: the
-       pop and grant logic that feeds them stayed 270 um west, so the path ran
-       east, west and east again and missed by 244 ps at the tree stage, and a
-       placement region in global placement made the placer diverge on its
-       seven cells (GPL-0304). The registers and their logic cone need a
-       region together; the engine's third routing left them free. The
-       sixth routing's first attempt kept -25.4 ps on this path after the
-       repair at global routing, where its second attempt reached +5.7 ps,
-       so the path's margin depends on the repair's luck.
-     - the engine's third routing: slack and clocks checks of its sign-off run
+     - Fixed in the RTL after release 1.1. Two placements were tried first:
+       moving the seven registers alone beside the pin (the pop and grant
+       logic that feeds them stayed 270 um west, so the path ran east, west
+       and east again and missed by 244 ps at the tree stage), and a
+       placement region in global placement, which made the placer diverge
+       on its seven cells (GPL-0304). The sixth routing's first attempt kept
+       -25.4 ps on this path after the repair at global routing, where its
+       second attempt reached +5.7 ps, so its margin depended on the repair.
+       The pop now returns its credit through a register beside the output
+       queue (``u_output_queue.freed``), and the queue grows from 7 to 8
+       entries so that one slice's stream keeps a beat every two cycles
+       (Engine document, section Merge timing). ``m_axis_tready`` then
+       reaches only the queue's registers and gate at the east pins.
+     - the engine bench (cycle counts in the Engine document); an engine
+       placement and global routing with this RTL on the slice's fourth
+       routing (runs: Registered output credit): worst setup +19.6 ps before
+       and after the repair at global routing, against -26.3 and +5.7 ps on
+       the sixth routing, with the queue's own registers as the worst paths
+       and no credit register among them
    * - K2
      - The port budgets of the specification left out the derate on the
        insertion delay: at SS both latencies of a port path are derated, which

@@ -372,24 +372,34 @@ Because the latency from grant to the last column does not depend on the column,
 beats reach the east end in grant order, and since at most one grant is made per
 cycle, no two beats meet in a merge stage.
 
-A credit comes back ``R = 2 * NUM_COLUMNS + 8`` cycles after it was spent, when
-``m_axis_tready`` is high. One slice gets at most one grant every two cycles, so a
-packet streams at one beat every two cycles only if ``R / 2`` credits are in
-flight, which gives ``NUM_COLUMNS + 4`` entries: 8 for 7 or 8 slices and 7 for 6.
-The bench measured this: a stream of 1,514-byte packets from one slice left with
-exactly two cycles between beats, and with one entry less it showed 4-cycle gaps.
-Packets from alternating slices can leave at up to one beat per cycle while the
-queue has credits.
+A credit comes back ``R = 2 * NUM_COLUMNS + 9`` cycles after it was spent, when
+``m_axis_tready`` is high: the pop returns it through a register at the east pins
+(see Output port). One slice gets at most one grant every two cycles, so a
+packet streams at one beat every two cycles only if ``R / 2`` credits, rounded
+up, are in flight, which gives ``NUM_COLUMNS + 5`` entries: 9 for 7 or 8 slices
+and 8 for 6. Before the credit was registered, ``R`` was ``2 * NUM_COLUMNS + 8``
+and the queue had ``NUM_COLUMNS + 4`` entries; a stream of 1,514-byte packets
+from one slice then left with exactly two cycles between beats, and with one
+entry less it showed 4-cycle gaps. With the registered credit, the engine
+bench at 6 slices took as many cycles or fewer with 8 entries than the
+unregistered credit with 7 in every test that does not hold
+``m_axis_tready`` low at random (workload_aes128 32,535 against 32,545,
+workload_aes256 32,177 against 32,185, jumbo and small_packets equal), and more
+with 7 entries (workload_aes128 32,589). Packets from alternating slices can
+leave at up to one beat per cycle while the queue has credits.
 
 Output port
 -----------
 
 The output register drives ``m_axis``. The queue pops when
 ``m_axis_tready || !m_axis_tvalid`` and it is not empty, and the output register
-loads the queue head at every pop. ``m_axis_tready`` reaches the pop, the read
-pointer and the merge's credit counter, which sits next to the queue, with no
-register in between. That is the one input that is not registered, within the
-445 ps that the specification (section Clocking) gives it. The data bits of the
+loads the queue head at every pop. ``m_axis_tready`` reaches the pop and the read
+pointer with no register in between. That is the one input that is not
+registered, within the 445 ps that the specification (section Clocking) gives
+it. The pop is registered beside the queue (``freed``) before it returns a
+credit to the merge's credit counter, which the placer puts near the grant
+logic on the spine: an unregistered pop reached that counter 270 um from the
+pin and made its setup margin depend on the repair (design review, K1). The data bits of the
 output register load through a clock gate whose enable is the pop, so
 ``m_axis_tready`` drives one enable pin and a handful of flops rather than 352
 multiplexers. The head is read through a one-hot copy of the read pointer, whose

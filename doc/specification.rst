@@ -80,7 +80,8 @@ a fixed time after its grant, whatever its column. Grants to the next packet's
 slice therefore start while the current packet's last beats are still on their
 way, and a change of slice costs no round trip. An output queue at the east
 pins covers the grant round trip. ``m_axis_tready`` drives the output
-register's load enable and the queue pop directly.
+register's load enable and the queue pop directly; a pop returns its credit
+to the grant one cycle later, through a register at the east pins.
 
 Slice structure
 ---------------

@@ -92,6 +92,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 50
+# No leaf drives registers that span more than this (width plus height,
+# um) after the tree stage. Release 1.0's widest leaf spanned 91 um and kept
+# 54.5 ps of clock slew at TT; leaves of 99 and 164 um on a later placement
+# saw 61 and 104 ps against the 60 ps of the specification.
+set clock_leaf_span 60.0
 # The padding buffer slows down at FF as the slices' insertion does (0.61
 # against 0.62 of SS).
 set pad_buffer BUFx24_ASAP7_75t_L

@@ -155,6 +155,74 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none \
   -dont_use_dummy_load
 
+# The tree builder keeps its sink clusters within clock_cluster_diameter
+# only loosely: on one placement a leaf buffer drove 17 registers over
+# 145 x 19 um, and their clock pins saw 104 ps of slew at TT once routed.
+# A net whose registers span more than clock_leaf_span (width plus height)
+# is split along its longer side into parts of at most that span: the first
+# part keeps the driver, moved to its centre, and each other part gets a
+# like buffer at its centre, driven from the driver's input, so that every
+# register keeps the same number of tree levels.
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $::pin_iterms [pin_name $iterm]]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || [llength $registers] < 2 || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set xs [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 1 }]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / [dbu 1.0]}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [dbu 1.0]}]
+    if {$width + $height <= $limit} continue
+    set parts [expr {int(ceil(($width + $height) / double($limit)))}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lmap item [lsort -integer -index 1 [lmap iterm $registers { list $iterm [lindex [[$iterm getInst] getLocation] $axis] }]] { lindex $item 0 }]
+    set size [expr {int(ceil([llength $order] / double($parts)))}]
+    set input [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    for {set part 0} {$part * $size < [llength $order]} {incr part} {
+      set members [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      lassign [centre_of $members] x y
+      if {$part == 0} {
+        lassign [row_site $x $y] sx sy orient
+        $driver setOrient $orient
+        $driver setLocation $sx $sy
+        continue
+      }
+      set output [clock_buffer $master clksplit_$::leaf_split_count $x $y $input]
+      incr ::leaf_split_count
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr splits
+  }
+  return $splits
+}
+# Parts of equal count can still span too much where the registers bunch,
+# so the split repeats on its own parts.
+proc split_all_long_leaves {limit} {
+  set total 0
+  for {set round 0} {$round < 4} {incr round} {
+    set splits [split_long_leaves $limit]
+    if {!$splits} { return $total }
+    incr total $splits
+  }
+  error "clock nets still span more than $limit um after four rounds of splits"
+}
+set leaf_split_count 0
+puts "[split_all_long_leaves $clock_leaf_span] clock nets split, whose registers spanned more than $clock_leaf_span um"
+
 # Padding to the slices' insertion: every tree's mean register arrival at
 # SS must equal the slices' pin arrival plus their insertion delay. A
 # region's trees share the padding that all of them need, right after the
@@ -294,6 +362,7 @@ for {set early_round 0} {$early_register_limit ne "" && $early_round < 3} {incr 
   }
 }
 puts "$early_count buffers behind leaves that clock registers early"
+puts "[split_all_long_leaves $clock_leaf_span] clock nets split after that"
 
 # report: the slices' pins, and each tree against the target
 set arrivals [slow_arrivals]

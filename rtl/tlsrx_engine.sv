@@ -40,7 +40,7 @@ module tlsrx_engine #(
   localparam int MARK_BITS = 42;
   localparam int VERDICT_DEPTH = SKID_DEPTH + 1;
   localparam int HOLD_CYCLES = 13;
-  localparam int OUTPUT_DEPTH = NUM_COLUMNS + 4;
+  localparam int OUTPUT_DEPTH = NUM_COLUMNS + 5;
 
   // reset
   logic reset_sync_n;

@@ -101,8 +101,8 @@ module tlsrx_merge #(
 
   // output queue credit
   // The credit count is a thermometer code, bit k meaning "more than k credits", so
-  // a grant and a pop only shift it. output_freed comes from m_axis_tready late in
-  // the cycle and selects between shifts with no adder behind it.
+  // a grant and a pop only shift it. output_freed is the output queue's pop, registered
+  // at the east pins, and selects between shifts with no adder behind it.
   logic [OUTPUT_DEPTH-1:0] credit;
   logic                    credit_available;
 

@@ -2,8 +2,9 @@
 //
 // The merge bus writes the queue and the output register drives m_axis. m_axis_tready
 // goes straight to the output register's clock gate and to the queue's read pointer,
-// because a beat that is taken must be replaced at the same edge. The pop also goes
-// straight to the merge's credit counter, which sits next to it.
+// because a beat that is taken must be replaced at the same edge. The pop returns its
+// credit to the merge through a register here at the east pins, one cycle later, so
+// m_axis_tready reaches registers beside its pin only.
 
 module tlsrx_output_queue #(
   parameter int DEPTH = 8
@@ -96,16 +97,17 @@ module tlsrx_output_queue #(
 
   assign load = m_axis_tready || !out_valid;
   assign pop = load && !empty;
-  assign freed = pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      freed        <= 1'b0;
       out_valid    <= 1'b0;
       read_pointer <= '0;
       read_select  <= DEPTH'(1);
       read_lap     <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else begin
+      freed     <= pop;
       out_valid <= !empty || !load;
       if (pop) begin
         read_pointer <= read_pointer_plus;
