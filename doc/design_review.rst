@@ -187,7 +187,7 @@ corners. The faults found are below.
        reaches only the queue's registers and gate at the east pins.
      - the engine bench (cycle counts in the Engine document); an engine
        placement and global routing with this RTL on the slice's fourth
-       routing (runs: Registered output credit): worst setup +19.6 ps before
+       routing (runs: Registered output credit and split clock leaves): worst setup +19.6 ps before
        and after the repair at global routing, against -26.3 and +5.7 ps on
        the sixth routing, with the queue's own registers as the worst paths
        and no credit register among them

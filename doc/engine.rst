@@ -380,12 +380,13 @@ up, are in flight, which gives ``NUM_COLUMNS + 5`` entries: 9 for 7 or 8 slices
 and 8 for 6. Before the credit was registered, ``R`` was ``2 * NUM_COLUMNS + 8``
 and the queue had ``NUM_COLUMNS + 4`` entries; a stream of 1,514-byte packets
 from one slice then left with exactly two cycles between beats, and with one
-entry less it showed 4-cycle gaps. With the registered credit, the engine
-bench at 6 slices took as many cycles or fewer with 8 entries than the
-unregistered credit with 7 in every test that does not hold
-``m_axis_tready`` low at random (workload_aes128 32,535 against 32,545,
-workload_aes256 32,177 against 32,185, jumbo and small_packets equal), and more
-with 7 entries (workload_aes128 32,589). Packets from alternating slices can
+entry less it showed 4-cycle gaps. With the registered credit and 8 entries,
+the engine bench at 6 slices took as many cycles as the unregistered credit
+with 7 entries, or fewer, in eleven of its twelve runs (workload_aes128
+32,535 against 32,545, workload_aes256 32,177 against 32,185, jumbo and
+small_packets equal); corners, which holds ``m_axis_tready`` high only 10% of
+the time, took 34,869 against 34,552. With the registered credit and 7
+entries, nine runs took more cycles than with 8 (workload_aes128 32,589). Packets from alternating slices can
 leave at up to one beat per cycle while the queue has credits.
 
 Output port

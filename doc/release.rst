@@ -1,5 +1,134 @@
+Releases
+========
+
+Each release is one ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of its commit: both levels built to GDS, the hand-off views
+gathered, the sign-off tool run with its release bars at both levels, and
+the project's own checks on the routed databases.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``eb36446``. Its run began from a clean clone on
+eight threads a level and took 313 minutes: the slice's build 88
+minutes, the engine's 109 after it (placement anew on the slice's views),
+the engine's sign-off run 87 minutes (DRC 85 of them), with the slice's
+sign-off run (19 minutes) beside the engine's build, and the own checks
+30 minutes.
+
+The slice is signed off again: SIGNOFF PASS with the release bars, 29
+checks, setup +10.5 ps and hold +6.2 ps, static drop 0.384% on its worse
+rail. Its DEF, netlist, abstract and Liberty views are byte for byte those
+of the slice's fourth routing (runs: Fourth routing of the slice), its GDS
+the same layout (KLayout's layout compare; the file differs in its date), and
+its SPEF differs only in its date line.
+
+The engine is not signed off. Its release run passed 28 checks, DRC (456
+windows of 2,278, 0 violations), LVS, slack (setup +12.7 ps, hold +8.0 ps),
+levels and record among them, and failed two:
+
+.. code-block:: text
+
+    FAIL  clocks       8 of 10 items passed, 1253 s
+            fail slew/func/TT: 91.443 ps (at most 60), gen_column[1].u_column.merge_data_out[246]$_DFF_P_/CLK; 1 of 8480 pins over
+    FAIL  ir           0 of 2 items passed, 1434 s
+            fail drop/VDD: 4.9781 % (at most 1.5), 34.8 mV at gen_slice[4].u_slice (548.64, 260.384)
+            fail drop/VSS: 5.1516 % (at most 1.5), 36.1 mV at gen_slice[2].u_slice (331.632, 260.512)
+    SIGNOFF FAIL tlsrx_engine (not signed off): 28 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+ir is the sign-off tool's fault that release 1.0 met too (see Release 1.0,
+Sign-off). The clock pin hangs on a leaf of the top's tree,
+``clkbuf_4_13__f_clkfeed_registers_2_out``, that the tree builder gave eight
+registers at x = 576 to 594 um and this one at x = 480 um, about 100 um from
+its buffer, although it was asked for clusters within 50 um. The repair
+stage could only swap leaf buffers to SL. The tree stage after the release
+splits every such leaf (runs: Registered output credit and split clock
+leaves).
+
+Own checks
+~~~~~~~~~~
+
+The project's own checks ran at the end of the release run
+(runs: Release 1.1 run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - limit
+     - verdict
+   * - flat timing, setup at SS and hold at FF
+     - +1.5 ps, +8.0 ps
+     - 0
+     - met
+   * - clock skew across the levels
+     - 89.5 ps at SS, 64.7 ps at FF
+     - 100 ps
+     - met
+   * - slice registers against the slices' mean
+     - SS 26.7 ps ahead, 36.5 ps behind; FF 24.0 and 32.8 ps
+     - 25 ps ahead, 45 ps behind
+     - missed at SS by 1.7 ps
+   * - top registers against the slices' mean
+     - SS 53.0 ps ahead, 26.5 ps behind; FF 31.9 and 21.1 ps
+     - 35 ps ahead, 20 ps behind
+     - missed
+   * - static IR drop, the top and both levels
+     - 1.41% and 0.90%; 1.79% and 1.28%
+     - 1.5% and 2%
+     - met
+   * - hold buffers
+     - slice 2.44%, engine 2.64% of cell area
+     - 10%
+     - met
+   * - SLVT share
+     - 0.00%, 0.01%
+     - 25%
+     - met
+   * - slice utilization
+     - 55.77%
+     - 56%
+     - met
+   * - scan shift, four-state reset
+     - 157 of 157 chains; 0 unknown
+     -
+     - met
+   * - clock nets below M5, padding, reserved tracks
+     - slice 4,124, engine 1,868; 0; 0
+     - none
+     - clock nets missed (three attempts, see the README)
+   * - abstracts against the routed layouts
+     - both open exactly the reserved tracks
+     -
+     - met
+
+The engine's placement is new in this release: release 1.0's had come from
+an earlier flow, and the engine's fifth and sixth routings had started from
+it. After routing, the three columns' slice taps stood at 388.6, 428.5 and
+391.5 ps at SS (the sixth routing: 401.2, 398.9 and 401.2 ps), and the tap
+balance matched them within 4.7 ps by slowing the outer two, so the slices'
+mean moved about 10 ps later. The top's registers came out earlier still
+against their tree stage's target, and flat timing at SS found the west
+input registers (``u_receive.beat_data[135]`` at 582.0 ps) 53.0 ps ahead of
+the slices' mean of 635.1 ps. The tap balance matches only the slice taps;
+the top's trees are not trimmed after routing. This stays open.
+
+The hand-off views are the same set as release 1.0's (see Release 1.0,
+Contents), in ``build/handoff``; the engine's mean register latency behind
+its clock pin is 611.6, 477.3 and 399.6 ps at SS, TT and FF. The views'
+agreement with the routed levels at their ports (``make view-timing``) was
+run after the release run on its build: all six pass, the largest difference
+50.2 ps (the engine's hold at ``m_axis_tready``, SS) against the check's 60 ps. The integration notes keep
+release 1.0's figures, since the engine of release 1.1 is not signed off
+either and misses more.
+
+A checkout of ``eb36446`` rebuilds the release with
+``make -j2 signoff SIGNOFF_FLAGS=--release`` (about 40 GB of free disk and
+40 GB of memory); the flow repeats exactly at its fixed thread count of eight.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the engine ``tlsrx_engine`` with its six ``tlsrx_slice``
 macros as commit ``5a247cd`` builds them. One
@@ -17,7 +146,7 @@ that the release bars do not accept. The project's own checks miss three
 targets, listed under Known limits.
 
 Contents
---------
+~~~~~~~~
 
 ``make handoff`` gathers the views of both levels in ``build/handoff``. The
 NIC needs the engine's. The slice's come along because the engine's GDS holds
@@ -51,7 +180,7 @@ The sign-off runs extract their own parasitics for each corner
 views, and their figures are this release's.
 
 Sign-off
---------
+~~~~~~~~
 
 Both runs used signoff 1.6d with ``--release``.
 
@@ -99,7 +228,7 @@ target at the end of ``make signoff`` still reports the first run's failure
 mark.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 The project's own checks ran at the end of the release run. These targets
 stay open:
@@ -146,7 +275,7 @@ derate on their own delays, and is an estimate at SS and FF. The kit has no
 metal fill, no density rule and one set of RC rules for every corner.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 A checkout of the commit rebuilds the release on a machine with the tools
 that the README lists, about 40 GB of free disk and 40 GB of memory::
@@ -161,8 +290,8 @@ after it, and the engine's sign-off run 104 minutes, with the slice's sign-off
 run beside the engine's build. The flow is repeatable at its fixed thread
 count (eight), so the databases come out the same on every run.
 
-After the release
------------------
+After release 1.0
+~~~~~~~~~~~~~~~~~
 
 Later commits change the engine's repair stage: it matches the three columns'
 slice taps by threshold swaps of their buffers and inserts delay cells on the

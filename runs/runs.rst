@@ -333,3 +333,43 @@ estimate.
      - 0 from the router
      - 6,438 (hold buffers 2,549, 2.80%); clock pin slew at TT 57.7 ps; all four flat runs pass
      - engine_sixth_route.rst
+   * - release 1.1, slice: clean checkout of ``eb36446``
+     - tlsrx_slice
+     - GDS, sign-off run with the release bars (SIGNOFF PASS)
+     - +10.5 (sign-off)
+     - 0.0
+     - +6.2 (sign-off)
+     - 0
+     - 0 from the router; DRC passes
+     - 9,002 (hold buffers 3,046, 2.44%); byte for byte the fourth run
+     - release_1_1.rst
+   * - release 1.1, engine: placed anew on eight threads
+     - tlsrx_engine
+     - GDS, sign-off run with the release bars (28 checks pass; clocks and ir fail)
+     - +12.7 (sign-off); +1.5 flat
+     - 0.0
+     - +8.0 (sign-off); +8.0 flat
+     - 0
+     - 0 from the router; DRC passes
+     - 6,427 (hold buffers 2,403, 2.64%); clock pin slew at TT 91.4 ps; top registers 53.0 ps ahead of the slices' mean at SS
+     - release_1_1.rst
+   * - engine with the registered output credit, first run (four threads)
+     - tlsrx_engine
+     - GDS, sign-off run of the timing checks (clocks fail)
+     - +24.6 (sign-off)
+     - 0.0
+     - +3.2 (sign-off)
+     - 0
+     - 0 from the router
+     - hold buffers 1,479 at the tree stage; clock pin slew at TT 103.8 ps on one leaf of 17 registers over 145 um
+     - engine_output_credit.rst
+   * - engine with the registered output credit and clock leaves split at 60 um
+     - tlsrx_engine
+     - GDS, sign-off run of the timing checks (8 pass, clocks included)
+     - +51.0 (sign-off); +19.8 flat
+     - 0.0
+     - +3.3 (sign-off); +2.5 flat
+     - 0
+     - 0 from the router
+     - 6,724 (hold buffers 2,491, 2.70%); clock pin slew at TT 42.3 ps; top registers 51.3 ps ahead of the slices' mean at SS
+     - engine_output_credit.rst

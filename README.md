@@ -7,60 +7,60 @@ engine (`tlsrx_engine`) holds six identical flow slices (`tlsrx_slice`, 64
 resident flows each, hardened once) in two rows of three, with the shared
 parser, header search, steer and merge on a spine between the rows.
 
-![The routed engine: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
+![The routed engine of release 1.1: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-Release 1.0 is commit `5a247cd`, built and judged by one
+Release 1.1 is commit `eb36446`, built and judged by one
 `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(doc/release.rst). It gives the third routings of both levels again, byte
-for byte. The slice is signed off: its release run gives SIGNOFF PASS. The
-engine is not signed off: its release run passes 29 checks, DRC and LVS
-included, and fails ir, which stays open as a fault of the sign-off tool.
-The project's own checks missed the top's window in flat timing, the slice's
-utilization and the clock-net rule.
+(doc/release.rst, runs/release_1_1.rst). The slice is signed off: SIGNOFF
+PASS with the release bars, its databases byte for byte those of its fourth
+routing. The engine is not signed off: its release run passes 28 checks,
+DRC and LVS among them, and fails clocks (one register's clock pin at
+91.4 ps of slew at TT against 60 ps, on a leaf that the tree builder
+clustered over about 100 um) and ir (the sign-off tool's fault, below). The
+project's own checks pass but for the clock-net rule and the windows of
+flat timing, where the top's registers stand 53.0 ps ahead of the slices'
+mean at SS against 35 ps. Release 1.0 (commit `5a247cd`) is recorded in the
+same document; the integration notes keep its figures.
 
-The committed flow has moved on since the release, and no `make signoff`
-from a clean checkout has run on it yet. It balances the engine's slice taps
-after routing, stitches the scan chains of both levels again by clock leaf
-once the tree is built, builds the slice's tree without dummy loads, and
-reads the clock pin slew at TT in the repair stage. Its runs so far are the
-slice's fourth routing and the engine's sixth, each started from the placed
-database of release 1.0 (runs/slice_fourth_route.rst,
-runs/engine_sixth_route.rst). On them every own check passes but the
-clock-net rule, and the sign-off runs (the engine's without DRC) fail only
-what compares them with release 1.0 (record, and levels through it) and ir.
-DRC at the engine, the hand-off views and their check were not run on them.
-The picture above is release 1.0's engine.
+After release 1.1 the committed design has moved on in two ways, tried in
+two engine runs on the slice of release 1.1 (runs/engine_output_credit.rst):
+the output queue returns its credit to the merge through a register at the
+east pins (review K1), and the engine's tree stage splits every clock net
+whose registers span more than 60 um. On that run the sign-off tool's timing checks pass, clocks included (worst clock pin slew 42.3 ps at TT), and flat timing meets setup and hold, but the top's registers still stand 51.3 ps ahead of the slices' mean at SS. No `make signoff` from a
+clean checkout has run on these commits.
 
 ## Targets and results
 
-The release column comes from release 1.0 (commit `5a247cd`,
-doc/release.rst), whose databases are the third routings. The last column
-comes from the slice's fourth and the engine's sixth routing (flow of commit
-`1212afa`), each measured by a sign-off run (the engine's without DRC) and the
-own checks named. Timing on the SRAM macros rests on their typical-only
-Liberty with a 10% derate and is an estimate.
+The release column comes from release 1.1 (commit `eb36446`, doc/release.rst).
+The last column comes from the engine run with the registered credit and
+split leaves (commit `54ff691`, runs/engine_output_credit.rst) on the slice
+of release 1.1, measured by a sign-off run of the timing checks and the own
+checks named; the bench, mutants and coverage ran on its RTL, and DRC, LVS,
+power, IR and the gate-level checks were not run on it. Timing
+on the SRAM macros rests on their typical-only Liberty with a 10% derate and
+is an estimate.
 
-| target | specification | release 1.0 | fourth slice and sixth engine routing | measured by |
+| target | specification | release 1.1 | registered credit and split leaves (engine) | measured by |
 |---|---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +6.6 ps, hold +1.8 ps | setup +10.5 ps, hold +6.2 ps | sign-off, slack |
-| core clock, engine | as above | setup +45.7 ps, hold +3.6 ps | setup +18.7 ps, hold +8.0 ps | sign-off, slack |
-| flat timing across the levels | setup at SS, hold at FF | +17.3 ps, +1.8 ps | +14.8 ps, +8.0 ps | make flat-timing |
-| clock skew | 100 ps across the hierarchy | 79.1 ps SS, 48.7 ps FF; the top's registers 45.8 ps ahead of the slices' mean against 35 ps: missed | 60.5 ps SS, 39.5 ps FF; slices 23.9 ps ahead (25), top 26.0 ps ahead (35): every window met | make flat-timing; doc/clocking.rst |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +10.5 ps, hold +6.2 ps | the slice of release 1.1 | sign-off, slack |
+| core clock, engine | as above | setup +12.7 ps, hold +8.0 ps | setup +51.0 ps, hold +3.3 ps | sign-off, slack |
+| flat timing across the levels | setup at SS, hold at FF | +1.5 ps, +8.0 ps | +19.8 ps, +2.5 ps (func; shift not run) | make flat-timing |
+| clock skew | 100 ps across the hierarchy | 89.5 ps SS, 64.7 ps FF; at SS the top's registers 53.0 ps ahead of the slices' mean (35) and 26.5 ps behind (20), the slices' 26.7 ps ahead (25); at FF the top's 21.1 ps behind (20): missed | 86.3 ps SS, 59.4 ps FF; at SS the top's registers 51.3 ps ahead (35) and 21.2 ps behind (20): missed; the slices' 23.9 ps ahead; every window met at FF | make flat-timing; doc/clocking.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | the same | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | the same | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | the same | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 65,262 logic cells per routed slice and 41,297 at the top, about 433,000 at six slices | 58,485 per slice and 38,162 at the top, about 389,000 at six slices | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | slice 0%, engine 0.04% | slice 0%, engine 0.01% | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | the same lengths, stitched by clock leaf; 157 of 157 shift intact | scripts/scan_shift_sim.py |
-| slice utilization | 56% | 57.48%: missed | 55.77% | scripts/utilization.tcl |
+| cells | about 206,000 in all (estimate) | 58,485 logic cells per routed slice and 38,031 at the top, about 389,000 at six slices | 38,471 at the top | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0.00%, engine 0.01% | engine 0.02% | scripts/vt_mix.py |
+| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | 157 chains of 442 to 466 flops, all shifting intact | scripts/scan_shift_sim.py |
+| slice utilization | 56% | 55.77% | the same slice | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals | the same | floorplan stage, sign-off goals |
-| hold buffers | under 10% of cell area | slice 7.18% (9,452), engine 6.02% (5,671) | slice 2.44% (3,046), engine 2.80% (2,549) | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.377% and 0.377%; top 1.41% and 0.90% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.99% and 5.17% (its fault, see below) | slice 0.384% and 0.381%; top 1.41% and 0.90%, both levels 1.79% and 1.28% (sixth routing with the slice's fourth); the tool 4.98% and 5.15% | sign-off ir; make ir-hierarchy |
-| port registers | within 47 ps of the mean clock | met at both levels | met at both levels | sign-off, clocks |
-| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | 54.5 ps | 57.7 ps (60.03 ps before the repair stage read TT) | sign-off, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 17,220, engine 1,892; padding and reserved tracks: 0 | clock nets: slice 4,124, engine 1,876; padding and reserved tracks: 0 | scripts/rule_reports.tcl |
-| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | the same (RTL) | scripts/four_state_sim.py |
-| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | the same | sign-off coverage |
+| hold buffers | under 10% of cell area | slice 2.44% (3,046), engine 2.64% (2,403) | engine 2.70% (2,491) | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.384% and 0.381%; top 1.41% and 0.90% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.98% and 5.15% (its fault, see below) | not run | sign-off ir; make ir-hierarchy |
+| port registers | within 47 ps of the mean clock | met at both levels | met (40.5 ps) | sign-off, clocks |
+| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 37.7 ps; engine 91.4 ps on one pin: missed | 42.3 ps | sign-off, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 4,124, engine 1,868; padding and reserved tracks: 0 | clock nets: engine 2,061 (more leaves); padding and reserved tracks: 0 | scripts/rule_reports.tcl |
+| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | 0 unknown (RTL with the registered credit) | scripts/four_state_sim.py |
+| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | engine 99.4% and 99.3% | sign-off coverage |
 
 ## What is closed and what is open
 
@@ -69,33 +69,39 @@ of the clock distribution; Murphi models of the flow protocol and the context
 pipeline; the Python reference model; the full RTL at six slices; both
 self-checking benches (12 runs each, all passing, 99% line and branch
 coverage); mutants at both levels (the four survivors at the slice change no
-output that the interface fixes, see doc/verification.rst). The slice of
-release 1.0 is signed off. Release 1.0 is made and recorded
-(doc/release.rst).
+output that the interface fixes, see doc/verification.rst). The slice is
+signed off in release 1.1 as in release 1.0. Releases 1.0 and 1.1 are made
+and recorded (doc/release.rst). Review K1 (the credit registers behind
+`m_axis_tready`) is fixed in the RTL after release 1.1: the pop reaches them
+through a register at the east pins (runs/engine_output_credit.rst).
 
 The hand-off views are built by `make handoff`: abstracts that leave the
 reserved M6 and M7 tracks open, with a check of the openings against the
 routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
 SPEF and SDC. doc/integration.rst is written for chip integration, with the
 figures of release 1.0. The views carry no derate: compared with the routed
-engine at its ports, they read up to 49.5 ps more slack (hold at
-`m_axis_tready`, SS), which the notes state as margins for the NIC.
+engine at its ports, they read up to 49.5 ps more slack in release 1.0 and
+50.2 ps in release 1.1 (hold at `m_axis_tready`, SS), which the notes state
+as margins for the NIC.
 `make ir-hierarchy` adds each slice's own worst drop to the top's worst node
 on it and judges the sum against the specification's 2% per rail.
 
-Open at the engine: the IR check stays a fault of the sign-off tool, which
-puts each slice's current on its centre line (4.99% and 5.17% in release
-1.0, 4.98% and 5.15% on the sixth routing); the project's own check spreads
-it over the slice and passes. The top's window in flat timing, missed in
-release 1.0, is met by the committed flow on the fifth and sixth routings.
-The credit registers behind `m_axis_tready` still stand 270 um from the pin
-(review K1); on the sixth routing's first attempt that path kept -25.4 ps
-after the repair at global routing, and the attempt that went on met it
-(+5.7 ps there).
+Open at the engine: the clock pin slew and the flat-timing windows of
+release 1.1, and the IR check. The slew miss came from a leaf that the tree
+builder clustered over about 100 um; the tree stage now splits such leaves
+(on the run after the release: 42.3 ps). The windows: the engine of release 1.1 was placed anew, its
+three slice taps came out of routing up to 40 ps apart (the middle column
+late), and the tap balance that matches them leaves the top's own trees as
+routed, which stood 53.0 ps ahead of the slices' mean at SS against 35 ps.
+The top's trees are not trimmed after routing; on the run after the release the west input registers (`u_receive.beat_data`, built 15 ps ahead of the others) still stood 51.3 ps ahead at SS, though every window was met at FF. The IR check
+stays a fault of the sign-off tool, which puts each slice's current on its
+centre line (4.99% and 5.17% in release 1.0, 4.98% and 5.15% in release
+1.1, the same again when run once more on the sixth routing); the project's
+own check spreads it over the slice and passes.
 
 Open at both levels: the clock-net rule. Removing the dummy loads from the
 slice's tree took its exceptions from 17,220 to 4,124. What is left, there
-and in the engine's 1,876, is pin access: the router leaves a tree buffer or
+and in the engine's 1,868 (release 1.1; 2,061 once the leaves are split), is pin access: the router leaves a tree buffer or
 clock gate on M3 or M4 to reach a free M5 track. Three ways to
 keep that access inside the cells have been tried on the slice: a designed
 tree, the router's guides cut to the cells' outlines (DRT-0218), and routing
@@ -138,5 +144,5 @@ self-test).
 - `doc/slice.rst`, `doc/engine.rst`, `doc/crypto.rst`: how the units are built
 - `doc/protocol_models.rst`, `doc/verification.rst`, `doc/verification_bench.rst`: verification
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: release 1.0, its contents, sign-off and known limits
+- `doc/release.rst`: releases 1.1 and 1.0, their contents, sign-off and known limits
 - `runs/runs.rst`: the table of runs and their records
