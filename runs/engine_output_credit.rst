@@ -131,6 +131,45 @@ came out of routing 20 to 40 ps apart with the middle column late, against
 2.3 ps on the sixth routing (release 1.0's placement), and the west input
 registers (built 15 ps ahead of the other trees) ended 51 to 53 ps ahead of
 the slices' mean. The repair stage matches the slice taps to one another
-only; it does not bring the top's trees to the slices' routed arrival. The
-flat-timing hold of +2.5 ps at FF is inside the margin that the slice keeps
-for flat timing (signoff help, 4 to 6 ps).
+only; it does not bring the top's trees to the slices' routed arrival.
+Flat hold at FF came out at +2.5 ps here, against +8.0 ps in release 1.1.
+
+The top's trees were read once more after this run, on the engine's own
+routed database with its extracted parasitics at SS (an OpenSTA session of
+the engine alone, the slices as their timing views): the mean clock arrival
+of each tree's registers against the tree stage's target, the slices' mean
+pin arrival plus their 239.9 ps of insertion. The tree stage had put every
+tree within 2 ps of its target (the input registers' 15 ps ahead of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree (region)
+     - release 1.1
+     - this run
+   * - slices' clock pins, mean
+     - 387.5 ps
+     - 391.7 ps
+   * - west end input registers (357)
+     - -40.6 ps
+     - -38.8 ps
+   * - west end free registers and its four gates' trees
+     - -19.0 to -23.1 ps
+     - -17.4 to -22.9 ps
+   * - column 0's registers
+     - -27.3 ps
+     - -19.6 ps
+   * - column 1's registers (2,607 to 2,620)
+     - +21.1 ps
+     - +15.4 ps
+   * - column 2's registers
+     - -19.8 ps
+     - -14.2 ps
+   * - east end, output queue and its gates
+     - -7.8 to -20.6 ps
+     - -5.3 to +5.1 ps
+
+So routing moves whole regions by -27 to +21 ps, the middle column late as
+its slice tap is. A trim of the region taps after routing, against the
+slices' routed arrival, in the way the slice taps are matched now, is the
+next step; it was not tried.
