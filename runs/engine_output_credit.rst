@@ -139,7 +139,7 @@ routed database with its extracted parasitics at SS (an OpenSTA session of
 the engine alone, the slices as their timing views): the mean clock arrival
 of each tree's registers against the tree stage's target, the slices' mean
 pin arrival plus their 239.9 ps of insertion. The tree stage had put every
-tree within 2 ps of its target (the input registers' 15 ps ahead of it).
+tree within 2 ps of its target (the input registers 15 ps ahead of it).
 
 .. list-table::
    :header-rows: 1
