@@ -172,4 +172,36 @@ tree within 2 ps of its target (the input registers 15 ps ahead of it).
 So routing moves whole regions by -27 to +21 ps, the middle column late as
 its slice tap is. A trim of the region taps after routing, against the
 slices' routed arrival, in the way the slice taps are matched now, is the
-next step; it was not tried.
+next step.
+
+One such trim was tried on this run's routed database and is not in the
+flow: after the slice taps, threshold swaps of each region's shared padding
+and then of each tree's own padding and feed buffers, greedily, towards the
+slices' mean pin arrival plus 239.9 ps (the input registers 15 ps ahead),
+read in the repair stage's own timing. It swapped 48 buffers; the repair
+stage then ended at setup +6.9 ps and hold +3.2 ps (two delay cells), and
+the rerouted database gave::
+
+    tree trim: region registers_1 +32.4 ps before, +29.0 ps after its shared padding
+    tree trim: registers_1                                   2607 registers, +29.0 ps before, +16.6 ps after
+    tree trim: west_end_inputs                                357 registers, -8.5 ps before, -0.7 ps after
+    tree trim: u_output_queue_u_out_gate_u_cell               352 registers, +10.2 ps before, +0.6 ps after
+    tree trim: target 656.9 ps (SS), 48 buffers swapped
+    PASS  slack        30 of 30 items passed, 147 s
+    PASS  clocks       10 of 10 items passed, 705 s
+    flat func SS:
+    FAIL setup: worst slack -1.1 ps, TNS -1.1 ps, 1 violating endpoints
+    FAIL tlsrx_engine registers against the slices' mean of 639.3 ps: 44.0 ps ahead (at most 35), 6.4 ps behind (at most 20)
+    flat func FF:
+    PASS hold: worst slack 2.8 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS tlsrx_engine registers against the slices' mean of 417.5 ps: 27.4 ps ahead (at most 35), 14.0 ps behind (at most 20)
+
+The late side came within its window (21.2 to 6.4 ps behind), the early side
+only part way (51.3 to 44.0 ps ahead), and flat setup broke on
+``m_axis_tready`` into the output register's gate (-1.1 ps): the trim made
+that gate's tree earlier, while the gate is built to fire as late as it can.
+The repair stage's timing (the flow's extraction, three corners loaded) put
+the west input registers 8.5 ps early against their target, where flat
+timing on the sign-off extraction puts them 51.3 ps ahead of the slices'
+mean, so the trim aimed at the wrong figure on that side. A next trim must
+leave the shallow gates' trees alone and aim at flat timing's arrivals.

@@ -93,7 +93,9 @@ builder clustered over about 100 um; the tree stage now splits such leaves
 three slice taps came out of routing up to 40 ps apart (the middle column
 late), and the tap balance that matches them leaves the top's own trees as
 routed, which stood 53.0 ps ahead of the slices' mean at SS against 35 ps.
-The top's trees are not trimmed after routing; on the run after the release the west input registers (`u_receive.beat_data`, built 15 ps ahead of the others) still stood 51.3 ps ahead at SS, though every window was met at FF. The IR check
+The top's trees are not trimmed after routing; on the run after the release the west input registers (`u_receive.beat_data`, built 15 ps ahead of the others) still stood 51.3 ps ahead at SS, though every window was met at FF. A trim of the top's trees after routing was tried once on that run
+(44.0 ps ahead and 6.4 ps behind, but flat setup -1.1 ps at the output
+register's gate) and is not in the flow. The IR check
 stays a fault of the sign-off tool, which puts each slice's current on its
 centre line (4.99% and 5.17% in release 1.0, 4.98% and 5.15% in release
 1.1, the same again when run once more on the sixth routing); the project's
