@@ -26,7 +26,7 @@ After release 1.1 the committed design has moved on in two ways, tried in
 two engine runs on the slice of release 1.1 (runs/engine_output_credit.rst):
 the output queue returns its credit to the merge through a register at the
 east pins (review K1), and the engine's tree stage splits every clock net
-whose registers span more than 60 um. On that run the sign-off tool's timing checks pass, clocks included (worst clock pin slew 42.3 ps at TT), and flat timing meets setup and hold, but the top's registers still stand 51.3 ps ahead of the slices' mean at SS. No `make signoff` from a
+whose registers span more than 60 um. On the second run, which has both, the sign-off tool's timing checks pass, clocks included (worst clock pin slew 42.3 ps at TT), and flat timing meets setup and hold, but the top's registers still stand 51.3 ps ahead of the slices' mean at SS. No `make signoff` from a
 clean checkout has run on these commits.
 
 ## Targets and results
