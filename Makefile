@@ -170,11 +170,11 @@ ci-early-engine: $(BUILD)/tlsrx_engine/synth.v
 ci-floorplan: check-floorplan
 
 # Hand-off views of both levels in one folder: GDS, abstract LEF, Liberty
-# at SS, TT and FF with the clock latency behind the pin, netlist, SPEF and
-# the SDC of each mode. The kit has one extraction rule file and no metal
-# fill, so one SPEF serves every corner and the GDS holds the filler and
-# decap cells only. The abstracts are checked against the routed layouts
-# before anything is gathered.
+# at SS, TT and FF with the clock latency behind the pin (for an ideal edge,
+# and by pin slew), netlist, SPEF and the SDC of each mode. The kit has one
+# extraction rule file and no metal fill, so one SPEF serves every corner
+# and the GDS holds the filler and decap cells only. The abstracts are
+# checked against the routed layouts before anything is gathered.
 HANDOFF := $(BUILD)/handoff
 LEVELS := tlsrx_slice tlsrx_engine
 VIEW_CORNERS := slow typical fast
@@ -184,7 +184,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
 	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typical,fast}.lib $(BUILD)/$$level/$${level}_latency_{slow,typical,fast}.txt $(HANDOFF)/; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_{slow,typical,fast}.lib $(BUILD)/$$level/$${level}_latency_{slow,typical,fast}.{txt,table} $(HANDOFF)/; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
 	done
 	ls -l $(HANDOFF)

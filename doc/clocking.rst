@@ -24,9 +24,11 @@ the slice. The top needs three figures from it, all behind the pin at SS:
 * the register window, from the earliest to the latest register;
 * how the insertion delay scales from SS to FF.
 
-The top reads the insertion delay as the setting ``slice_insertion`` of the
-engine's clock tree, taken from the slice's views (``SLICE_INSERTION`` in the
-environment overrides it). Nothing else in the top's tree assumes a value.
+The top reads the insertion delay from the slice's views, as a table of the
+mean latency against the slew at the pin (``tlsrx_slice_latency_slow.table``,
+see below), at the slew that its tap drives. ``SLICE_INSERTION`` in the
+environment gives one figure for every slew instead. Nothing else in the top's
+tree assumes a value.
 The slice of the second routing measures as follows (latencies midway between
 early and late, from its routed database and extracted parasitics, one corner
 loaded per session):
@@ -75,11 +77,17 @@ sign-off parasitics at SS:
      - 270.3 ps
 
 The taps drive a 40 ps edge (flat timing of the third routing), and there
-the slices' registers stand 256.8 to 257.2 ps after the tap buffer's output,
-which includes the 24 um of wire to each pin. The top's trees are built to
-the ideal-edge figure, so they aim about 17 ps early. Once routed they came
-out about 11 ps later than the tree stage built them, and on the third
-routing the top's registers stood 5.7 ps ahead of the slices' on average.
+the slices' registers stood 256.8 to 257.2 ps after the tap buffer's output,
+which includes the 24 um of wire to each pin. Up to release 1.1 the top's
+trees were built to the ideal-edge figure, so they aimed about 10 ps early;
+on the third routing that happened to cancel against routing, which made them
+about 11 ps later than the tree stage built them, but on later placements it
+did not. The abstract stage therefore also writes the latency for pin slews
+of 0 to 80 ps in steps of 10 ps (``tlsrx_slice_latency_CORNER.table``, one
+pair of slew and latency per line, each corner in a session of its own), and
+the top's tree stage reads it at each slice pin's estimated slew. On the
+slice of release 1.1 at SS it gives 239.9 ps at an ideal edge, 247.4 ps at
+30 ps and 250.7 ps at 50 ps.
 
 Inside the slice, the tree builder builds the tree from the pin, with clusters
 of 20 sinks within 50 um and no dummy loads. A dummy load would make its leaf
@@ -194,8 +202,9 @@ the root of their tree, never among another tree's leaves. Below each tap:
      - ``u_output_queue`` entries 0 to 6 (353 each) and output register (352)
 
 Every tree is built to the same latency, the target: the mean SS arrival at
-its registers must equal the mean arrival at the slice pins plus
-``slice_insertion``. The one exception is the tree of the registers that the
+its registers must equal the slices' mean register arrival, which is the
+mean over the slice pins of each pin's arrival plus the insertion at its
+slew. The one exception is the tree of the registers that the
 ``s_axis`` pin buffers drive, which is built 30 ps ahead of the target
 (``input_register_offset``, see Hold).
 
@@ -386,6 +395,36 @@ flat timing then met every window (runs: Trunk tap balance on the engine's
 fifth routing). The estimate that the clock tree
 stage balances on (every clock wire at M5's resistance) reads 45 to 50 ps for
 the same stages.
+
+Balancing the slice taps alone left the top's registers behind. On the
+split-leaf run (runs: Registered output credit and split clock leaves) the
+middle column's level-one branch, which runs out and back in the corridor
+that column 0's branch also uses, came out of routing about 20 ps late: its
+return stage took 22.7 ps of wire against 11.4 and 13.1 ps in the other
+columns, with a 78 ps edge at its end against 43 and 48 ps. Its slices and
+its registers were late together. The tap balance then slowed the other
+columns' slices to match, while their registers and both ends stayed where
+routing had put them, and the top ended 51.3 ps ahead of the slices' mean
+in flat timing.
+
+The repair stage now balances in three steps, all by threshold swaps:
+
+1. Level one. Each column's three ``BUFx16f`` branch buffers take the
+   combination that brings the column's slice pins to a common arrival. This
+   moves the column's slices and registers together, which is where the
+   routers' spread arises.
+2. The slice taps, as above, for what is left between the columns.
+3. The register taps. For each of the five register taps, the registers below
+   it are timed at SS midway between early and late, as flat timing reads
+   them, and its three ``BUFx12f`` buffers take the combination that keeps
+   them furthest inside the top's window around the slices' mean register
+   arrival, less 5 ps on each side (``balance_window``). Among equal fits the
+   one whose mean lies nearest the slices' mean is taken. The input
+   registers count at their offset for the mean, and as they are for the
+   window.
+
+The slices' mean here is each slice pin's arrival plus the slice's insertion
+at that pin's slew, the figure that the tree stage aims at.
 
 Latencies
 ---------
@@ -604,9 +643,9 @@ The clock tree block of the engine's flow settings holds every figure above:
    * - setting
      - value
      - meaning
-   * - ``slice_insertion``
-     - from the slice's views (240.9 ps)
-     - the slices' mean register latency behind the pin at SS
+   * - ``slice_insertion_table``
+     - from the slice's views (239.9 ps at an ideal edge, 250.7 ps at 50 ps)
+     - the slices' mean register latency behind the pin at SS, by pin slew
    * - ``trunk_buffer``, ``tap_buffer``
      - ``BUFx16f``, ``BUFx12f``
      - feed and level one; level two and the taps
@@ -639,7 +678,10 @@ The clock tree block of the engine's flow settings holds every figure above:
      - registers further ahead of their tree's target move behind a buffer
    * - ``balance_taps``, ``balance_flavours``
      - the three slice taps; SL, L and R
-     - taps matched after routing by threshold swaps of their buffers
+     - columns and slice taps matched after routing by threshold swaps of their buffers
+   * - ``balance_region_taps``, ``balance_window``
+     - the five register taps; 30 ps ahead, 15 ps behind
+     - register taps set against the slices' mean after routing, and the window that they aim inside
    * - ``shallow_gates``, ``shallow_gate_cell``, ``shallow_leaf_buffer``, ``shallow_leaf_size``
      - the output register's gate, ``ICGx5``, ``BUFx12f``, 24
      - gates with one level of leaves of their own

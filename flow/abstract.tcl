@@ -49,6 +49,18 @@ foreach file $files {
   puts $latency $mean_latency
   close $latency
 }
+
+# The figure above is for an ideal edge at the pin, and the registers are
+# clocked later the slower the edge that the top drives. The table gives
+# the mean latency over a range of pin slews, for the top to read at the
+# slew of its taps.
+set table [open $build/${design}_latency_$::env(VIEW_CORNER).table w]
+foreach slew {0 10 20 30 40 50 60 70 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $table [format "%d %.1f" $slew [mean_clock_arrival clk $::env(VIEW_CORNER)]]
+}
+close $table
+set_input_transition 0 [get_ports clk]
 if {$::env(VIEW_CORNER) ne "slow"} { exit }
 
 # Abstract. Every layer that the level routes is blocked over the whole

@@ -90,11 +90,16 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [$inst getMaster]
 }
 
-# The trunk's slice taps are matched first, since every later swap reads
-# the clock arrivals that they set (engine only).
+# The trunk is matched first, since every later swap reads the clock
+# arrivals that it sets (engine only): its columns, then the slice taps,
+# then the register taps against the slices.
 if {[info exists balance_taps] && [llength $balance_taps]} {
   source $root/flow/trunk_balance.tcl
+  balance_trunk_taps $balance_taps $balance_flavours column
   balance_trunk_taps $balance_taps $balance_flavours
+  if {[llength $balance_region_taps]} {
+    balance_region_taps $balance_taps $balance_region_taps $balance_flavours $input_register_offset $balance_window
+  }
   report_placed_timing balanced
 }
 

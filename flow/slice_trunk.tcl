@@ -2,7 +2,7 @@
 # slices and of the register regions
 
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-if {![info exists slice_insertion]} { error "no slice insertion delay: no views in $slice_build and no SLICE_INSERTION" }
+if {![info exists slice_insertion_table]} { error "no slice insertion delay: no latency table in $slice_build and no SLICE_INSERTION" }
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }

@@ -67,10 +67,27 @@ proc pin_edge {name} {
 # clock tree: a balanced trunk along the spine from the middle column, with
 # a tap at each column's slices and at each register region, and local trees
 # built to the slices' insertion delay (doc: Clocking)
+# The slices' insertion at SS grows with the slew at their pins (ideal edge
+# 239.9 ps, 250.7 ps at 50 ps), so the trees read it at the slew that the
+# taps drive, from the slice's table {slew latency ...}. SLICE_INSERTION
+# gives one figure for every slew instead.
 if {[info exists ::env(SLICE_INSERTION)]} {
-  set slice_insertion $::env(SLICE_INSERTION)
-} elseif {[file exists $slice_build/tlsrx_slice_latency.txt]} {
-  set slice_insertion [string trim [read [open $slice_build/tlsrx_slice_latency.txt]]]
+  set slice_insertion_table [list 0 $::env(SLICE_INSERTION)]
+} elseif {[file exists $slice_build/tlsrx_slice_latency_slow.table]} {
+  set slice_insertion_table [string trim [read [open $slice_build/tlsrx_slice_latency_slow.table]]]
+}
+proc slice_insertion_at {slew} {
+  set table $::slice_insertion_table
+  if {[llength $table] < 2 || [llength $table] % 2} { error "slice insertion table '$table' is no list of slew and latency pairs" }
+  lassign $table low_slew low_latency
+  if {$slew <= $low_slew || [llength $table] == 2} { return $low_latency }
+  foreach {high_slew high_latency} [lrange $table 2 end] {
+    if {$slew <= $high_slew} {
+      return [expr {$low_latency + ($high_latency - $low_latency) * ($slew - $low_slew) / double($high_slew - $low_slew)}]
+    }
+    lassign [list $high_slew $high_latency] low_slew low_latency
+  }
+  return $low_latency
 }
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_feed_segments 3
@@ -147,10 +164,15 @@ set eco_rounds 6
 # this share of the level's cells (the specification allows 25%).
 set eco_fast_flavour SL
 set eco_fast_share 0.02
-# The slice taps are matched after routing by threshold swaps of their
-# buffers, since the routed trunk moved the columns 2.2 to 16.6 ps apart.
+# The trunk's columns and slice taps are matched after routing by threshold
+# swaps of their buffers, since the routed trunk moved the columns 2.2 to
+# 16.6 ps apart, and the register taps are then set against the slices'
+# mean, within the top's window (35 ps ahead, 20 ps behind) less 5 ps for
+# the difference between this stage's timing and flat timing.
 set balance_taps {slices_0 slices_1 slices_2}
 set balance_flavours {SL L R}
+set balance_region_taps {west_end registers_0 registers_1 registers_2 east_end}
+set balance_window {30.0 15.0}
 # clock pin slew at TT, the sign-off tool's limit on ASAP7
 set eco_clock_slew_limit 60.0
 set eco_clock_slew_margin 2.0

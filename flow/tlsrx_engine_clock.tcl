@@ -243,6 +243,15 @@ proc slow_arrivals {} {
 proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 set slice_pins [lmap iterm $block_clocks { pin_name $iterm }]
 
+# the slices' mean register arrival: each pin's arrival plus the insertion
+# at its slew
+proc slice_insertions {} {
+  return [lmap pin $::slice_pins { slice_insertion_at [get_property [get_pins $pin] slew_max] }]
+}
+proc slice_target {arrivals} {
+  return [mean [lmap pin $::slice_pins insertion [slice_insertions] { expr {[dict get $arrivals $pin] + $insertion} }]]
+}
+
 # a buffer after the driver of net: it takes over all of the net's loads
 proc buffer_after {master name net} {
   set driver ""
@@ -277,7 +286,7 @@ proc tree_needs {target arrivals} {
 }
 set pad_count 0
 set arrivals [slow_arrivals]
-set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+set target [slice_target $arrivals]
 set region_need {}
 dict for {tree need} [tree_needs $target $arrivals] {
   set region [lindex [dict get $trees $tree] 0]
@@ -293,7 +302,7 @@ dict for {region need} $region_need {
 
 for {set round 0} {$round < $pad_rounds} {incr round} {
   set arrivals [slow_arrivals]
-  set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+  set target [slice_target $arrivals]
   set changed 0
   dict for {tree need} [tree_needs $target $arrivals] {
     lassign [dict get $trees $tree] region chain pins offset
@@ -336,7 +345,7 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
 set early_count 0
 for {set early_round 0} {$early_register_limit ne "" && $early_round < 3} {incr early_round} {
   set arrivals [slow_arrivals]
-  set target [expr {[mean [lmap pin $slice_pins { dict get $arrivals $pin }]] + $slice_insertion}]
+  set target [slice_target $arrivals]
   set early_nets {}
   dict for {tree spec} $trees {
     lassign $spec region chain pins offset
@@ -367,9 +376,10 @@ puts "[split_all_long_leaves $clock_leaf_span] clock nets split after that"
 # report: the slices' pins, and each tree against the target
 set arrivals [slow_arrivals]
 set pin_times [lmap pin $slice_pins { dict get $arrivals $pin }]
-set target [expr {[mean $pin_times] + $slice_insertion}]
-puts [format "slice pins at %s ps, slice insertion %.1f ps, target %.1f ps, %d padding buffers after %d rounds" \
-  [join [lmap value $pin_times { format %.1f $value }] {, }] $slice_insertion $target $pad_count $round]
+set target [slice_target $arrivals]
+puts [format "slice pins at %s ps, slice insertion %s ps, target %.1f ps, %d padding buffers after %d rounds" \
+  [join [lmap value $pin_times { format %.1f $value }] {, }] [join [lmap value [slice_insertions] { format %.1f $value }] {, }] \
+  $target $pad_count $round]
 dict for {tree spec} $trees {
   lassign $spec region chain pins offset
   set times [lmap pin $pins { dict get $arrivals $pin }]

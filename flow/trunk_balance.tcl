@@ -1,5 +1,5 @@
-# Engine: trunk tap balance on the routed wires, by threshold swaps of each
-# slice tap's own buffers, sourced by the repair stage with the extracted
+# Engine: trunk balance on the routed wires, by threshold swaps of the
+# trunk's own buffers, sourced by the repair stage with the extracted
 # parasitics loaded.
 #
 # The routers draw the minimum-width trunk differently with every netlist,
@@ -8,8 +8,14 @@
 # tap without touching a wire (about +8 ps a buffer from L to R, -4.5 ps
 # from L to SL at SS), and the parasitics stay valid. We time every flavour
 # combination of each tap and pick one common arrival for all taps. Among
-# the near-best matches the one nearest the latest tap is taken, so that the
-# slices keep their place against the top's registers.
+# the near-best matches the one with the fewest swaps is taken, and of those
+# the one nearest the latest tap.
+
+# Level one of the trunk is balanced first, the same way: each column's
+# branch carries its slice tap and its register tap, and on the split-leaf
+# run the middle column's branch, which runs out and back beside the others,
+# came out of routing about 20 ps late on both. A swap there moves the
+# column's slices and registers together.
 
 # mean slice pin arrival of a tap, late and rising
 proc balance_tap_arrival {tap} {
@@ -66,14 +72,27 @@ proc balance_apply {cells masters} {
   }
 }
 
-proc balance_trunk_taps {taps flavours} {
+# the buffers of a group, in name order: a slice tap's own, or a column's
+# branch of level one (tap slices_N gives column N)
+proc balance_group_cells {tap level} {
+  if {$level eq "column"} {
+    if {![regexp {^slices_([0-9]+)$} $tap -> column]} { error "trunk balance: $tap is no slice tap" }
+    set pattern clktrunk_column${column}_*
+  } else {
+    set pattern clktap_${tap}_*
+  }
+  set cells [get_cells -quiet $pattern]
+  if {![llength $cells]} { error "trunk balance: no buffers $pattern" }
+  return [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} $cells]
+}
+
+proc balance_trunk_taps {taps flavours {level tap}} {
   # arrivals of every combination
   set tables {}
   set before {}
   set latest ""
   foreach tap $taps {
-    set cells [lsort -command {apply {{a b} { string compare [get_full_name $a] [get_full_name $b] }}} \
-      [get_cells clktap_${tap}_*]]
+    set cells [balance_group_cells $tap $level]
     set base [lmap cell $cells { get_property $cell ref_name }]
     set arrival [balance_tap_arrival $tap]
     dict set before $tap $arrival
@@ -86,7 +105,7 @@ proc balance_trunk_taps {taps flavours} {
     balance_apply $cells $base
     dict set tables $tap [list $cells $base $table]
   }
-  puts [format "trunk balance: taps before %s" [join [lmap tap $taps { format "%s %.1f" $tap [dict get $before $tap] }] ", "]]
+  puts [format "trunk balance: %s level, taps before %s" $level [join [lmap tap $taps { format "%s %.1f" $tap [dict get $before $tap] }] ", "]]
 
   # best common arrival, each tap with its nearest combination
   set choices {}
@@ -111,13 +130,15 @@ proc balance_trunk_taps {taps flavours} {
       set worst [expr {max($worst, [lindex $best 0])}]
       dict set picks $tap $best
     }
-    lappend choices [list $worst [expr {abs($target - $latest)}] $target $picks]
+    set total [tcl::mathop::+ 0 {*}[lmap {tap pick} $picks { lindex $pick 1 }]]
+    lappend choices [list $worst [expr {abs($target - $latest)}] $target $picks $total]
   }
   set best_worst [tcl::mathfunc::min {*}[lmap choice $choices { lindex $choice 0 }]]
   set chosen ""
   foreach choice $choices {
     if {[lindex $choice 0] > $best_worst + 0.3} continue
-    if {$chosen eq "" || [lindex $choice 1] < [lindex $chosen 1]} { set chosen $choice }
+    if {$chosen eq "" || [lindex $choice 4] < [lindex $chosen 4]
+        || ([lindex $choice 4] == [lindex $chosen 4] && [lindex $choice 1] < [lindex $chosen 1])} { set chosen $choice }
   }
   lassign $chosen worst distance target picks
   puts [format "trunk balance: common arrival %.1f ps (SS), every tap within %.1f ps of it" $target $worst]
@@ -134,7 +155,119 @@ proc balance_trunk_taps {taps flavours} {
     }
   }
   set figures [lmap tap $taps { format "%s %.1f" $tap [balance_tap_arrival $tap] }]
-  puts "trunk balance: taps after: [join $figures {, }]"
-  puts "trunk balance: $swaps tap buffers swapped"
+  puts "trunk balance: $level level, taps after: [join $figures {, }]"
+  puts "trunk balance: $swaps $level buffers swapped"
+  return $swaps
+}
+
+# Register taps against the slices. The trees below each register tap were
+# built to the slices' arrival on placement estimates, and on the split-leaf
+# run whole regions came out of routing 27 ps early to 21 ps late against
+# it. Once the slices are balanced, each register tap's own three buffers
+# take the flavour combination that puts its registers, midway between
+# early and late at SS as flat timing reads them, furthest inside the top's
+# window around the slices' mean (the input registers counted at their
+# offset), and of those the one whose mean lies nearest it.
+
+# slow-corner latency of a clock pin, midway between early and late (ps)
+proc balance_slow_latency {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} { error "trunk balance: no slow arrival of clk at [get_full_name $pin]" }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# the slices' mean register arrival: pin arrival plus the insertion at its slew
+proc balance_slice_mean {taps} {
+  set sum 0.0
+  set count 0
+  foreach tap $taps {
+    foreach pin [balance_tap_pins $tap] {
+      set sum [expr {$sum + [balance_slow_latency $pin] + [slice_insertion_at [get_property $pin slew_max]]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# register clock pins below a tap, each with its tree's offset
+proc balance_region_pins {tap input_offset} {
+  set block [ord::get_db_block]
+  set pins {}
+  set front [list [list [$block findInst clktap_${tap}_end] 0.0]]
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item cell offset
+      if {[regexp {^clkfeed_.*_inputs$} [$cell getName]]} { set offset $input_offset }
+      set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set sink [$load getInst]
+        set master [$sink getMaster]
+        if {[$master isBlock]} continue
+        set name [$master getName]
+        if {[string match ICG* $name] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend next [list $sink $offset]
+        } elseif {[$master isSequential] && [[$load getMTerm] getName] eq "CLK"} {
+          lappend pins [list [get_pins [string map {\\ {}} [$sink getName]]/CLK] $offset]
+        } elseif {[string match BUF* $name] || [string match INV* $name]} {
+          lappend next [list $sink $offset]
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $pins]} { error "trunk balance: no registers below clktap_${tap}_end" }
+  return $pins
+}
+
+# a region against the target: {excess mean earliest latest}, where excess
+# is how far its registers reach beyond the window (0 inside it)
+proc balance_region_fit {pins target window} {
+  lassign $window ahead behind
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set earliest ""
+  set latest ""
+  foreach item $pins {
+    lassign $item pin offset
+    set time [expr {[balance_slow_latency $pin] - $offset}]
+    set sum [expr {$sum + $time}]
+    if {$earliest eq "" || $time + $offset < $earliest} { set earliest [expr {$time + $offset}] }
+    if {$latest eq "" || $time + $offset > $latest} { set latest [expr {$time + $offset}] }
+  }
+  set mean [expr {$sum / [llength $pins] - $target}]
+  set excess [expr {max(0.0, ($target - $ahead) - $earliest, $latest - ($target + $behind))}]
+  return [list $excess $mean [expr {$earliest - $target}] [expr {$latest - $target}]]
+}
+
+proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
+  sta::worst_slack_cmd max
+  set target [balance_slice_mean $slice_taps]
+  puts [format "trunk balance: slices' mean register arrival %.1f ps (SS)" $target]
+  set swaps 0
+  foreach tap $region_taps {
+    set pins [balance_region_pins $tap $input_offset]
+    set cells [balance_group_cells $tap tap]
+    set base [lmap cell $cells { get_property $cell ref_name }]
+    set before [balance_region_fit $pins $target $window]
+    set best ""
+    foreach masters [balance_combinations $cells $flavours] {
+      balance_apply $cells $masters
+      set fit [balance_region_fit $pins $target $window]
+      set key [list [expr {round([lindex $fit 0] * 2) / 2.0}] [expr {abs([lindex $fit 1])}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
+          || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+        set best [list $key $masters $fit]
+      }
+    }
+    lassign $best key masters after
+    balance_apply $cells $masters
+    foreach master $masters old $base { if {$master ne $old} { incr swaps } }
+    puts [format "trunk balance: %-12s %5d registers, mean %+6.1f ps, %+6.1f to %+6.1f ps before; %+6.1f ps, %+6.1f to %+6.1f ps after" \
+      $tap [llength $pins] {*}[lrange $before 1 3] {*}[lrange $after 1 3]]
+  }
+  puts "trunk balance: $swaps register tap buffers swapped"
   return $swaps
 }

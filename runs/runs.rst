@@ -373,3 +373,13 @@ estimate.
      - 0 from the router
      - 6,724 (hold buffers 2,491, 2.70%); clock pin slew at TT 42.3 ps; top registers 51.3 ps ahead of the slices' mean at SS
      - engine_output_credit.rst
+   * - engine: trunk balanced by column, slice tap and register tap (repair and finish on the split-leaf run's routing)
+     - tlsrx_engine
+     - final database, sign-off run of the timing checks (5 pass)
+     - +14.9 (sign-off); +12.2 flat
+     - 0.0
+     - +3.8 (sign-off); +3.8 flat
+     - 0
+     - routing unchanged
+     - hold buffers 2.70%; port registers within 22.1 ps of the mean; top registers 19.9 ps ahead and 17.4 ps behind the slices' mean at SS, skew 60.0 ps
+     - engine_trunk_levels.rst

@@ -1,0 +1,177 @@
+Trunk balance by level, register taps set against the slices (engine)
+=====================================================================
+
+The split-leaf run (runs: Registered output credit and split clock leaves)
+passed every sign-off timing check but left the top's registers 51.3 ps
+ahead of the slices' mean at SS in flat timing, against the 35 ps of the
+skew split. This run repeats only its repair and finish stages, on its
+routed database (``5_2_route.odb``), with the repair stage's new trunk
+balance. The slice is release 1.1's, whose views were written again with
+the abstract stage that now also writes the latency by pin slew (LEF,
+Liberty and the latency figures came out byte for byte the same).
+
+Cause
+-----
+
+The routed trunk was timed stage by stage at SS, midway between early and
+late, in an OpenSTA session of the engine alone with the repair stage's
+extracted parasitics (``eco_routed.spef``, before any swap) and one corner
+loaded. Level one's last stage, from the branch's second buffer to the
+column's node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - second buffer's output
+     - node buffer's input
+     - wire
+     - edge at the node buffer
+   * - 0
+     - 253.3 ps
+     - 264.7 ps
+     - 11.4 ps
+     - 43.1 ps
+   * - 1 (out and back)
+     - 256.2 ps
+     - 278.9 ps
+     - 22.7 ps
+     - 78.4 ps
+   * - 2
+     - 258.1 ps
+     - 271.2 ps
+     - 13.1 ps
+     - 48.4 ps
+
+The middle column's branch runs out to x = 234.6 um and back to its node at
+343.1 um, in the corridor that column 0's branch also uses, and its return
+wire came out twice as slow as the others. The column's slice pins (400.1
+and 398.8 ps) and its register regions were late together, by about 20 ps
+against columns 0 (371.5 ps) and 2 (378.0 ps). Each register region stood
+238 to 250 ps after its own column's slice pins, close to what the tree
+stage built, so the regions follow their column's branch.
+
+The repair stage's old balance swapped only the slice taps' own buffers and
+brought every column's slices to the late column's arrival. The registers of
+columns 0 and 2 and of both ends stayed where routing had put them, so the
+top came out early against the slices.
+
+The same trees were also timed on the tree stage's database with placement
+estimates and after a global route of it with global-route parasitics. Both
+put every region within 4 ps of the others against the slice pins (slice
+pins 415.1 and 336.7 ps on average, region means 653 to 663 and 581 to 593
+ps, the input registers 15 ps ahead by design), so the spread arises in
+detailed routing and can only be balanced after it.
+
+A second, smaller error was in the target. The slices' insertion in their
+views is for an ideal edge at the pin (239.9 ps at SS), while the taps drive
+the pins with edges of 45 to 50 ps once routed, at which the slice's
+registers come 10 to 11 ps later. Flat timing put the slices' mean at 639.3
+ps, 258 ps after the tap buffers' outputs.
+
+Fix
+---
+
+The repair stage now balances the trunk in three steps (Clocking document,
+section Trunk delay): level one, each column's three branch buffers, to a
+common slice pin arrival, which moves each column's slices and registers
+together; the slice taps, for what is left; and each of the five register
+taps, whose three buffers take the flavour combination that keeps its
+registers furthest inside the top's window, less 5 ps on each side, around
+the slices' mean register arrival (pin arrival plus the insertion at the
+pin's slew), timed midway between early and late at SS. The abstract stage
+writes the slice's latency for pin slews of 0 to 80 ps, and the tree stage
+builds the top's trees to the same slew-aware target. The tree stage's
+change is not part of this run, which starts from the routed database.
+
+::
+
+    trunk balance: column level, taps before slices_0 395.7, slices_1 424.9, slices_2 402.5
+    trunk balance: column level, taps after: slices_0 417.4, slices_1 417.8, slices_2 417.3
+    trunk balance: 4 column buffers swapped
+    trunk balance: tap level, taps after: slices_0 418.5, slices_1 418.7, slices_2 418.3
+    trunk balance: 6 tap buffers swapped
+    trunk balance: slices' mean register arrival 642.6 ps (SS)
+    trunk balance: west_end      2431 registers, mean  -12.1 ps,  -34.2 to   +3.1 ps before;   -0.5 ps,  -22.5 to  +14.8 ps after
+    trunk balance: registers_0    237 registers, mean  -10.3 ps,  -25.1 to   +2.1 ps before;   -0.6 ps,  -15.4 to  +11.8 ps after
+    trunk balance: registers_1   2607 registers, mean   -2.3 ps,   -9.3 to  +11.1 ps before;   -0.2 ps,   -7.1 to  +13.3 ps after
+    trunk balance: registers_2    174 registers, mean  -11.4 ps,  -18.7 to   -1.3 ps before;   -0.3 ps,   -7.7 to   +9.8 ps after
+    trunk balance: east_end      3387 registers, mean   +2.1 ps,   -9.4 to  +13.4 ps before;   +0.9 ps,  -10.6 to  +12.2 ps after
+    trunk balance: 12 register tap buffers swapped
+
+The six swaps of the tap level gained 0.2 ps. The balance now takes, among
+the near-best matches, the one with the fewest swaps, which here would have
+been none; this run had the earlier rule. The repair then swapped 49 cells
+for hold, and no delay cell was needed, so the database was not routed
+again.
+
+Results
+-------
+
+Sign-off run of the timing checks (parasitics, corners, slack, clocks,
+electrical), flat timing of both modes' functional corners, and the hold
+buffer and threshold mix checks:
+
+::
+
+    PASS  slack        30 of 30 items passed, 305 s
+    PASS  clocks       10 of 10 items passed, 980 s
+    figures: period_ns=0.943 setup_slack_ns=0.014909 hold_slack_ns=0.003798
+    flat func SS:
+    PASS setup: worst slack 12.2 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 60.0 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 639.9 ps: 24.3 ps ahead (at most 25), 35.8 ps behind (at most 45)
+    PASS tlsrx_engine registers against the slices' mean of 639.9 ps: 19.9 ps ahead (at most 35), 17.4 ps behind (at most 20)
+    flat func FF:
+    PASS hold: worst slack 3.8 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 49.1 ps, limit 100 ps
+    PASS tlsrx_engine registers against the slices' mean of 419.1 ps: 20.0 ps ahead (at most 35), 14.6 ps behind (at most 20)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - split-leaf run
+     - this run
+   * - sign-off setup / hold
+     - +51.0 / +3.3 ps
+     - +14.9 / +3.8 ps
+   * - port registers against the mean (SS)
+     - 40.5 ps
+     - 22.1 ps
+   * - clock pin slew at TT
+     - 42.3 ps
+     - 42.3 ps
+   * - flat setup at SS / hold at FF
+     - +19.8 / +2.5 ps
+     - +12.2 / +3.8 ps
+   * - skew across the levels, SS / FF
+     - 86.3 / 59.4 ps
+     - 60.0 / 49.1 ps
+   * - top registers ahead / behind the slices' mean, SS
+     - 51.3 / 21.2 ps (fail)
+     - 19.9 / 17.4 ps
+   * - top registers ahead / behind the slices' mean, FF
+     - 30.7 / 17.4 ps
+     - 20.0 / 14.6 ps
+   * - slice registers ahead / behind the slices' mean, SS
+     - 23.9 / 35.0 ps
+     - 24.3 / 35.8 ps
+   * - hold buffers, SLVT share
+     - 2.70%, 0.02%
+     - 2.70%, 0.02%
+
+The worst setup path is now ``m_axis_tready`` into the output register's
+gate (``u_output_queue.u_out_gate``) in both sign-off and flat timing, at
++14.9 ps and +12.2 ps. On the split-leaf run the repair stage had swapped its
+four cells to SL, and the path passed by 51.0 ps; here setup met the repair's
+5 ps margin once the trunk was balanced, so they stayed L and R (193.1 ps from
+the pin to the enable, against 157.7 ps). The port's budget and the gate's
+clock both moved about 11 ps later with the top's mean register arrival.
+The slices' window, 24.3 ps ahead against 25, is the next closest figure.
+
+Not run on this database: the rule reports, scan shift, flat timing in
+shift mode, DRC, LVS, power and IR. The swaps change no layout, so the
+clock-net rule's count is the split-leaf run's (2,061). A full engine run
+with the tree stage's slew-aware target was started from the same placement
+and is recorded separately once it ends.
