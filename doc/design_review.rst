@@ -218,8 +218,16 @@ corners. The faults found are below.
        at SS). Release 1.0 was built before this change and keeps the third
        routing's 45.8 ps. The slices' views give their insertion for an ideal
        edge (239.6 ps), while the taps' 40 ps edge makes it about 249 ps.
+       Release 1.1 and the split-leaf run missed again (53.0 and 51.3 ps
+       ahead), as the middle column's branch came out of routing about 20 ps
+       late and only the slice taps followed it. The repair stage now
+       balances the trunk's columns, then the slice taps, then each register
+       tap against the slices' mean at the pins' slew, and the tree stage
+       builds to that slew-aware target. On the split-leaf run's routing the
+       top then stood 19.9 ps ahead and 17.4 ps behind at SS.
      - flat timing (``make flat-timing``); runs: Fourth and fifth routing of
-       the engine, Trunk tap balance on the engine's fifth routing
+       the engine, Trunk tap balance on the engine's fifth routing, Trunk
+       balance by level, register taps set against the slices
    * - K4
      - Column 2's registers that face its slices hang partly on column 1's
        tap, so their clock path parts from the slices' at the centre, which

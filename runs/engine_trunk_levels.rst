@@ -99,11 +99,18 @@ change is not part of this run, which starts from the routed database.
     trunk balance: east_end      3387 registers, mean   +2.1 ps,   -9.4 to  +13.4 ps before;   +0.9 ps,  -10.6 to  +12.2 ps after
     trunk balance: 12 register tap buffers swapped
 
-The six swaps of the tap level gained 0.2 ps. The balance now takes, among
-the near-best matches, the one with the fewest swaps, which here would have
-been none; this run had the earlier rule. The repair then swapped 49 cells
-for hold, and no delay cell was needed, so the database was not routed
-again.
+The six swaps of the tap level gained 0.2 ps. The committed balance takes,
+among the near-best matches, the one with the fewest swaps; this run had the
+earlier rule, which took the one nearest the latest tap. The repair then
+swapped 49 cells for hold, and no delay cell was needed, so the database was
+not routed again.
+
+The repair stage was run once more on the same routed database with the
+committed rule, and not taken further. Its tap level swapped three buffers
+(each slice tap's first to SL), which put the slices within 0.1 ps of 414.0
+ps, 4.5 ps earlier than above. The register taps then came out between 0.7
+ps ahead of and 0.2 ps behind the slices' mean, and the stage ended at setup
++11.9 ps and hold +4.2 ps in its own timing, against +12.7 and +3.8 ps above.
 
 Results
 -------
