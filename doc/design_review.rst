@@ -234,7 +234,11 @@ corners. The faults found are below.
        adds about 11 ps of derate in setup at SS and 7 ps in hold at FF.
      - minor
      - Open: assign those registers to their own column's tap by hierarchy.
-       The measured slacks pass.
+       The measured slacks pass. On the placement of the split-leaf run, 60%
+       of ``gen_column[2]``'s 884 registers lie at x = 240 to 330 um, beside
+       column 1's node at 343 um, and ``gen_column[0]``'s spread from 12 to
+       390 um, so a tap by hierarchy would give column 2's tree a span of
+       about 400 um. It needs the columns' logic placed by column first.
      - the engine's slack check and flat timing
 
 Open points that the reviewer could not show to fail, each waiting on one
