@@ -407,7 +407,7 @@ columns' slices to match, while their registers and both ends stayed where
 routing had put them, and the top ended 51.3 ps ahead of the slices' mean
 in flat timing.
 
-The repair stage now balances in three steps, all by threshold swaps:
+The repair stage now balances in four steps, all by threshold swaps:
 
 1. Level one. Each column's three ``BUFx16f`` branch buffers take the
    combination that brings the column's slice pins to a common arrival. This
@@ -422,6 +422,14 @@ The repair stage now balances in three steps, all by threshold swaps:
    one whose mean lies nearest the slices' mean is taken. The input
    registers count at their offset for the mean, and as they are for the
    window.
+4. Single trees. A tree whose registers still reach outside that window
+   has its own feed and padding buffers (not its region's shared padding)
+   swapped one at a time, each time the swap that brings it furthest in.
+   One gate's tree can drift in routing apart from the others of its region:
+   in one run output queue entry 0's registers stood 23.5 ps behind the
+   slices' mean with the rest of the east end inside the window. The output
+   register's gate (``shallow_gates``) is left alone, since it fires as late
+   as it can for its enable.
 
 The slices' mean here is each slice pin's arrival plus the slice's insertion
 at that pin's slew, the figure that the tree stage aims at.

@@ -189,11 +189,11 @@ proc balance_slice_mean {taps} {
   return [expr {$sum / $count}]
 }
 
-# register clock pins below a tap, each with its tree's offset
-proc balance_region_pins {tap input_offset} {
+# register clock pins below a buffer, each with its tree's offset
+proc balance_region_pins {start input_offset} {
   set block [ord::get_db_block]
   set pins {}
-  set front [list [list [$block findInst clktap_${tap}_end] 0.0]]
+  set front [list [list [$block findInst $start] 0.0]]
   while {[llength $front]} {
     set next {}
     foreach item $front {
@@ -218,7 +218,7 @@ proc balance_region_pins {tap input_offset} {
     }
     set front $next
   }
-  if {![llength $pins]} { error "trunk balance: no registers below clktap_${tap}_end" }
+  if {![llength $pins]} { error "trunk balance: no registers below $start" }
   return $pins
 }
 
@@ -248,7 +248,7 @@ proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
   puts [format "trunk balance: slices' mean register arrival %.1f ps (SS)" $target]
   set swaps 0
   foreach tap $region_taps {
-    set pins [balance_region_pins $tap $input_offset]
+    set pins [balance_region_pins clktap_${tap}_end $input_offset]
     set cells [balance_group_cells $tap tap]
     set base [lmap cell $cells { get_property $cell ref_name }]
     set before [balance_region_fit $pins $target $window]
@@ -269,5 +269,55 @@ proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
       $tap [llength $pins] {*}[lrange $before 1 3] {*}[lrange $after 1 3]]
   }
   puts "trunk balance: $swaps register tap buffers swapped"
+  return $target
+}
+
+# Trees against the window. A region's trees share its tap, and one gate's
+# tree can still stand outside the window when the others are inside it: on
+# the run with the slew-aware tree stage, one output queue entry's registers
+# stood 23.5 ps behind the slices' mean in flat timing with the rest of the
+# east end inside. Each tree whose registers reach outside the window has its
+# own buffers (its feed and its own padding, not the region's shared
+# padding) swapped one at a time, each time the swap that brings it furthest
+# in, while that gains at least 0.5 ps. The gates in skip, which fire as late
+# as they can for their enables, are left alone.
+proc balance_tree_trim {target window input_offset flavours skip} {
+  set block [ord::get_db_block]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkfeed_(.+)$} [$inst getName] -> tree] || $tree in $skip} continue
+    set offset [expr {[string match *_inputs $tree] ? $input_offset : 0.0}]
+    set pins [lmap item [balance_region_pins [$inst getName] 0.0] { list [lindex $item 0] $offset }]
+    set fit [balance_region_fit $pins $target $window]
+    if {[lindex $fit 0] == 0.0} continue
+    set cells [list [get_cells [$inst getName]]]
+    foreach cell [get_cells -quiet clkpad_${tree}_*] {
+      if {[regexp "^clkpad_${tree}_\[0-9\]+\$" [get_full_name $cell]]} { lappend cells $cell }
+    }
+    set before $fit
+    while {[lindex $fit 0] > 0.0} {
+      set best ""
+      foreach cell $cells {
+        set master [get_property $cell ref_name]
+        foreach flavour $flavours {
+          set other [balance_flavour_master $cell $flavour]
+          if {$other eq $master} continue
+          replace_cell $cell $other
+          set trial [balance_region_fit $pins $target $window]
+          replace_cell $cell $master
+          if {[lindex $trial 0] < [lindex $fit 0] - 0.5 && ($best eq "" || [lindex $trial 0] < [lindex $best 2 0])} {
+            set best [list $cell $other $trial]
+          }
+        }
+      }
+      if {$best eq ""} break
+      lassign $best cell other fit
+      replace_cell $cell $other
+      incr swaps
+    }
+    puts [format "trunk balance: tree %-42s %5d registers, %+6.1f to %+6.1f ps before; %+6.1f to %+6.1f ps after" \
+      $tree [llength $pins] {*}[lrange $before 2 3] {*}[lrange $fit 2 3]]
+  }
+  puts "trunk balance: $swaps tree buffers swapped"
   return $swaps
 }

@@ -179,6 +179,93 @@ The slices' window, 24.3 ps ahead against 25, is the next closest figure.
 
 Not run on this database: the rule reports, scan shift, flat timing in
 shift mode, DRC, LVS, power and IR. The swaps change no layout, so the
-clock-net rule's count is the split-leaf run's (2,061). A full engine run
-with the tree stage's slew-aware target was started from the same placement
-and is recorded separately once it ends.
+clock-net rule's count is the split-leaf run's (2,061).
+
+Second run: the slew-aware tree stage
+-------------------------------------
+
+The engine was then built again from the same placement with the committed
+tree stage, which reads the slice's insertion at each pin's estimated slew
+(55 ps on placement estimates, 251.6 ps against 239.9 ps), and the new
+balance, on four threads: tree, global and detailed routing (81 minutes, no
+violation), repair and finish. The tree stage aimed its trees 11.7 ps later
+(target 665.3 ps against 653.6 ps). Routing again left the middle column
+late, now by 40 ps, and level one took it back with six swaps::
+
+    trunk balance: column level, taps before slices_0 394.5, slices_1 433.7, slices_2 392.5
+    trunk balance: column level, taps after: slices_0 417.6, slices_1 417.2, slices_2 417.4
+    trunk balance: 0 tap buffers swapped
+    trunk balance: slices' mean register arrival 642.2 ps (SS)
+    trunk balance: west_end      2431 registers, mean   -2.1 ps,  -24.4 to  +13.7 ps before;   -2.1 ps,  -24.4 to  +13.7 ps after
+    trunk balance: registers_0    237 registers, mean   +1.9 ps,  -13.4 to  +12.4 ps before;   -0.1 ps,  -15.4 to  +10.4 ps after
+    trunk balance: registers_1   2607 registers, mean   +7.5 ps,   -0.0 to  +20.3 ps before;   +0.5 ps,   -7.1 to  +13.3 ps after
+    trunk balance: registers_2    174 registers, mean   -1.0 ps,   -8.3 to   +9.8 ps before;   +0.7 ps,   -6.6 to  +11.5 ps after
+    trunk balance: east_end      3387 registers, mean  +13.1 ps,   -0.2 to  +30.1 ps before;   +3.5 ps,   -9.9 to  +20.4 ps after
+
+Before the balance the regions' means now lay within -2.1 and +13.1 ps of
+the slices' mean, against -12.1 to +2.1 ps with the ideal-edge target. But
+the east end's registers spread over 30.3 ps, and its tap could not bring
+them inside the window. The repair inserted one delay cell for hold, which
+rerouted the die (40 minutes, no violation).
+
+::
+
+    PASS  slack        (setup +24.3 ps, hold +5.4 ps)
+    PASS  clocks       10 of 10 items passed, 936 s
+    flat func SS:
+    PASS setup: worst slack 19.8 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 58.9 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 639.2 ps: 24.2 ps ahead (at most 25), 34.7 ps behind (at most 45)
+    FAIL tlsrx_engine registers against the slices' mean of 639.2 ps: 21.3 ps ahead (at most 35), 23.5 ps behind (at most 20)
+    flat func FF:
+    PASS hold: worst slack 5.0 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 52.0 ps, limit 100 ps
+    FAIL tlsrx_engine registers against the slices' mean of 418.6 ps: 18.8 ps ahead (at most 35), 20.3 ps behind (at most 20)
+
+Every register later than 657.9 ps at SS belongs to one tree, the gate of
+output queue entry 0 (``u_output_queue.gen_entry[0]``, 353 registers, up to
+662.6 ps), while the other trees of the east end stand inside the window.
+Port registers were within 24.7 ps of the mean, the worst clock pin slew
+43.3 ps at TT, hold buffers 2.72% and SLVT 0.03%.
+
+So one tap per region is not enough where one gate's tree drifts in routing
+apart from its neighbours. The repair stage now ends the balance with a
+trim of single trees: a tree whose registers reach outside the window has its
+own feed and padding buffers swapped one at a time towards it, the output
+register's gate excepted.
+
+Third run: single trees trimmed
+-------------------------------
+
+The repair and finish stages were run again on the second run's routed
+database with the trim. Only entry 0's tree stood outside the window, and
+two swaps of its own buffers brought it in::
+
+    trunk balance: east_end      3387 registers, mean  +13.1 ps,   -0.2 to  +30.1 ps before;   +3.5 ps,   -9.9 to  +20.4 ps after
+    trunk balance: tree u_output_queue_gen_entry_0_u_gate_u_cell     353 registers,   +7.6 to  +20.4 ps before;   +0.1 to  +12.9 ps after
+    trunk balance: 2 tree buffers swapped
+
+The repair again inserted one delay cell and rerouted the die (34 minutes,
+no violation).
+
+::
+
+    flat func SS:
+    PASS setup: worst slack 19.8 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 58.9 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 639.2 ps: 24.2 ps ahead (at most 25), 34.7 ps behind (at most 45)
+    PASS tlsrx_engine registers against the slices' mean of 639.2 ps: 21.3 ps ahead (at most 35), 16.9 ps behind (at most 20)
+    flat func FF:
+    PASS hold: worst slack 5.0 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 52.0 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 418.6 ps: 21.7 ps ahead (at most 25), 30.3 ps behind (at most 45)
+    FAIL tlsrx_engine registers against the slices' mean of 418.6 ps: 18.8 ps ahead (at most 35), 20.3 ps behind (at most 20)
+
+The sign-off run of the timing checks passed all five (setup +27.3 ps,
+hold +5.4 ps, clock pin slew 43.3 ps at TT, port registers within 24.4 ps of
+the mean). SS now meets every window. FF misses the top's late side by 0.3 ps, as in
+the second run, on other registers: ``gen_column[2].u_column.steer_tail_out``
+(438.9 ps in the second run), which hang on column 1's register tap (review
+K4) and lie inside the window at SS. The balance aims at SS only, and level
+one took column 1's branch to SL while slowing the others to R, whose delays
+scale differently from SS to FF. Hold buffers 2.72%, SLVT 0.03%.

@@ -383,3 +383,23 @@ estimate.
      - routing unchanged
      - hold buffers 2.70%; port registers within 22.1 ps of the mean; top registers 19.9 ps ahead and 17.4 ps behind the slices' mean at SS, skew 60.0 ps
      - engine_trunk_levels.rst
+   * - engine: slew-aware tree stage and the trunk balance by level, from the split-leaf run's placement (four threads)
+     - tlsrx_engine
+     - final database, sign-off run of the timing checks (5 pass)
+     - +24.3 (sign-off); +19.8 flat
+     - 0.0
+     - +5.4 (sign-off); +5.0 flat
+     - 0
+     - 0 from the router and after the repair's reroute
+     - hold buffers 2.72% (2,505); top registers 23.5 ps behind the slices' mean at SS and 20.3 ps at FF (one output queue entry's tree): missed
+     - engine_trunk_levels.rst
+   * - engine: the second run's routing with single trees trimmed (repair and finish)
+     - tlsrx_engine
+     - final database, sign-off run of the timing checks (5 pass)
+     - +27.3 (sign-off); +19.8 flat
+     - 0.0
+     - +5.4 (sign-off); +5.0 flat
+     - 0
+     - 0 after the repair's reroute
+     - hold buffers 2.72%; every window met at SS (top 21.3 ps ahead, 16.9 ps behind); at FF the top 20.3 ps behind against 20: missed
+     - engine_trunk_levels.rst
