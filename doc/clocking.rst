@@ -415,11 +415,12 @@ The repair stage now balances in four steps, all by threshold swaps:
    routers' spread arises.
 2. The slice taps, as above, for what is left between the columns.
 3. The register taps. For each of the five register taps, the registers below
-   it are timed at SS midway between early and late, as flat timing reads
-   them, and its three ``BUFx12f`` buffers take the combination that keeps
-   them furthest inside the top's window around the slices' mean register
-   arrival, less 5 ps on each side (``balance_window``). Among equal fits the
-   one whose mean lies nearest the slices' mean is taken. The input
+   it are timed at SS and at FF midway between early and late, as flat
+   timing reads them, and its three ``BUFx12f`` buffers take the combination
+   that keeps them furthest inside the top's window around the slices' mean
+   register arrival at both corners, less 5 ps on each side
+   (``balance_window``). Among equal fits the one whose mean at SS lies
+   nearest the slices' mean is taken. The input
    registers count at their offset for the mean, and as they are for the
    window.
 4. Single trees. A tree whose registers still reach outside that window
@@ -432,7 +433,10 @@ The repair stage now balances in four steps, all by threshold swaps:
    as it can for its enable.
 
 The slices' mean here is each slice pin's arrival plus the slice's insertion
-at that pin's slew, the figure that the tree stage aims at.
+at that pin's slew, from the slice's SS and FF tables, the figure that the
+tree stage aims at for SS. The FF window counts because the flavours' delays
+scale apart from SS to FF: balanced at SS alone, one run met every window at
+SS and missed the top's late side at FF by 0.3 ps.
 
 Latencies
 ---------

@@ -98,9 +98,9 @@ if {[info exists balance_taps] && [llength $balance_taps]} {
   balance_trunk_taps $balance_taps $balance_flavours column
   balance_trunk_taps $balance_taps $balance_flavours
   if {[llength $balance_region_taps]} {
-    set target [balance_region_taps $balance_taps $balance_region_taps $balance_flavours $input_register_offset $balance_window]
+    set targets [balance_region_taps $balance_taps $balance_region_taps $balance_flavours $input_register_offset $balance_window]
     set skip [lmap gate $shallow_gates { string map {[ _ ] {} . _} $gate }]
-    balance_tree_trim $target $balance_window $input_register_offset $balance_flavours $skip
+    balance_tree_trim $targets $balance_window $input_register_offset $balance_flavours $skip
   }
   report_placed_timing balanced
 }

@@ -69,15 +69,19 @@ proc pin_edge {name} {
 # built to the slices' insertion delay (doc: Clocking)
 # The slices' insertion at SS grows with the slew at their pins (ideal edge
 # 239.9 ps, 250.7 ps at 50 ps), so the trees read it at the slew that the
-# taps drive, from the slice's table {slew latency ...}. SLICE_INSERTION
-# gives one figure for every slew instead.
+# taps drive, from the slice's table {slew latency ...}. The FF table serves
+# the repair stage's balance at FF. SLICE_INSERTION gives one SS figure for
+# every slew instead, and the balance then holds SS alone.
 if {[info exists ::env(SLICE_INSERTION)]} {
   set slice_insertion_table [list 0 $::env(SLICE_INSERTION)]
 } elseif {[file exists $slice_build/tlsrx_slice_latency_slow.table]} {
   set slice_insertion_table [string trim [read [open $slice_build/tlsrx_slice_latency_slow.table]]]
+  if {[file exists $slice_build/tlsrx_slice_latency_fast.table]} {
+    set slice_insertion_table_fast [string trim [read [open $slice_build/tlsrx_slice_latency_fast.table]]]
+  }
 }
-proc slice_insertion_at {slew} {
-  set table $::slice_insertion_table
+proc slice_insertion_at {slew {corner slow}} {
+  if {$corner eq "fast"} { set table $::slice_insertion_table_fast } else { set table $::slice_insertion_table }
   if {[llength $table] < 2 || [llength $table] % 2} { error "slice insertion table '$table' is no list of slew and latency pairs" }
   lassign $table low_slew low_latency
   if {$slew <= $low_slew || [llength $table] == 2} { return $low_latency }

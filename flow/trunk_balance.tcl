@@ -165,28 +165,50 @@ proc balance_trunk_taps {taps flavours {level tap}} {
 # run whole regions came out of routing 27 ps early to 21 ps late against
 # it. Once the slices are balanced, each register tap's own three buffers
 # take the flavour combination that puts its registers, midway between
-# early and late at SS as flat timing reads them, furthest inside the top's
-# window around the slices' mean (the input registers counted at their
-# offset), and of those the one whose mean lies nearest it.
+# early and late as flat timing reads them, furthest inside the top's
+# window around the slices' mean at SS and at FF (the input registers
+# counted at their offset), and of those the one whose mean at SS lies
+# nearest it. A run balanced at SS alone met every window there and missed
+# the late side at FF by 0.3 ps, since the flavours' delays scale apart
+# from SS to FF.
 
-# slow-corner latency of a clock pin, midway between early and late (ps)
-proc balance_slow_latency {pin} {
+# latency of a clock pin at each corner, midway between early and late (ps)
+proc balance_latencies {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   if {![dict exists $times clk slow]} { error "trunk balance: no slow arrival of clk at [get_full_name $pin]" }
-  return [expr {[dict get $times clk slow] * 1e12}]
+  set found {}
+  dict for {corner seconds} [dict get $times clk] { dict set found $corner [expr {$seconds * 1e12}] }
+  return $found
 }
 
-# the slices' mean register arrival: pin arrival plus the insertion at its slew
-proc balance_slice_mean {taps} {
-  set sum 0.0
-  set count 0
-  foreach tap $taps {
-    foreach pin [balance_tap_pins $tap] {
-      set sum [expr {$sum + [balance_slow_latency $pin] + [slice_insertion_at [get_property $pin slew_max]]}]
-      incr count
-    }
+# slew at a pin at one corner, the later of rise and fall (ps)
+proc balance_slew {pin corner} {
+  sta::with_output_to_variable report [list report_slews -scenes $corner -digits 2 $pin]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $report -> rise fall]} {
+    error "trunk balance: no $corner slew read at [get_full_name $pin]: $report"
   }
-  return [expr {$sum / $count}]
+  return [expr {max($rise, $fall)}]
+}
+
+# the slices' mean register arrival at each corner that the slice's views
+# give: pin arrival plus the insertion at its slew
+proc balance_slice_means {taps} {
+  set corners slow
+  if {[info exists ::slice_insertion_table_fast]} { lappend corners fast }
+  set means {}
+  foreach corner $corners {
+    set sum 0.0
+    set count 0
+    foreach tap $taps {
+      foreach pin [balance_tap_pins $tap] {
+        set latency [dict get [balance_latencies $pin] $corner]
+        set sum [expr {$sum + $latency + [slice_insertion_at [balance_slew $pin $corner] $corner]}]
+        incr count
+      }
+    }
+    dict set means $corner [expr {$sum / $count}]
+  }
+  return $means
 }
 
 # register clock pins below a buffer, each with its tree's offset
@@ -222,40 +244,59 @@ proc balance_region_pins {start input_offset} {
   return $pins
 }
 
-# a region against the target: {excess mean earliest latest}, where excess
-# is how far its registers reach beyond the window (0 inside it)
-proc balance_region_fit {pins target window} {
+# a region against the targets of each corner: {excess mean earliest latest
+# fast_earliest fast_latest}, where excess is how far its registers reach
+# beyond the window at either corner (0 inside it) and the rest are against
+# the target (the fast figures empty without a fast target)
+proc balance_region_fit {pins targets window} {
   lassign $window ahead behind
   sta::worst_slack_cmd max
-  set sum 0.0
-  set earliest ""
-  set latest ""
+  set sums {}
+  set earliest {}
+  set latest {}
   foreach item $pins {
     lassign $item pin offset
-    set time [expr {[balance_slow_latency $pin] - $offset}]
-    set sum [expr {$sum + $time}]
-    if {$earliest eq "" || $time + $offset < $earliest} { set earliest [expr {$time + $offset}] }
-    if {$latest eq "" || $time + $offset > $latest} { set latest [expr {$time + $offset}] }
+    set times [balance_latencies $pin]
+    dict for {corner target} $targets {
+      set time [dict get $times $corner]
+      set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+      dict set sums $corner [expr {$sum + $time - $offset}]
+      if {![dict exists $earliest $corner] || $time < [dict get $earliest $corner]} { dict set earliest $corner $time }
+      if {![dict exists $latest $corner] || $time > [dict get $latest $corner]} { dict set latest $corner $time }
+    }
   }
-  set mean [expr {$sum / [llength $pins] - $target}]
-  set excess [expr {max(0.0, ($target - $ahead) - $earliest, $latest - ($target + $behind))}]
-  return [list $excess $mean [expr {$earliest - $target}] [expr {$latest - $target}]]
+  set excess 0.0
+  dict for {corner target} $targets {
+    set excess [expr {max($excess, ($target - $ahead) - [dict get $earliest $corner], [dict get $latest $corner] - ($target + $behind))}]
+  }
+  set slow [dict get $targets slow]
+  set fit [list $excess [expr {[dict get $sums slow] / [llength $pins] - $slow}] \
+    [expr {[dict get $earliest slow] - $slow}] [expr {[dict get $latest slow] - $slow}]]
+  if {[dict exists $targets fast]} {
+    set fast [dict get $targets fast]
+    lappend fit [expr {[dict get $earliest fast] - $fast}] [expr {[dict get $latest fast] - $fast}]
+  } else {
+    lappend fit {} {}
+  }
+  return $fit
 }
 
 proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
   sta::worst_slack_cmd max
-  set target [balance_slice_mean $slice_taps]
-  puts [format "trunk balance: slices' mean register arrival %.1f ps (SS)" $target]
+  set targets [balance_slice_means $slice_taps]
+  dict for {corner target} $targets {
+    puts [format "trunk balance: slices' mean register arrival %.1f ps (%s)" $target [dict get {slow SS fast FF} $corner]]
+  }
   set swaps 0
   foreach tap $region_taps {
     set pins [balance_region_pins clktap_${tap}_end $input_offset]
     set cells [balance_group_cells $tap tap]
     set base [lmap cell $cells { get_property $cell ref_name }]
-    set before [balance_region_fit $pins $target $window]
+    set before [balance_region_fit $pins $targets $window]
     set best ""
     foreach masters [balance_combinations $cells $flavours] {
       balance_apply $cells $masters
-      set fit [balance_region_fit $pins $target $window]
+      set fit [balance_region_fit $pins $targets $window]
       set key [list [expr {round([lindex $fit 0] * 2) / 2.0}] [expr {abs([lindex $fit 1])}]]
       if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
           || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
@@ -265,11 +306,15 @@ proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
     lassign $best key masters after
     balance_apply $cells $masters
     foreach master $masters old $base { if {$master ne $old} { incr swaps } }
-    puts [format "trunk balance: %-12s %5d registers, mean %+6.1f ps, %+6.1f to %+6.1f ps before; %+6.1f ps, %+6.1f to %+6.1f ps after" \
+    puts [format "trunk balance: %-12s %5d registers, mean %+6.1f ps, %+6.1f to %+6.1f ps before; %+6.1f ps, %+6.1f to %+6.1f ps after (SS)" \
       $tap [llength $pins] {*}[lrange $before 1 3] {*}[lrange $after 1 3]]
+    if {[lindex $after 4] ne ""} {
+      puts [format "trunk balance: %-12s %5d registers, %+6.1f to %+6.1f ps before; %+6.1f to %+6.1f ps after (FF)" \
+        $tap [llength $pins] {*}[lrange $before 4 5] {*}[lrange $after 4 5]]
+    }
   }
   puts "trunk balance: $swaps register tap buffers swapped"
-  return $target
+  return $targets
 }
 
 # Trees against the window. A region's trees share its tap, and one gate's
@@ -281,14 +326,14 @@ proc balance_region_taps {slice_taps region_taps flavours input_offset window} {
 # padding) swapped one at a time, each time the swap that brings it furthest
 # in, while that gains at least 0.5 ps. The gates in skip, which fire as late
 # as they can for their enables, are left alone.
-proc balance_tree_trim {target window input_offset flavours skip} {
+proc balance_tree_trim {targets window input_offset flavours skip} {
   set block [ord::get_db_block]
   set swaps 0
   foreach inst [$block getInsts] {
     if {![regexp {^clkfeed_(.+)$} [$inst getName] -> tree] || $tree in $skip} continue
     set offset [expr {[string match *_inputs $tree] ? $input_offset : 0.0}]
     set pins [lmap item [balance_region_pins [$inst getName] 0.0] { list [lindex $item 0] $offset }]
-    set fit [balance_region_fit $pins $target $window]
+    set fit [balance_region_fit $pins $targets $window]
     if {[lindex $fit 0] == 0.0} continue
     set cells [list [get_cells [$inst getName]]]
     foreach cell [get_cells -quiet clkpad_${tree}_*] {
@@ -303,7 +348,7 @@ proc balance_tree_trim {target window input_offset flavours skip} {
           set other [balance_flavour_master $cell $flavour]
           if {$other eq $master} continue
           replace_cell $cell $other
-          set trial [balance_region_fit $pins $target $window]
+          set trial [balance_region_fit $pins $targets $window]
           replace_cell $cell $master
           if {[lindex $trial 0] < [lindex $fit 0] - 0.5 && ($best eq "" || [lindex $trial 0] < [lindex $best 2 0])} {
             set best [list $cell $other $trial]
@@ -315,8 +360,12 @@ proc balance_tree_trim {target window input_offset flavours skip} {
       replace_cell $cell $other
       incr swaps
     }
-    puts [format "trunk balance: tree %-42s %5d registers, %+6.1f to %+6.1f ps before; %+6.1f to %+6.1f ps after" \
+    puts [format "trunk balance: tree %-42s %5d registers, %+6.1f to %+6.1f ps before; %+6.1f to %+6.1f ps after (SS)" \
       $tree [llength $pins] {*}[lrange $before 2 3] {*}[lrange $fit 2 3]]
+    if {[lindex $fit 4] ne ""} {
+      puts [format "trunk balance: tree %-42s %5d registers, %+6.1f to %+6.1f ps before; %+6.1f to %+6.1f ps after (FF)" \
+        $tree [llength $pins] {*}[lrange $before 4 5] {*}[lrange $fit 4 5]]
+    }
   }
   puts "trunk balance: $swaps tree buffers swapped"
   return $swaps

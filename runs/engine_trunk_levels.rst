@@ -269,3 +269,52 @@ the second run, on other registers: ``gen_column[2].u_column.steer_tail_out``
 K4) and lie inside the window at SS. The balance aims at SS only, and level
 one took column 1's branch to SL while slowing the others to R, whose delays
 scale differently from SS to FF. Hold buffers 2.72%, SLVT 0.03%.
+
+Fourth run: windows at SS and FF
+--------------------------------
+
+The register taps and the tree trim now judge each region at SS and at FF,
+each corner against the slices' mean at that corner (from the slice's SS and
+FF latency tables), and take the fit that reaches least outside either
+window. Repair and finish were run again on the second run's routed
+database::
+
+    trunk balance: slices' mean register arrival 642.2 ps (SS)
+    trunk balance: slices' mean register arrival 419.7 ps (FF)
+    trunk balance: registers_1   2607 registers, mean   +7.5 ps,   -0.0 to  +20.3 ps before;   -2.6 ps,  -10.1 to  +10.3 ps after (SS)
+    trunk balance: registers_1   2607 registers,   +4.8 to  +21.4 ps before;   +1.5 to  +18.1 ps after (FF)
+    trunk balance: 11 register tap buffers swapped
+    trunk balance: tree registers_1                                 2607 registers,  -10.1 to  +10.3 ps before;  -20.4 to   -0.1 ps after (SS)
+    trunk balance: tree registers_1                                 2607 registers,   +1.5 to  +18.1 ps before;   -1.1 to  +15.5 ps after (FF)
+    trunk balance: tree u_output_queue_gen_entry_0_u_gate_u_cell     353 registers,   +7.6 to  +20.4 ps before;   +0.1 to  +12.9 ps after (SS)
+    trunk balance: 6 tree buffers swapped
+
+Column 1's registers could not come inside the FF window less its margin
+with their tap alone; their tree's own buffers then took them 2.6 ps earlier
+at FF and 10.2 ps earlier at SS, since the SL flavour gains more at SS. No
+delay cell was needed, so the die was not routed again.
+
+::
+
+    PASS  slack        30 of 30 items passed, 274 s
+    PASS  clocks       10 of 10 items passed, 1001 s
+    figures: period_ns=0.943 setup_slack_ns=0.027935 hold_slack_ns=0.006626
+    flat func SS:
+    PASS setup: worst slack 19.8 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 58.9 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 639.2 ps: 24.2 ps ahead (at most 25), 34.7 ps behind (at most 45)
+    PASS tlsrx_engine registers against the slices' mean of 639.2 ps: 21.3 ps ahead (at most 35), 16.9 ps behind (at most 20)
+    flat func FF:
+    PASS hold: worst slack 6.6 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS clock skew across the levels: 52.0 ps, limit 100 ps
+    PASS tlsrx_slice registers against the slices' mean of 418.6 ps: 21.7 ps ahead (at most 25), 30.3 ps behind (at most 45)
+    PASS tlsrx_engine registers against the slices' mean of 418.6 ps: 18.8 ps ahead (at most 35), 16.6 ps behind (at most 20)
+
+Every flat window is met at both corners, with setup +19.8 ps and hold
++6.6 ps flat, +27.9 ps and +6.6 ps in sign-off, the port registers within
+20.5 ps of the mean, clock pin slew 43.3 ps at TT, hold buffers 2.72% and
+SLVT 0.04%. The slices' window at SS, 24.2 ps ahead against 25, is the
+closest figure.
+
+Not run on the databases of the second to fourth runs: the rule reports,
+scan shift, flat timing in shift mode, DRC, LVS, power and IR.

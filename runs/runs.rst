@@ -403,3 +403,13 @@ estimate.
      - 0 after the repair's reroute
      - hold buffers 2.72%; every window met at SS (top 21.3 ps ahead, 16.9 ps behind); at FF the top 20.3 ps behind against 20: missed
      - engine_trunk_levels.rst
+   * - engine: the second run's routing, register taps and trees judged at SS and FF (repair and finish)
+     - tlsrx_engine
+     - final database, sign-off run of the timing checks (5 pass)
+     - +27.9 (sign-off); +19.8 flat
+     - 0.0
+     - +6.6 (sign-off); +6.6 flat
+     - 0
+     - routing unchanged
+     - hold buffers 2.72%, SLVT 0.04%; every flat window met at SS and FF (top 16.9 and 16.6 ps behind)
+     - engine_trunk_levels.rst

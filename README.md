@@ -31,15 +31,15 @@ column, slice tap, register tap and single tree against the slices' mean,
 which the tree stage now aims at with the slices' insertion at their pins'
 slew (runs/engine_trunk_levels.rst). On the last of those runs the sign-off
 tool's timing checks pass, clocks included, and flat timing meets setup,
-hold and every window at SS; at FF the top's late side misses by 0.3 ps. No
-`make signoff` from a clean checkout has finished on these commits.
+hold and every window at SS and FF. No `make signoff` from a clean checkout
+has finished on these commits.
 
 ## Targets and results
 
 The release column comes from release 1.1 (commit `eb36446`, doc/release.rst).
 The last column comes from the engine run with the slew-aware tree stage and
-the trunk balance by level and tree (runs/engine_trunk_levels.rst, third
-run, on the flow of this commit), placed on four threads from the split-leaf
+the trunk balance by level and tree, judged at SS and FF
+(runs/engine_trunk_levels.rst, fourth run, on the flow of this commit), placed on four threads from the split-leaf
 run's placement, on the slice of release 1.1. It was measured by a sign-off
 run of the timing checks and the own checks named; the bench, mutants and
 coverage ran on its RTL, and DRC, LVS, power, IR, the rule reports and the
@@ -49,20 +49,20 @@ their typical-only Liberty with a 10% derate and is an estimate.
 | target | specification | release 1.1 | trunk balanced by level and tree (engine) | measured by |
 |---|---|---|---|---|
 | core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +10.5 ps, hold +6.2 ps | the slice of release 1.1 | sign-off, slack |
-| core clock, engine | as above | setup +12.7 ps, hold +8.0 ps | setup +27.3 ps, hold +5.4 ps | sign-off, slack |
-| flat timing across the levels | setup at SS, hold at FF | +1.5 ps, +8.0 ps | +19.8 ps, +5.0 ps (func; shift not run) | make flat-timing |
-| clock skew | 100 ps across the hierarchy | 89.5 ps SS, 64.7 ps FF; at SS the top's registers 53.0 ps ahead of the slices' mean (35) and 26.5 ps behind (20), the slices' 26.7 ps ahead (25); at FF the top's 21.1 ps behind (20): missed | 58.9 ps SS, 52.0 ps FF; at SS the top's registers 21.3 ps ahead and 16.9 ps behind, the slices' 24.2 ps ahead; at FF the top's 20.3 ps behind (20): missed by 0.3 ps | make flat-timing; doc/clocking.rst |
+| core clock, engine | as above | setup +12.7 ps, hold +8.0 ps | setup +27.9 ps, hold +6.6 ps | sign-off, slack |
+| flat timing across the levels | setup at SS, hold at FF | +1.5 ps, +8.0 ps | +19.8 ps, +6.6 ps (func; shift not run) | make flat-timing |
+| clock skew | 100 ps across the hierarchy | 89.5 ps SS, 64.7 ps FF; at SS the top's registers 53.0 ps ahead of the slices' mean (35) and 26.5 ps behind (20), the slices' 26.7 ps ahead (25); at FF the top's 21.1 ps behind (20): missed | 58.9 ps SS, 52.0 ps FF; at SS the top's registers 21.3 ps ahead and 16.9 ps behind, the slices' 24.2 ps ahead; at FF the top's 18.8 ps ahead and 16.6 ps behind: every window met | make flat-timing; doc/clocking.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | the same | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | the same | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | the same | engine bench, small_packets |
 | cells | about 206,000 in all (estimate) | 58,485 logic cells per routed slice and 38,031 at the top, about 389,000 at six slices | not counted | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | slice 0.00%, engine 0.01% | engine 0.03% | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0.00%, engine 0.01% | engine 0.04% | scripts/vt_mix.py |
 | scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | not run | scripts/scan_shift_sim.py |
 | slice utilization | 56% | 55.77% | the same slice | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals | the same | floorplan stage, sign-off goals |
 | hold buffers | under 10% of cell area | slice 2.44% (3,046), engine 2.64% (2,403) | engine 2.72% | scripts/hold_buffer_area.tcl |
 | static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.384% and 0.381%; top 1.41% and 0.90% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.98% and 5.15% (its fault, see below) | not run | sign-off ir; make ir-hierarchy |
-| port registers | within 47 ps of the mean clock | met at both levels | met (24.4 ps) | sign-off, clocks |
+| port registers | within 47 ps of the mean clock | met at both levels | met (20.5 ps) | sign-off, clocks |
 | clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 37.7 ps; engine 91.4 ps on one pin: missed | 43.3 ps | sign-off, clocks |
 | manufacturability rules | zero exceptions per level | clock nets: slice 4,124, engine 1,868; padding and reserved tracks: 0 | not run | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | 0 unknown (RTL with the registered credit) | scripts/four_state_sim.py |
@@ -101,9 +101,9 @@ matched only the slice taps to it, so the top's registers stood 53.0 ps
 ahead of the slices' mean at SS. The repair stage now balances the trunk's
 columns, then the slice taps, then each register tap and any single tree
 that stands outside the window, against the slices' mean at their pins'
-slew. On the third run of runs/engine_trunk_levels.rst every window is met
-at SS and the top's late side misses at FF by 0.3 ps, on column 2 registers
-that hang on column 1's tap (review K4); the balance aims at SS only. The IR
+slew, at SS and FF. On the fourth run of runs/engine_trunk_levels.rst every
+window is met at both corners; the change has not yet been through a clean
+`make signoff`. The IR
 check stays a fault of the sign-off tool, which puts each slice's current on
 its centre line (4.99% and 5.17% in release 1.0, 4.98% and 5.15% in release
 1.1, the same again when run once more on the sixth routing); the project's
