@@ -100,7 +100,8 @@ These are the means over the top's own registers, measured on the routed
 engine with its extracted parasitics when its timing views were written, one
 session a corner, for an ideal edge at the pin. A slower edge adds to them
 (about 0.2 ps for each ps of transition, as the slice measures in Clocking,
-Slice). The slices' registers hang on the same trunk and see about the same
+Slice), and the latency tables in the hand-off give the mean for pin slews of
+0 to 80 ps. The slices' registers hang on the same trunk and see about the same
 latency (flat timing of the third routing: the slices' mean stands 5.7 ps
 after the top's at SS). The Liberty views carry the latency in their
 arcs, so a NIC that times the views gets it without further setting.
@@ -296,7 +297,10 @@ come along because the engine's GDS holds the slice's cells.
    * - ``tlsrx_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - Liberty at SS, TT and FF
    * - ``tlsrx_engine_latency_slow.txt`` and the others
-     - the mean register latency at each corner, in ps
+     - the mean register latency at each corner, in ps, for an ideal edge
+   * - ``tlsrx_engine_latency_slow.table`` and the others
+     - the same by the slew at the pin: one line per slew, slew and latency
+       in ps
    * - ``tlsrx_engine.v``
      - netlist without fill and taps
    * - ``tlsrx_engine.spef``

@@ -6,6 +6,110 @@ checkout of its commit: both levels built to GDS, the hand-off views
 gathered, the sign-off tool run with its release bars at both levels, and
 the project's own checks on the routed databases.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``b834ed9``: release 1.1 with the registered output
+credit (review K1), the tree stage's leaf split, the slice's latency by pin
+slew and the trunk balance by column, slice tap and register tap. Its run
+began from a clean clone on eight threads a level and took 326 minutes: the
+slice's build 88 minutes, the engine's 133 (the repair stage 35 of them,
+with one delay cell that rerouted the die), the engine's sign-off run 79
+minutes (DRC 76 of them), and the own checks 26 minutes.
+
+The slice is signed off again: SIGNOFF PASS with the release bars, 29 checks,
+setup +10.5 ps and hold +6.1 ps. Its DEF, netlist, abstract and Liberty
+views are byte for byte those of release 1.1.
+
+The engine is not signed off. Its release run passed 28 checks, DRC (456
+windows of 2,278, 0 violations), LVS, slack (setup +24.3 ps, hold +5.4 ps),
+clocks (worst clock pin slew 43.3 ps at TT, port registers within 24.7 ps of
+the mean) and levels among them, and failed two:
+
+.. code-block:: text
+
+    FAIL  ir           0 of 2 items passed, 1256 s
+            fail drop/VDD: 4.9781 % (at most 1.5), 34.8 mV at gen_slice[4].u_slice (548.64, 260.384)
+            fail drop/VSS: 5.1507 % (at most 1.5), 36.1 mV at gen_slice[2].u_slice (331.632, 260.512)
+    FAIL  record       20 of 21 items passed, 0 s
+            fail timed_endpoints: 41919, recorded as 40493 (within 810)
+    SIGNOFF FAIL tlsrx_engine (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+ir is the sign-off tool's fault (see Release 1.0, Sign-off), tried again
+here. record compared the run with ``runs/signoff.csv``, which still held
+release 1.1's figures; the extra output queue entry adds 1,426 timed
+endpoints. The CSV now holds this release's figures.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - limit
+     - verdict
+   * - flat timing, setup at SS and hold at FF
+     - +19.8 ps, +5.0 ps
+     - 0
+     - met
+   * - clock skew across the levels
+     - 58.9 ps at SS, 52.0 ps at FF
+     - 100 ps
+     - met
+   * - slice registers against the slices' mean
+     - SS 24.2 ps ahead, 34.7 ps behind; FF 21.7 and 30.3 ps
+     - 25 ps ahead, 45 ps behind
+     - met
+   * - top registers against the slices' mean
+     - SS 21.3 ps ahead, 23.5 ps behind; FF 18.8 and 20.3 ps
+     - 35 ps ahead, 20 ps behind
+     - missed on the late side
+   * - static IR drop, the top and both levels
+     - 1.41% and 0.91%; 1.79% and 1.28%
+     - 1.5% and 2%
+     - met
+   * - hold buffers
+     - slice 2.44%, engine 2.72% of cell area
+     - 10%
+     - met
+   * - SLVT share
+     - 0.00%, 0.03%
+     - 25%
+     - met
+   * - slice utilization
+     - 55.77%
+     - 56%
+     - met
+   * - scan shift, four-state reset
+     - 157 of 157 chains; 0 unknown
+     -
+     - met
+   * - clock nets below M5, padding, reserved tracks
+     - slice 4,124, engine 2,070; 0; 0
+     - none
+     - clock nets missed (three attempts, see the README)
+   * - abstracts against the routed layouts
+     - both open exactly the reserved tracks
+     -
+     - met
+
+The top's late side misses at SS on one output queue entry's tree (entry 0,
+up to 662.6 ps against the slices' mean of 639.2 ps) and at FF on column 2
+registers that hang on column 1's register tap. The repair stage of this
+release judges each register tap at SS only and cannot move one tree of a
+region apart from the others. Both are mended after the release: the
+repair stage now also trims single trees and judges both corners, and on
+this release's routed database (the second engine run of runs: Trunk balance
+by level, register taps set against the slices, which is byte for byte this
+release's engine) every window was then met at SS and FF.
+
+The hand-off views are the same set as release 1.1's, with the latency by
+pin slew added (``tlsrx_slice_latency_*.table`` and the engine's). A
+checkout of ``b834ed9`` rebuilds the release with
+``make -j2 signoff SIGNOFF_FLAGS=--release``.
+
 Release 1.1
 -----------
 

@@ -5,9 +5,10 @@ Two runs of the engine on the slice's fourth routing (runs: Fourth routing
 of the slice; release 1.1 rebuilt it byte for byte), each with the RTL that
 registers the output queue's pop before it returns a credit to the merge
 (design review, K1; Engine document, sections Merge timing and Output
-port). The engine was synthesized and placed anew on four threads, so its
-placement differs from the release's, which ran on eight. Both runs share
-that placement and differ from the tree stage on.
+port). The engine was synthesized and placed anew on four threads with the
+new RTL, so its placement differs from release 1.1's. Both runs share that
+placement and differ from the tree stage on. Release 1.2 later placed the
+same RTL on eight threads and got this placement byte for byte.
 
 RTL change
 ----------

@@ -413,3 +413,23 @@ estimate.
      - routing unchanged
      - hold buffers 2.72%, SLVT 0.04%; every flat window met at SS and FF (top 16.9 and 16.6 ps behind)
      - engine_trunk_levels.rst
+   * - release 1.2, slice
+     - tlsrx_slice
+     - GDS, sign-off run with the release bars: SIGNOFF PASS (29 checks)
+     - +10.5 (sign-off)
+     - 0.0
+     - +6.1 (sign-off)
+     - 0
+     - 0 from the router; DRC passes
+     - 9,002; byte for byte release 1.1's
+     - release_1_2.rst
+   * - release 1.2, engine: byte for byte the second run of the trunk balance by level
+     - tlsrx_engine
+     - GDS, sign-off run with the release bars (28 checks pass; ir and record fail)
+     - +24.3 (sign-off); +19.8 flat
+     - 0.0
+     - +5.4 (sign-off); +5.0 flat
+     - 0
+     - 0 from the router; DRC passes
+     - 6,525 (hold buffers 2.72%); clock pin slew 43.3 ps; top registers 23.5 ps behind the slices' mean at SS and 20.3 ps at FF: missed
+     - release_1_2.rst

@@ -7,66 +7,61 @@ engine (`tlsrx_engine`) holds six identical flow slices (`tlsrx_slice`, 64
 resident flows each, hardened once) in two rows of three, with the shared
 parser, header search, steer and merge on a spine between the rows.
 
-![The routed engine of release 1.1: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
+![The routed engine of release 1.2: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-Release 1.1 is commit `eb36446`, built and judged by one
+Release 1.2 is commit `b834ed9`, built and judged by one
 `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(doc/release.rst, runs/release_1_1.rst). The slice is signed off: SIGNOFF
-PASS with the release bars, its databases byte for byte those of its fourth
-routing. The engine is not signed off: its release run passes 28 checks,
-DRC and LVS among them, and fails clocks (one register's clock pin at
-91.4 ps of slew at TT against 60 ps, on a leaf that the tree builder
-clustered over about 100 um) and ir (the sign-off tool's fault, below). The
-project's own checks pass but for the clock-net rule and the windows of
-flat timing, where the top's registers stand 53.0 ps ahead of the slices'
-mean at SS against 35 ps. Release 1.0 (commit `5a247cd`) is recorded in the
-same document; the integration notes keep its figures.
+(doc/release.rst, runs/release_1_2.rst). The slice is signed off: SIGNOFF
+PASS with the release bars, its databases byte for byte those of release
+1.1. The engine is not signed off: its release run passes 28 checks, DRC,
+LVS, slack and clocks among them, and fails ir (the sign-off tool's fault,
+below) and record (runs/signoff.csv still held release 1.1's figures; it
+now holds this release's). The project's own checks pass but for the
+clock-net rule and the top's late window in flat timing: one output queue
+entry's registers 23.5 ps behind the slices' mean at SS and column 1's
+registers 20.3 ps behind at FF, against 20 ps. Releases 1.0 and 1.1 are
+recorded in the same document; the integration notes keep release 1.0's
+figures.
 
-After release 1.1 the committed design has moved on, tried in engine runs
-on the slice of release 1.1: the output queue returns its credit to the
-merge through a register at the east pins (review K1), the tree stage splits
-every clock net whose registers span more than 60 um
-(runs/engine_output_credit.rst), and the repair stage balances the trunk by
-column, slice tap, register tap and single tree against the slices' mean,
-which the tree stage now aims at with the slices' insertion at their pins'
-slew (runs/engine_trunk_levels.rst). On the last of those runs the sign-off
-tool's timing checks pass, clocks included, and flat timing meets setup,
-hold and every window at SS and FF. No `make signoff` from a clean checkout
-has finished on these commits.
+After release 1.2 the repair stage also trims single clock trees that stand
+outside the top's window, and judges the register taps and trees at SS and
+FF (runs/engine_trunk_levels.rst). Run again on release 1.2's routed engine
+(byte for byte that record's second run), the repair stage then met every
+window at both corners, with the sign-off tool's timing checks passing. No
+`make signoff` from a clean checkout has run on these commits.
 
 ## Targets and results
 
-The release column comes from release 1.1 (commit `eb36446`, doc/release.rst).
-The last column comes from the engine run with the slew-aware tree stage and
-the trunk balance by level and tree, judged at SS and FF
-(runs/engine_trunk_levels.rst, fourth run, on the flow of this commit), placed on four threads from the split-leaf
-run's placement, on the slice of release 1.1. It was measured by a sign-off
-run of the timing checks and the own checks named; the bench, mutants and
-coverage ran on its RTL, and DRC, LVS, power, IR, the rule reports and the
-gate-level checks were not run on it. Timing on the SRAM macros rests on
-their typical-only Liberty with a 10% derate and is an estimate.
+The release column comes from release 1.2 (commit `b834ed9`, doc/release.rst).
+The last column comes from the repair and finish stages of the committed
+flow run again on release 1.2's routed engine (runs/engine_trunk_levels.rst,
+fourth run, on four threads), with the slice of releases 1.1 and 1.2,
+measured by a sign-off run of the timing checks and the own checks named;
+DRC, LVS, power, IR, the rule reports and the gate-level checks were not run
+on it. Timing on the SRAM macros rests on their typical-only Liberty with a
+10% derate and is an estimate.
 
-| target | specification | release 1.1 | trunk balanced by level and tree (engine) | measured by |
+| target | specification | release 1.2 | trees trimmed, balanced at SS and FF (engine) | measured by |
 |---|---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +10.5 ps, hold +6.2 ps | the slice of release 1.1 | sign-off, slack |
-| core clock, engine | as above | setup +12.7 ps, hold +8.0 ps | setup +27.9 ps, hold +6.6 ps | sign-off, slack |
-| flat timing across the levels | setup at SS, hold at FF | +1.5 ps, +8.0 ps | +19.8 ps, +6.6 ps (func; shift not run) | make flat-timing |
-| clock skew | 100 ps across the hierarchy | 89.5 ps SS, 64.7 ps FF; at SS the top's registers 53.0 ps ahead of the slices' mean (35) and 26.5 ps behind (20), the slices' 26.7 ps ahead (25); at FF the top's 21.1 ps behind (20): missed | 58.9 ps SS, 52.0 ps FF; at SS the top's registers 21.3 ps ahead and 16.9 ps behind, the slices' 24.2 ps ahead; at FF the top's 18.8 ps ahead and 16.6 ps behind: every window met | make flat-timing; doc/clocking.rst |
-| AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | the same | engine bench, workload_aes128 |
-| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | the same | engine bench, workload_aes256 |
-| 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | the same | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 58,485 logic cells per routed slice and 38,031 at the top, about 389,000 at six slices | not counted | scripts/vt_mix.py |
-| SLVT share | at most 25% of cells | slice 0.00%, engine 0.01% | engine 0.04% | scripts/vt_mix.py |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +10.5 ps, hold +6.1 ps | the slice of release 1.2 | sign-off, slack |
+| core clock, engine | as above | setup +24.3 ps, hold +5.4 ps | setup +27.9 ps, hold +6.6 ps | sign-off, slack |
+| flat timing across the levels | setup at SS, hold at FF | +19.8 ps, +5.0 ps (shift: +8631.0 ps, +5.0 ps) | +19.8 ps, +6.6 ps (func; shift not run) | make flat-timing |
+| clock skew | 100 ps across the hierarchy | 58.9 ps SS, 52.0 ps FF; the top's registers 21.3 ps ahead of the slices' mean (35) and 23.5 ps behind (20) at SS, 20.3 ps behind at FF: missed; the slices' 24.2 ps ahead (25) | 58.9 ps SS, 52.0 ps FF; the top's registers 21.3 ps ahead and 16.9 ps behind at SS, 18.8 and 16.6 ps at FF; every window met | make flat-timing; doc/clocking.rst |
+| AES-128 throughput | 13.5 Gb/s per slice | 13.558 Gb/s per slice (81.3 Gb/s, 6 slices) | the same RTL | engine bench, workload_aes128 |
+| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | the same RTL | engine bench, workload_aes256 |
+| 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | the same RTL | engine bench, small_packets |
+| cells | about 206,000 in all (estimate) | 58,485 logic cells per routed slice and 38,469 at the top, about 389,000 at six slices | not counted | scripts/vt_mix.py |
+| SLVT share | at most 25% of cells | slice 0.00%, engine 0.03% | engine 0.04% | scripts/vt_mix.py |
 | scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | not run | scripts/scan_shift_sim.py |
 | slice utilization | 56% | 55.77% | the same slice | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1), within the outline goals | the same | floorplan stage, sign-off goals |
-| hold buffers | under 10% of cell area | slice 2.44% (3,046), engine 2.64% (2,403) | engine 2.72% | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.384% and 0.381%; top 1.41% and 0.90% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.98% and 5.15% (its fault, see below) | not run | sign-off ir; make ir-hierarchy |
-| port registers | within 47 ps of the mean clock | met at both levels | met (20.5 ps) | sign-off, clocks |
-| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 37.7 ps; engine 91.4 ps on one pin: missed | 43.3 ps | sign-off, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 4,124, engine 1,868; padding and reserved tracks: 0 | not run | scripts/rule_reports.tcl |
-| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | 0 unknown (RTL with the registered credit) | scripts/four_state_sim.py |
-| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | engine 99.4% and 99.3% | sign-off coverage |
+| hold buffers | under 10% of cell area | slice 2.44% (3,046), engine 2.72% (2,505) | engine 2.72% | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.384% and 0.381%; top 1.41% and 0.91% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.98% and 5.15% (its fault, see below) | not run | sign-off ir; make ir-hierarchy |
+| port registers | within 47 ps of the mean clock | met at both levels (engine 24.7 ps) | met (20.5 ps) | sign-off, clocks |
+| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 37.7 ps, engine 43.3 ps | 43.3 ps | sign-off, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 4,124, engine 2,070; padding and reserved tracks: 0 | not run (no layout change) | scripts/rule_reports.tcl |
+| four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | the same RTL | scripts/four_state_sim.py |
+| coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | the same RTL | sign-off coverage |
 
 ## What is closed and what is open
 
@@ -76,43 +71,43 @@ pipeline; the Python reference model; the full RTL at six slices; both
 self-checking benches (12 runs each, all passing, 99% line and branch
 coverage); mutants at both levels (the four survivors at the slice change no
 output that the interface fixes, see doc/verification.rst). The slice is
-signed off in release 1.1 as in release 1.0. Releases 1.0 and 1.1 are made
+signed off in releases 1.0, 1.1 and 1.2. Releases 1.0, 1.1 and 1.2 are made
 and recorded (doc/release.rst). Review K1 (the credit registers behind
-`m_axis_tready`) is fixed in the RTL after release 1.1: the pop reaches them
-through a register at the east pins (runs/engine_output_credit.rst).
+`m_axis_tready`) is fixed in the RTL since release 1.2: the pop reaches them
+through a register at the east pins (runs/engine_output_credit.rst). The
+engine's clock pin slew, missed in release 1.1 on a leaf clustered over 100
+um, passes in release 1.2 (43.3 ps), since the tree stage splits such leaves.
 
 The hand-off views are built by `make handoff`: abstracts that leave the
 reserved M6 and M7 tracks open, with a check of the openings against the
 routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
-SPEF and SDC. doc/integration.rst is written for chip integration, with the
-figures of release 1.0. The views carry no derate: compared with the routed
+SPEF and SDC, and each level's clock latency by pin slew. doc/integration.rst
+is written for chip integration, with the figures of release 1.0. The views carry no derate: compared with the routed
 engine at its ports, they read up to 49.5 ps more slack in release 1.0 and
 50.2 ps in release 1.1 (hold at `m_axis_tready`, SS), which the notes state
 as margins for the NIC.
 `make ir-hierarchy` adds each slice's own worst drop to the top's worst node
 on it and judges the sum against the specification's 2% per rail.
 
-Open at the engine: the clock pin slew and the flat-timing windows of
-release 1.1, and the IR check. The slew miss came from a leaf that the tree
-builder clustered over about 100 um; the tree stage now splits such leaves
-(42.3 and 43.3 ps on the runs after the release). The windows: routing left
-the middle column's trunk branch 20 to 40 ps late, and the old repair
-matched only the slice taps to it, so the top's registers stood 53.0 ps
-ahead of the slices' mean at SS. The repair stage now balances the trunk's
-columns, then the slice taps, then each register tap and any single tree
-that stands outside the window, against the slices' mean at their pins'
-slew, at SS and FF. On the fourth run of runs/engine_trunk_levels.rst every
-window is met at both corners; the change has not yet been through a clean
-`make signoff`. The IR
-check stays a fault of the sign-off tool, which puts each slice's current on
-its centre line (4.99% and 5.17% in release 1.0, 4.98% and 5.15% in release
-1.1, the same again when run once more on the sixth routing); the project's
-own check spreads it over the slice and passes.
+Open at the engine: the top's late window in flat timing, and the IR
+check. Routing leaves the middle column's trunk branch 20 to 40 ps late, and
+up to release 1.1 the repair matched only the slice taps to it (the top's
+registers 53.0 ps ahead of the slices' mean at SS). Release 1.2 balances the
+trunk's columns, slice taps and register taps against the slices' mean at
+their pins' slew, which met the early side, but one output queue entry's
+tree and, at FF, column 1's registers stayed late. The repair stage now also
+trims single trees and judges SS and FF: on release 1.2's routed engine every
+window is met at both corners (runs/engine_trunk_levels.rst, fourth run),
+not yet in a clean `make signoff`. The IR check stays a fault of the sign-off
+tool, which puts each slice's current on its centre line (4.99% and 5.17% in
+release 1.0, 4.98% and 5.15% in releases 1.1 and 1.2, the same again when run
+once more on the sixth routing); the project's own check spreads it over the
+slice and passes.
 
 Open at both levels: the clock-net rule. Removing the dummy loads from the
 slice's tree took its exceptions from 17,220 to 4,124. What is left, there
-and in the engine's 1,868 (release 1.1; 2,061 once the leaves are split), is
-pin access: the router leaves a tree buffer or
+and in the engine's 2,070 (release 1.2; 1,868 in release 1.1, before the
+leaves were split), is pin access: the router leaves a tree buffer or
 clock gate on M3 or M4 to reach a free M5 track. Three ways to
 keep that access inside the cells have been tried on the slice: a designed
 tree, the router's guides cut to the cells' outlines (DRT-0218), and routing
@@ -155,5 +150,5 @@ self-test).
 - `doc/slice.rst`, `doc/engine.rst`, `doc/crypto.rst`: how the units are built
 - `doc/protocol_models.rst`, `doc/verification.rst`, `doc/verification_bench.rst`: verification
 - `doc/integration.rst`: notes for chip integration
-- `doc/release.rst`: releases 1.1 and 1.0, their contents, sign-off and known limits
+- `doc/release.rst`: releases 1.2, 1.1 and 1.0, their contents, sign-off and known limits
 - `runs/runs.rst`: the table of runs and their records
