@@ -106,7 +106,11 @@ by level, register taps set against the slices, which is byte for byte this
 release's engine) every window was then met at SS and FF.
 
 The hand-off views are the same set as release 1.1's, with the latency by
-pin slew added (``tlsrx_slice_latency_*.table`` and the engine's). A
+pin slew added (``tlsrx_slice_latency_*.table`` and the engine's). Their
+agreement with the routed levels at the ports (``make view-timing``, run
+after the release run on its build) passes at all six views, the largest
+difference 51.0 ps (the engine's hold at ``s_axis_tuser[32]``, SS) against
+the check's 60 ps. A
 checkout of ``b834ed9`` rebuilds the release with
 ``make -j2 signoff SIGNOFF_FLAGS=--release``.
 

@@ -45,6 +45,11 @@ project's own checks::
     IR VSS both levels 1.28 % at the worst slice (at most 2.0)
     PASS abstract_tracks: build/tlsrx_slice/tlsrx_slice.lef opens exactly the reserved tracks of build/tlsrx_slice/final.def
     PASS abstract_tracks: build/tlsrx_engine/tlsrx_engine.lef opens exactly the reserved tracks of build/tlsrx_engine/final.def
+    (make view-timing, run on the same build after the release run: all six views pass)
+    view_timing: tlsrx_slice SS: largest difference +31.55 ps (ing_data[32] hold) over 1730 port checks, limit 60.0 ps
+    view_timing: tlsrx_engine SS: largest difference +51.04 ps (s_axis_tuser[32] hold) over 1621 port checks, limit 60.0 ps
+    view_timing: tlsrx_engine TT: largest difference +37.69 ps (s_axis_tuser[32] hold) over 1621 port checks, limit 60.0 ps
+    view_timing: tlsrx_engine FF: largest difference +29.67 ps (s_axis_tuser[32] hold) over 1621 port checks, limit 60.0 ps
 
 The slice's DEF, netlist, abstract and Liberty views are byte for byte those
 of release 1.1, and so of its fourth routing. The engine's placement, DEF
