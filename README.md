@@ -33,8 +33,8 @@ window at both corners, with the sign-off tool's timing checks passing. No
 ## Targets and results
 
 The release column comes from release 1.2 (commit `b834ed9`, doc/release.rst).
-The last column comes from the repair and finish stages of the committed
-flow run again on release 1.2's routed engine (runs/engine_trunk_levels.rst,
+The last column comes from the repair and finish stages of the flow of
+commit `9d94619` run again on release 1.2's routed engine (runs/engine_trunk_levels.rst,
 fourth run, on four threads), with the slice of releases 1.1 and 1.2,
 measured by a sign-off run of the timing checks and the own checks named;
 DRC, LVS, power, IR, the rule reports and the gate-level checks were not run
