@@ -66,7 +66,7 @@ FLOW_COMMON := flow/kit.tcl flow/outline.tcl flow/checks.tcl flow/place_common.t
 SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
-.PHONY: all handoff handoff-tracks handoff-tracks-test view-timing view-timing-test own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
+.PHONY: all handoff handoff-tracks handoff-tracks-test view-timing view-timing-test integration-doc integration-doc-test own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
   check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff signoff-tlsrx_slice signoff-tlsrx_engine clean
 
 all: handoff
@@ -167,7 +167,7 @@ ci-early-slice: $(BUILD)/tlsrx_slice/3_3_place.odb
 ci-early-engine: $(BUILD)/tlsrx_engine/synth.v
 	signoff run signoff/tlsrx_engine.toml --early $(BUILD)/tlsrx_engine/synth.v
 
-ci-floorplan: check-floorplan
+ci-floorplan: check-floorplan integration-doc-test
 
 # Hand-off views of both levels in one folder: GDS, abstract LEF, Liberty
 # at SS, TT and FF with the clock latency behind the pin (for an ideal edge,
@@ -231,6 +231,17 @@ $(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
 	  SLICE_BUILD_DIR=$(BUILD)/tlsrx_slice FLOW_THREADS=4 python3 scripts/view_timing.py --level $$level --corner $$corner \
 	  --work $(VIEW_TIMING) --odb $(BUILD)/$$level/final.odb --lib $(BUILD)/$$level/$${level}_$$corner.lib \
 	  --spef $(BUILD)/signoff/$$level/parasitics/$$tag.spef --limit $(VIEW_LIMIT) | tee $(REPORTS)/$$level.view_timing_$$tag.rpt
+
+# The integration notes from their template and the figures of a build that
+# has run `make signoff` and `make view-timing` (BUILD, RELEASE, COMMIT).
+integration-doc:
+	@test -n "$(RELEASE)" -a -n "$(COMMIT)" || { echo "FAIL integration-doc: set RELEASE and COMMIT"; exit 1; }
+	python3 scripts/integration_doc.py --build $(BUILD) --release $(RELEASE) --commit $(COMMIT) \
+	  --template doc/integration.rst.in --out doc/integration.rst
+
+# the notes' generator on bad inputs
+integration-doc-test:
+	CASES=$(BUILD)/integration_doc/cases tests/cases/integration_doc/run.sh
 
 # Full sign-off of both levels, the slice first since the engine reads its
 # run, then the project's own checks on the routed databases. Every check
