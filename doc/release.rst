@@ -6,6 +6,99 @@ checkout of its commit: both levels built to GDS, the hand-off views
 gathered, the sign-off tool run with its release bars at both levels, and
 the project's own checks on the routed databases.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``bc83908``: release 1.2 with the repair stage that
+trims single clock trees outside the top's window and judges the trunk's
+taps and trees at SS and FF. Its run began from a clean clone on eight
+threads a level and took 299 minutes (06:11 to 11:10): the slice's build
+about 82 minutes, the engine's about 107 after it (the repair stage 14 of
+them), the engine's sign-off run about 83 (DRC 77 of them), and the own
+checks 27.
+
+The slice is signed off again: SIGNOFF PASS with the release bars, 29 checks,
+setup +10.5 ps and hold +6.2 ps, its DEF and netlist byte for byte those of
+releases 1.1 and 1.2. The engine's routed database before the repair stage
+is byte for byte release 1.2's, and its final DEF and netlist are byte for
+byte those of the fourth run of runs: Trunk balance by level.
+
+The engine is not signed off. Its release run passed 29 checks, DRC (456
+windows of 2,278, 0 violations), LVS, slack (setup +27.9 ps, hold +6.6 ps),
+clocks (worst clock pin slew 43.3 ps at TT, port registers within 20.5 ps of
+the mean) and record among them, and failed one:
+
+.. code-block:: text
+
+    FAIL  ir           0 of 2 items passed, 1180 s
+            fail drop/VDD: 4.9781 % (at most 1.5), 34.8 mV at gen_slice[4].u_slice (548.64, 260.384)
+            fail drop/VSS: 5.1507 % (at most 1.5), 36.1 mV at gen_slice[2].u_slice (331.632, 260.512)
+    SIGNOFF FAIL tlsrx_engine (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+ir is the sign-off tool's fault (see Release 1.0, Sign-off), tried again
+here with the same figures; the release bars allow no open item, so the
+verdict is FAIL rather than OPEN.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+     - limit
+     - verdict
+   * - flat timing, setup at SS and hold at FF
+     - +19.8 ps, +6.6 ps (mode shift: +8626.2 ps, +6.6 ps)
+     - 0
+     - met
+   * - clock skew across the levels
+     - 58.9 ps at SS, 52.0 ps at FF
+     - 100 ps
+     - met
+   * - slice registers against the slices' mean
+     - SS 24.2 ps ahead, 34.7 ps behind; FF 21.7 and 30.3 ps
+     - 25 ps ahead, 45 ps behind
+     - met
+   * - top registers against the slices' mean
+     - SS 21.3 ps ahead, 16.9 ps behind; FF 18.8 and 16.6 ps
+     - 35 ps ahead, 20 ps behind
+     - met
+   * - static IR drop, the top and both levels
+     - 1.41% and 0.93%; 1.79% and 1.28%
+     - 1.5% and 2%
+     - met
+   * - hold buffers
+     - slice 2.44%, engine 2.72% of cell area
+     - 10%
+     - met
+   * - SLVT share
+     - 0.00%, 0.04%
+     - 25%
+     - met
+   * - slice utilization
+     - 55.77%
+     - 56%
+     - met
+   * - scan shift, four-state reset
+     - 157 of 157 chains; 0 unknown
+     -
+     - met
+   * - clock nets below M5, padding, reserved tracks
+     - slice 4,124, engine 2,070; 0; 0
+     - none
+     - clock nets missed (four attempts, see the README)
+   * - abstracts against the routed layouts
+     - both open exactly the reserved tracks
+     -
+     - met
+
+Every flat window that release 1.2 missed is met. What remains open is the
+sign-off tool's ir item at the engine and the clock-net rule at both
+levels. The hand-off views are the same set as release 1.2's. A checkout of
+``bc83908`` rebuilds the release with ``make -j2 signoff SIGNOFF_FLAGS=--release``.
+
 Release 1.2
 -----------
 

@@ -433,3 +433,53 @@ estimate.
      - 0 from the router; DRC passes
      - 6,525 (hold buffers 2.72%); clock pin slew 43.3 ps; top registers 23.5 ps behind the slices' mean at SS and 20.3 ps at FF: missed
      - release_1_2.rst
+   * - clock tree of the slice alone, the global router's guides (probe A)
+     - tlsrx_slice
+     - detailed route of the 1,176 clock nets only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 from the router
+     - clock-net rule 4,079 pieces (4,124 with every net routed)
+     - slice_clock_access.rst
+   * - clock tree of the slice alone, global routes held to M5 and M6 (probe B1)
+     - tlsrx_slice
+     - detailed route of the clock nets only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 from the router
+     - clock-net rule 3,787 pieces
+     - slice_clock_access.rst
+   * - clock tree of the slice alone, one-row gcells and pin guides cut to the cell rows (probe B2)
+     - tlsrx_slice
+     - detailed route of the clock nets only
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 from the router
+     - clock-net rule 2,930 pieces; 1,491 of them 30 nm or less outside a cell
+     - slice_clock_access.rst
+   * - release 1.3, slice: byte for byte releases 1.1 and 1.2
+     - tlsrx_slice
+     - GDS, SIGNOFF PASS with the release bars
+     - +10.5 (sign-off)
+     - 0.0
+     - +6.2 (sign-off)
+     - 0
+     - 0 from the router; DRC passes
+     - 9,002; byte for byte release 1.2's
+     - release_1_3.rst
+   * - release 1.3, engine: release 1.2's routing, repair stage with tree trim and two-corner balance
+     - tlsrx_engine
+     - GDS, sign-off run with the release bars (29 checks pass; ir fails, a tool row)
+     - +27.9 (sign-off); +19.8 flat
+     - 0.0
+     - +6.6 (sign-off); +6.6 flat
+     - 0
+     - 0 from the router; DRC passes
+     - 6,525 (hold buffers 2.72%); clock pin slew 43.3 ps; every flat window met (top 16.9 ps behind at SS, 16.6 at FF)
+     - release_1_3.rst
