@@ -9,30 +9,23 @@ parser, header search, steer and merge on a spine between the rows.
 
 ![The routed engine of release 1.2: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-Release 1.2 is commit `b834ed9`, built and judged by one
+Release 1.3 is commit `bc83908`, built and judged by one
 `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(doc/release.rst, runs/release_1_2.rst). The slice is signed off: SIGNOFF
-PASS with the release bars, its databases byte for byte those of release
-1.1. The engine is not signed off: its release run passes 28 checks, DRC,
-LVS, slack and clocks among them, and fails ir (the sign-off tool's fault,
-below) and record (runs/signoff.csv still held release 1.1's figures; it
-now holds this release's). The project's own checks pass but for the
-clock-net rule and the top's late window in flat timing: one output queue
-entry's registers 23.5 ps behind the slices' mean at SS and column 1's
-registers 20.3 ps behind at FF, against 20 ps. Releases 1.0 and 1.1 are
-recorded in the same document; the integration notes hold release 1.2's
-figures.
-
-After release 1.2 the repair stage also trims single clock trees that stand
-outside the top's window, and judges the register taps and trees at SS and
-FF (runs/engine_trunk_levels.rst). Run again on release 1.2's routed engine
-(byte for byte that record's second run), the repair stage then met every
-window at both corners, with the sign-off tool's timing checks passing. No
-`make signoff` from a clean checkout has run on these commits.
+(doc/release.rst, runs/release_1_3.rst). The slice is signed off: SIGNOFF
+PASS with the release bars, byte for byte releases 1.1 and 1.2. The engine
+passes 29 sign-off checks, DRC, LVS, slack, clocks and record among them,
+and fails only ir, the sign-off tool's fault (below); with the release bars
+that verdict reads FAIL. The project's own checks all pass but the
+clock-net rule at both levels, a listed miss after four attempts. Every
+flat-timing window that release 1.2 missed is met (the top's registers
+16.9 ps behind the slices' mean at SS and 16.6 ps at FF, against 20).
+Earlier releases are recorded in the same document. The layout picture is
+release 1.2's engine, whose routing release 1.3 repeats byte for byte up to
+the repair stage.
 
 ## Targets and results
 
-The release column comes from release 1.2 (commit `b834ed9`, doc/release.rst).
+The release column comes from release 1.2 (commit `b834ed9`, doc/release.rst); release 1.3 (commit `bc83908`) gave the last column's figures again for the engine and the release column's for the slice, with the own checks of doc/release.rst, Release 1.3.
 The last column comes from the repair and finish stages of the flow of
 commit `9d94619` run again on release 1.2's routed engine (runs/engine_trunk_levels.rst,
 fourth run, on four threads), with the slice of releases 1.1 and 1.2,
