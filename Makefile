@@ -50,13 +50,18 @@ endef
 
 # Views of a routed level: abstract LEF, and Liberty for each corner, each
 # written in a session with that corner alone and timed from the functional
-# SDC without its driving cell.
+# SDC without its driving cell, with the level's derate in every arc. The
+# three sessions run side by side.
 define views_rule
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl scripts/view_arcs.py flow/$(1).tcl $(SDC_$(1))
 	grep -v set_driving_cell constraints/$(1)_func.sdc > $(BUILD)/$(1)/views.sdc
 	for corner in slow typical fast; do \
-	  (cd $(BUILD)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner openroad -exit -no_init \
-	    $(ROOT)/flow/abstract.tcl > abstract_$$$$corner.log 2>&1) || { tail -20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	  (cd $(BUILD)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner FLOW_THREADS=4 openroad -exit -no_init \
+	    $(ROOT)/flow/abstract.tcl > abstract_$$$$corner.log 2>&1; echo $$$$? > abstract_$$$$corner.status) & \
+	done; wait; \
+	for corner in slow typical fast; do \
+	  [ "$$$$(cat $(BUILD)/$(1)/abstract_$$$$corner.status)" = 0 ] || { tail -20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	  grep view_arcs: $(BUILD)/$(1)/abstract_$$$$corner.log; \
 	done
 endef
 
@@ -191,6 +196,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)
 
 # The engine's views read the slice's abstract and timing views.
 $(BUILD)/tlsrx_engine/tlsrx_engine.lef: $(BUILD)/tlsrx_slice/tlsrx_slice.lef
+$(BUILD)/tlsrx_slice/tlsrx_slice.lef: constraints/tlsrx_engine_func.sdc constraints/tlsrx_engine_shift.sdc
 
 # Openings of each abstract against the reserved tracks of the routed level,
 # and of the slices inside the engine, with no routed metal of the level in
@@ -212,10 +218,12 @@ handoff-tracks-test:
 	CASES=$(TRACK_CASES) tests/cases/abstract_tracks/run.sh
 
 # Each level's Liberty views against the routed level at its ports, one
-# corner a session, with the sign-off run's parasitics. The limit is the
-# agreement that the integration notes give.
+# corner a session, with the sign-off run's parasitics. A view may read at
+# most VIEW_OPTIMISM ps more slack than the level and VIEW_PESSIMISM ps less,
+# as the integration notes state.
 VIEW_TIMING := $(BUILD)/view_timing
-VIEW_LIMIT := 60
+VIEW_OPTIMISM := 5
+VIEW_PESSIMISM := 20
 VIEW_RUNS := $(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(level).$(corner)))
 view-timing: $(addprefix view-timing-,$(VIEW_RUNS))
 $(foreach run,$(VIEW_RUNS),$(eval view-timing-$(run): $(BUILD)/$(basename $(run))/$(basename $(run)).lef))
@@ -230,7 +238,7 @@ $(addprefix view-timing-,$(VIEW_RUNS)): view-timing-%:
 	level=$(basename $*); corner=$(subst .,,$(suffix $*)); tag=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  SLICE_BUILD_DIR=$(BUILD)/tlsrx_slice FLOW_THREADS=4 python3 scripts/view_timing.py --level $$level --corner $$corner \
 	  --work $(VIEW_TIMING) --odb $(BUILD)/$$level/final.odb --lib $(BUILD)/$$level/$${level}_$$corner.lib \
-	  --spef $(BUILD)/signoff/$$level/parasitics/$$tag.spef --limit $(VIEW_LIMIT) | tee $(REPORTS)/$$level.view_timing_$$tag.rpt
+	  --spef $(BUILD)/signoff/$$level/parasitics/$$tag.spef --optimism $(VIEW_OPTIMISM) --pessimism $(VIEW_PESSIMISM) | tee $(REPORTS)/$$level.view_timing_$$tag.rpt
 
 # The integration notes from their template and the figures of a build that
 # has run `make signoff` and `make view-timing` (BUILD, RELEASE, COMMIT).

@@ -12,6 +12,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The slices' timing views hold the slice's own OCV. Their clock-to-output
+# arcs carry the late values, and the early derate stands for the early
+# ones (view_early_derate in the slice's settings, which its views are
+# written against). A flat run reads the slices as netlists instead.
+set slice_views [get_lib_cells -quiet */tlsrx_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -cell_delay -late 1.0 $slice_views
+  set_timing_derate -cell_delay -early 0.845 $slice_views
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -21,20 +21,24 @@ proc drive_data_inputs {} {
   }
 }
 
+proc read_parasitics {} {
+  if {[info exists ::env(VIEW_SOURCE)]} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $::build/final.spef
+  }
+}
+
 if {[info exists ::env(VIEW_SOURCE)]} {
   read_db $::env(VIEW_SOURCE)
   set_wire_estimates
-  read_sdc $build/views.sdc
-  drive_data_inputs
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
 } else {
   read_db $build/final.odb
-  read_sdc $build/views.sdc
-  drive_data_inputs
-  set_propagated_clock [all_clocks]
-  read_spef $build/final.spef
 }
+read_sdc $build/views.sdc
+drive_data_inputs
+set_propagated_clock [all_clocks]
+read_parasitics
 
 write_timing_model -scene $::env(VIEW_CORNER) $build/${design}_$::env(VIEW_CORNER).lib
 
@@ -61,6 +65,89 @@ foreach slew {0 10 20 30 40 50 60 70 80} {
 }
 close $table
 set_input_transition 0 [get_ports clk]
+
+# Arcs with the level's derate. write_timing_model times the level without
+# its set_timing_derate, so every arc is measured again here under the
+# level's OCV, for a range of clock slews at the pin: for each input, the
+# required time for setup (late data path against the early clock) and for
+# hold (the reverse), with the register's own check as the library gives
+# it; for each output, the late and the early arrival and slew at every
+# load of the view's tables. The view keeps one clock-to-output arc, which
+# takes the late values, so a top times it with no late derate and with the
+# early derate of the level's settings (view_early_derate), which the
+# early arrivals must bear out. The clock has no uncertainty here, as in
+# the view.
+if {[info exists view_top_sdcs]} {
+  foreach sdc $view_top_sdcs {
+    if {![regexp -line "^\\s*set_timing_derate -cell_delay -early $view_early_derate \\S+$" [read [open $sdc]]]} {
+      error "abstract: $sdc does not give the $design views the early derate $view_early_derate"
+    }
+  }
+}
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set period [get_property [get_clocks clk] period]
+set nominal $build/${design}_$::env(VIEW_CORNER)_nominal.lib
+file rename -force $build/${design}_$::env(VIEW_CORNER).lib $nominal
+# every output's tables over the loads of the first table template
+if {![regexp {lu_table_template\(\w+\) \{[^\}]*index_1\("([^"]*)"\)} [read [open $nominal]] -> loads]} {
+  error "abstract: no table template in $nominal"
+}
+set loads [lmap load [split $loads ,] { string trim $load }]
+set clock_slews {0 20 40 60 80}
+set inputs [lmap port [all_inputs -no_clocks] { if {[get_full_name $port] eq "clk"} continue; set port }]
+set outputs [all_outputs]
+
+proc worst_path {port transition side} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  return [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+}
+proc picoseconds {seconds} {
+  if {abs($seconds) > 1e-6} { return - }
+  return [format %.5f [expr {$seconds * 1e12}]]
+}
+
+set arcs_file $build/${design}_$::env(VIEW_CORNER)_arcs.tsv
+set arcs [open $arcs_file w]
+puts $arcs [join {kind port transition clock_slew_ps load_ff setup_or_late_ps hold_or_early_ps late_slew_ps early_slew_ps} \t]
+foreach load $loads {
+  # A load set after the parasitics is timed wrongly until they are read again.
+  set_load $load $outputs
+  read_parasitics
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    sta::find_requireds
+    if {$load == [lindex $loads 0]} {
+      foreach port $inputs {
+        foreach transition {rise fall} {
+          set late [worst_path $port $transition max]
+          set early [worst_path $port $transition min]
+          set setup [expr {$late eq "NULL" ? "-" : [picoseconds [expr {$period * 1e-12 - [$late required]}]]}]
+          set hold [expr {$early eq "NULL" ? "-" : [picoseconds [$early required]]}]
+          puts $arcs [join [list input [get_full_name $port] $transition $clock_slew - $setup $hold - -] \t]
+        }
+      }
+    }
+    foreach port $outputs {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach transition {rise fall} {
+        set late [worst_path $port $transition max]
+        set early [worst_path $port $transition min]
+        if {$late eq "NULL" || $early eq "NULL"} {
+          puts $arcs [join [list output [get_full_name $port] $transition $clock_slew $load - - - -] \t]
+          continue
+        }
+        puts $arcs [join [list output [get_full_name $port] $transition $clock_slew $load [picoseconds [$late arrival]] \
+          [picoseconds [$early arrival]] [picoseconds [$vertex slew $transition max]] [picoseconds [$vertex slew $transition min]]] \t]
+      }
+    }
+  }
+}
+close $arcs
+set_input_transition 0 [get_ports clk]
+puts [exec python3 $root/scripts/view_arcs.py --nominal $nominal --arcs $arcs_file --early-derate $view_early_derate \
+  --out $build/${design}_$::env(VIEW_CORNER).lib]
+
 if {$::env(VIEW_CORNER) ne "slow"} { exit }
 
 # Abstract. Every layer that the level routes is blocked over the whole

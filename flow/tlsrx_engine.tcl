@@ -193,3 +193,7 @@ set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# views: a top times the clock-to-output arcs, which hold the late values,
+# with this early derate and no late one
+set view_early_derate 0.86

@@ -110,3 +110,8 @@ set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# views: a top times the clock-to-output arcs, which hold the late values,
+# with this early derate and no late one, as the engine's SDCs do
+set view_early_derate 0.845
+set view_top_sdcs [list $root/constraints/tlsrx_engine_func.sdc $root/constraints/tlsrx_engine_shift.sdc]

@@ -483,3 +483,13 @@ estimate.
      - 0 from the router; DRC passes
      - 6,525 (hold buffers 2.72%); clock pin slew 43.3 ps; every flat window met (top 16.9 ps behind at SS, 16.6 at FF)
      - release_1_3.rst
+   * - timing views with the level's derate, written from release 1.3's routed levels
+     - both
+     - views and their comparison with the routed levels (make view-timing)
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - not a layout run
+     - views read -14.0 to +4.4 ps against the levels at every port, corner and check (release 1.3's views: -4.5 to +51.0)
+     - view_derate.rst

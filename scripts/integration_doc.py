@@ -17,7 +17,6 @@ figure stops the script with an error; nothing is written then.
 
 import argparse
 import json
-import math
 import os
 import re
 import string
@@ -208,7 +207,7 @@ def reset_arc(build, figures):
     text = read(os.path.join(build, "handoff", "tlsrx_engine_slow.lib"))
     body = one(r'pin\("rst_n"\) \{(.*?)\n    \}', text, "slow view, pin rst_n", re.S).group(1)
     need("setup_rising" in body, "slow view: rst_n has no setup arc")
-    values = [float(v) for v in re.findall(r'values\("(-?[\d.]+)"\)', body)]
+    values = [float(v) for group in re.findall(r'values\("([-\d., ]+)"\)', body) for v in group.split(",")]
     need(values, "slow view: rst_n setup arc has no values")
     figures["reset_setup_SS"] = ps(max(values))
 
@@ -343,22 +342,23 @@ def slice_tracks(build, figures):
 # --- view timing -----------------------------------------------------------------
 
 def view_timing(build, figures):
-    largest = {}
     for corner in ("SS", "TT", "FF"):
         text = read(os.path.join(build, "reports", f"tlsrx_engine.view_timing_{corner}.rpt"))
         need(f"PASS view_timing: tlsrx_engine {corner}" in text, f"view timing {corner} did not pass")
         for check in ("setup", "hold"):
             for side in ("inputs", "outputs"):
-                match = one(rf"tlsrx_engine {corner} {check} {side}: \d+ ports, largest difference ([+-][\d.]+) ps at (\S+)", text, f"view timing {corner}")
-                value = float(match.group(1))
-                figures[f"view_{check}_{side}_{corner}"] = signed(value)
-                largest[(check, side, corner)] = value
-        limit = one(r"limit ([\d.]+) ps", text, f"view timing {corner}")
-        figures["view_limit"] = f"{float(limit.group(1)):g}"
-    # Margins that the NIC adds: setup at SS and hold at FF, rounded up.
-    for check, corner in (("setup", "SS"), ("hold", "FF")):
-        for side in ("inputs", "outputs"):
-            figures[f"margin_{check}_{side}"] = str(max(0, math.ceil(largest[(check, side, corner)])))
+                match = one(rf"tlsrx_engine {corner} {check} {side}: \d+ ports, view minus level from ([+-][\d.]+) ps at \S+ "
+                            rf"to ([+-][\d.]+) ps at", text, f"view timing {corner}")
+                figures[f"view_{check}_{side}_{corner}"] = f"{signed(float(match.group(1)))} to {signed(float(match.group(2)))}"
+        bounds = one(r"bounds -([\d.]+) and \+([\d.]+) ps", text, f"view timing {corner}")
+        figures["view_pessimism"] = f"{float(bounds.group(1)):g}"
+        figures["view_optimism"] = f"{float(bounds.group(2)):g}"
+    derates = set()
+    for name in ("slow", "typical", "fast"):
+        text = read(os.path.join(build, "handoff", f"tlsrx_engine_{name}.lib"))
+        derates.add(one(r"-early ([\d.]+) on this cell", text, f"{name} view's comment").group(1))
+    need(len(derates) == 1, f"the engine's views state different early derates: {sorted(derates)}")
+    figures["view_early_derate"] = derates.pop()
 
 
 def main():

@@ -4,12 +4,13 @@
 Both are timed at one corner under the level's functional SDC, with every
 port's budget counted from the clock at the level's pin (the SDC's reference
 register dropped, since the view has none): the routed level with its
-parasitics in openroad, the view alone in a wrapper in sta. The setup and hold
-slack of each port must agree within the limit, and a port timed in one and
-not in the other fails.
+parasitics in openroad, the view alone in a wrapper in sta. At each port and
+check the view may read at most the optimism bound more slack than the level
+(model error) and at most the pessimism bound less, and a port timed in one
+and not in the other fails.
 
 Usage: scripts/view_timing.py --level tlsrx_slice --corner slow --work DIR
-           [--odb final.odb] [--spef SPEF] [--lib VIEW.lib] [--limit PS]
+           [--odb final.odb] [--spef SPEF] [--lib VIEW.lib] [--optimism PS] [--pessimism PS]
 """
 
 import argparse
@@ -70,7 +71,8 @@ def main():
     parser.add_argument("--spef")
     parser.add_argument("--lib")
     parser.add_argument("--sdc")
-    parser.add_argument("--limit", type=float, default=60.0, help="ps")
+    parser.add_argument("--optimism", type=float, default=5.0, help="ps more slack in the view, at most")
+    parser.add_argument("--pessimism", type=float, default=20.0, help="ps less slack in the view, at most")
     args = parser.parse_args()
 
     build = ROOT / "build" / args.level
@@ -147,22 +149,29 @@ def main():
             group = [row for row in rows if row[4] == side and row[3] == direction]
             if not group:
                 continue
-            worst = max(group)
+            low = min(group, key=lambda row: row[1])
+            high = max(group, key=lambda row: row[1])
             tightest = min(group, key=lambda row: row[5])
-            print(f"view_timing: {args.level} {tag} {side} {direction}s: {len(group)} ports, largest difference "
-                  f"{worst[1]:+.2f} ps at {worst[2]} (level {worst[5]:.2f}, view {worst[6]:.2f}); "
+            print(f"view_timing: {args.level} {tag} {side} {direction}s: {len(group)} ports, view minus level "
+                  f"from {low[1]:+.2f} ps at {low[2]} to {high[1]:+.2f} ps at {high[2]}; "
                   f"tightest port {tightest[2]} at {tightest[5]:.2f} ps in the level, {tightest[6]:.2f} in the view")
     for entry in one_sided[:10]:
         print(f"  timed on one side only: {entry}")
-    largest = max(rows)
-    print(f"view_timing: {args.level} {tag}: largest difference {largest[1]:+.2f} ps ({largest[2]} {largest[4]}) "
-          f"over {len(rows)} port checks, limit {args.limit:.1f} ps")
-    if largest[0] > args.limit or one_sided:
+    optimistic = max(rows, key=lambda row: row[1])
+    pessimistic = min(rows, key=lambda row: row[1])
+    print(f"view_timing: {args.level} {tag}: over {len(rows)} port checks the view reads from {pessimistic[1]:+.2f} ps "
+          f"({pessimistic[2]} {pessimistic[4]}) to {optimistic[1]:+.2f} ps ({optimistic[2]} {optimistic[4]}) against the level, "
+          f"bounds -{args.pessimism:.1f} and +{args.optimism:.1f} ps")
+    over = sum(1 for row in rows if row[1] > args.optimism)
+    under = sum(1 for row in rows if row[1] < -args.pessimism)
+    if over or under or one_sided:
         print(f"FAIL view_timing: {args.level} {tag}: " +
               (f"{len(one_sided)} checks timed on one side only; " if one_sided else "") +
-              f"{sum(1 for row in rows if row[0] > args.limit)} port checks differ by more than {args.limit:.1f} ps")
+              f"{over} port checks read more than {args.optimism:.1f} ps more slack than the level, "
+              f"{under} more than {args.pessimism:.1f} ps less")
         return 1
-    print(f"PASS view_timing: {args.level} {tag}: the view agrees with the routed level within {args.limit:.1f} ps")
+    print(f"PASS view_timing: {args.level} {tag}: the view reads at most {args.optimism:.1f} ps more and "
+          f"{args.pessimism:.1f} ps less slack than the routed level at every port")
     return 0
 
 

@@ -74,10 +74,18 @@ if {$role eq "level"} {
   read_verilog $wrapper
   link_design view_wrapper
 
-  # The view's arcs carry no derate (write_timing_model ignores them), so
-  # the SDC's derates reach its delay arcs here as they would in the NIC.
+  # The view's arcs carry the level's own derate. Its clock-to-output arcs
+  # hold the late values, and the early derate in its comment stands for
+  # the early ones, as the integration notes ask of a top.
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  if {![regexp -- {-early ([0-9.]+) on this cell} [read [open $::env(VIEW_LIB)]] -> early_derate]} {
+    fail "$::env(VIEW_LIB) states no early derate in its comment"
+  }
+  set view_cell [get_lib_cells $::env(LEVEL)/$::env(LEVEL)]
+  set_timing_derate -cell_delay -late 1.0 $view_cell
+  set_timing_derate -cell_delay -early $early_derate $view_cell
+  puts "view_timing: the view's arcs timed with late derate 1.0 and early derate $early_derate"
 }
 
 set_cmd_units -time ps

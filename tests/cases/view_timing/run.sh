@@ -35,7 +35,15 @@ grep -v at_mean_arrival constraints/tlsrx_slice_func.sdc > $cases/no_reference.s
 expect_fail no_reference ".*expected one" --spef $spef --lib $slice/tlsrx_slice_slow.lib --sdc $cases/no_reference.sdc
 
 # the FF view against the level at SS
-expect_fail fast_view_at_slow "tlsrx_slice SS: .* differ by more than" --spef $spef --lib $slice/tlsrx_slice_fast.lib
+expect_fail fast_view_at_slow "tlsrx_slice SS: .* read more than" --spef $spef --lib $slice/tlsrx_slice_fast.lib
+
+# the view with a milder early derate than its arcs bear
+sed 's/-early \([0-9.]*\) on this cell/-early 0.950 on this cell/' $slice/tlsrx_slice_slow.lib > $cases/mild_early.lib
+expect_fail mild_early "tlsrx_slice SS: [1-9][0-9]* port checks read more than" --spef $spef --lib $cases/mild_early.lib
+
+# the view as write_timing_model leaves it, with no derate in its arcs
+cp $slice/tlsrx_slice_slow_nominal.lib $cases/nominal.lib
+expect_fail nominal_view "view session .*states no early derate" --spef $spef --lib $cases/nominal.lib
 
 # a view with the input arcs of one port removed
 awk '/pin\(/ { skip = ($0 ~ /pin\("ing_valid"\)/) } skip && /timing\(\)/ { drop = 1 } drop { depth += gsub(/\{/, "{"); depth -= gsub(/\}/, "}"); if (depth <= 0) { drop = 0; depth = 0 }; next } { print }' \
