@@ -274,7 +274,7 @@ signoff-tlsrx_engine: vectors signoff-tlsrx_slice $(BUILD)/tlsrx_engine/final.gd
 	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/tlsrx_engine.failed
 	signoff run signoff/tlsrx_engine.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff/tlsrx_engine.failed
 
-own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing ir-hierarchy
+own-checks: $(foreach level,$(LEVELS),rules-$(level) hold-buffers-$(level) vt-mix-$(level)) utilization scan-shift four-state flat-timing ir-hierarchy view-timing
 
 # Flat timing and the clock across the hierarchy, from both levels' sign-off
 # runs, one session for each mode and corner.

@@ -49,7 +49,8 @@ def ps(value, digits=1):
 
 
 def signed(value, digits=1):
-    return f"{value:+.{digits}f}"
+    text = f"{value:+.{digits}f}"
+    return "0." + "0" * digits if float(text) == 0 else text
 
 
 def group(number):

@@ -7,6 +7,12 @@ synth = "build/tlsrx_engine/synth.v"
 odb = "build/tlsrx_engine/final.odb"
 gds = "build/tlsrx_engine/final.gds"
 
+# The slices' timing views carry the slice's own 5% OCV in their arcs, so the
+# engine's SDCs give the slice cells a late derate of 1.0 and the early
+# derate that the views state, in place of the 5% on the rest.
+[timing]
+depth_derates = "the tlsrx_slice views hold the slice's own OCV in their arcs (late values, with an early derate of 0.845 that the views state), so a further 5% would count it twice"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tlsrx_engine_func.sdc"]
