@@ -106,6 +106,7 @@ $(eval $(call stage_rule,tlsrx_slice,place_detail,3_3_place.odb,3_2_stitched.odb
 $(eval $(call stage_rule,tlsrx_slice,cts,4_1_cts.odb,3_3_place.odb))
 $(eval $(call stage_rule,tlsrx_slice,route_global,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call stage_rule,tlsrx_slice,route_detail,5_2_route.odb,5_1_grt.odb))
+$(BUILD)/tlsrx_slice/5_2_route.odb: flow/clock_stacks.tcl flow/clock_stacks_join.tcl
 $(eval $(call stage_rule,tlsrx_slice,eco,5_3_eco.odb,5_2_route.odb))
 $(BUILD)/tlsrx_slice/5_3_eco.odb: flow/extract.tcl
 $(eval $(call stage_rule,tlsrx_slice,finish,final.odb,5_3_eco.odb))
@@ -133,6 +134,7 @@ $(eval $(call stage_rule,tlsrx_engine,place_detail,3_3_place.odb,3_2_stitched.od
 $(eval $(call stage_rule,tlsrx_engine,cts,4_1_cts.odb,3_3_place.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_global,5_1_grt.odb,4_1_cts.odb))
 $(eval $(call stage_rule,tlsrx_engine,route_detail,5_2_route.odb,5_1_grt.odb))
+$(BUILD)/tlsrx_engine/5_2_route.odb: flow/clock_stacks.tcl flow/clock_stacks_join.tcl
 $(eval $(call stage_rule,tlsrx_engine,eco,5_3_eco.odb,5_2_route.odb))
 $(BUILD)/tlsrx_engine/5_3_eco.odb: flow/extract.tcl flow/trunk_balance.tcl flow/eco_insert.tcl
 $(eval $(call stage_rule,tlsrx_engine,finish,final.odb,5_3_eco.odb))

@@ -19,6 +19,10 @@ if {[info exists trunk_rule_detailed] && !$trunk_rule_detailed} {
   }
   puts "trunk rule taken off $released nets for detailed routing"
 }
+# Clock pins reach M5 through stacks placed inside their cells, since the
+# router's own pin access leaves them on M3 and M4 outside the cells.
+if {$clock_stacks} { source $root/flow/clock_stacks.tcl }
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+if {$clock_stacks} { source $root/flow/clock_stacks_join.tcl }
 check_antennas -report_file $build/antenna.rpt
 write_db $build/5_2_route.odb

@@ -100,9 +100,12 @@ set eco_rounds 6
 set eco_fast_flavour SL
 set eco_fast_share 0.02
 
-# routing: the global router does not count the reserved M6 tracks as
-# blocked, so M6 loses a quarter of its capacity here
-set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.25}
+# routing: the global router already counts the reserved M6 tracks as
+# blocked, so M6 keeps the rest of its capacity. Short of it, the router
+# takes clock nets across gcells on M4 without any overflow. The clock
+# tree's pins reach M5 through via stacks inside their cells.
+set clock_stacks 1
+set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0}
 
 # fill
 # Each flavour takes fillers of its own implant, so both sets are listed.

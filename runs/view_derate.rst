@@ -86,8 +86,15 @@ fail as they must (``tests/cases/view_timing``, run on these views): no view,
 no reference register, the FF view at SS, an early derate of 0.95, a view
 without derates in its arcs, and a view with one port's arcs removed.
 
-Not run: the engine built again on the new slice views (its flow and sign-off
-then time the slices with these arcs), and the release. The views of the
+The sign-off tool's timing checks on release 1.3's engine with the new
+slice views (``--only sdc,slack``, then ``sdc`` again) pass: slack 30 of 30,
+setup +27.9 ps and hold +6.6 ps as in the release, and sdc 20 of 20 once the
+engine's configuration names the slice cells' derate under
+``timing.depth_derates`` (without it, ``derate/func: tlsrx_slice -late:
+under 5%``).
+
+Not run: the engine built again on the new slice views (its flow then repairs
+against these arcs), and the release. The views of the
 engine above come from release 1.3's engine, whose tree and repair were made
 against the old slice views. Writing the views now takes about 10 minutes a
 corner for the slice and 8.5 for the engine, the three corners side by side.

@@ -80,6 +80,7 @@ proc net_shapes {net} {
 
 set clock_lines {}
 set clock_count 0
+set clock_kinds [dict create]
 set bterm [$block findBTerm $clock_port]
 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no clock port $clock_port on $::env(LEVEL)" }
 
@@ -138,9 +139,12 @@ foreach net $judged {
     if {!$inside} {
       lappend clock_lines "  [$net getName]: $what [box_text $x1 $y1 $x2 $y2] outside the cells it connects"
       incr clock_count
+      dict incr clock_kinds $what
     }
   }
 }
+set tally [lmap {what count} [lsort -stride 2 -index 1 -integer -decreasing $clock_kinds] { string cat "$what $count" }]
+lappend clock_lines "  by kind: [expr {[llength $tally] ? [join $tally {, }] : {none}}]"
 set clock_judged 1
 if {[llength $unrouted]} {
   set clock_judged 0

@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Pieces of the clock-net report by kind (via name or layer wire)."""
+import re
+import sys
+from collections import Counter
+
+if len(sys.argv) != 2:
+    sys.exit("usage: tally.py REPORT_DIR/tlsrx_slice.clock_net.rpt")
+try:
+    lines = open(sys.argv[1]).read().splitlines()
+except OSError as error:
+    sys.exit(f"FAIL tally: {error}")
+
+piece = re.compile(r"^  \S.*: (via \S+|M\d wire) \(\S+ \S+\) \(\S+ \S+\) outside the cells it connects$")
+summary = re.compile(r"^clock net report: (\d+) exceptions, ")
+kinds = Counter()
+total = None
+for line in lines[1:]:
+    match = piece.match(line)
+    if match:
+        kinds[match.group(1)] += 1
+        continue
+    match = summary.match(line)
+    if match:
+        total = int(match.group(1))
+        continue
+    sys.exit(f"FAIL tally: unparsed line: {line}")
+if total is None:
+    sys.exit("FAIL tally: no judged summary line in the report")
+if total != sum(kinds.values()):
+    sys.exit(f"FAIL tally: {sum(kinds.values())} pieces listed, summary says {total}")
+print(f"{total} pieces: " + ", ".join(f"{kind} {count}" for kind, count in kinds.most_common()))
