@@ -1,5 +1,6 @@
-# The slice's global-routing stage up to its first global route, with or without clock_nets.tcl
-# Environment: LEVEL, ODB (a 4_1_cts.odb), OUT (database written), FIX (1 sources clock_nets.tcl)
+# The slice's global-routing stage up to its first global route
+# Environment: LEVEL, ODB (a 4_1_cts.odb), OUT (database written),
+# M6_ADJUSTMENT (optional, in place of the flow's: 0.25 was release 1.3's)
 
 source [file dirname [info script]]/../../../flow/$::env(LEVEL).tcl
 source $root/flow/kit.tcl
@@ -21,8 +22,8 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {$::env(FIX)} {
-  source [file dirname [info script]]/clock_nets.tcl
+if {[info exists ::env(M6_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment M6 $::env(M6_ADJUSTMENT)
 }
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [file rootname $::env(OUT)].congestion.rpt -verbose

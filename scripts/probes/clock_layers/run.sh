@@ -1,6 +1,7 @@
 #!/bin/bash
-# First global route of a slice's 4_1_cts.odb without and with clock_nets.tcl,
-# and the upper clock nets that keep guides below M5 outside their cells.
+# First global route of a slice's 4_1_cts.odb with release 1.3's M6
+# adjustment (0.25) and with the flow's (0), and the upper clock nets that
+# keep guides below M5 outside their cells.
 # Usage: CTS_ODB=build/tlsrx_slice/4_1_cts.odb WORK=build/probes/clock_layers THREADS=2 \
 #        scripts/probes/clock_layers/run.sh
 set -eu
@@ -19,9 +20,9 @@ fi
 grep -h '^FAIL guide_count' $work/unrouted.log
 
 for variant in before after; do
-  fix=$([ $variant = after ] && echo 1 || echo 0)
+  adjustment=$([ $variant = before ] && echo "M6_ADJUSTMENT=0.25" || echo "")
   start=$(date +%s)
-  LEVEL=tlsrx_slice ODB=$odb OUT=$work/$variant/grt.odb FIX=$fix FLOW_THREADS=$threads \
+  env $adjustment LEVEL=tlsrx_slice ODB=$odb OUT=$work/$variant/grt.odb FLOW_THREADS=$threads \
     openroad -exit -no_init $here/first_route.tcl > $work/$variant/route.log 2>&1
   seconds=$(( $(date +%s) - start ))
   ODB=$work/$variant/grt.odb REPORT=$work/$variant/clock_guides.rpt \
