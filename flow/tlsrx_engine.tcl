@@ -184,9 +184,9 @@ set eco_clock_slew_margin 2.0
 set eco_insert_hold_margin 3
 set eco_insert_setup_guard 30
 
-# routing: no via stacks on the clock tree's pins yet, as they have been
-# tried in the slice only
-set clock_stacks 0
+# routing: the clock tree's pins reach M5 through via stacks inside their
+# cells
+set clock_stacks 1
 set route_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.0}
 
 # fill

@@ -493,3 +493,33 @@ estimate.
      - not a layout run
      - views read -14.0 to +4.4 ps against the levels at every port, corner and check (release 1.3's views: -4.5 to +51.0)
      - view_derate.rst
+   * - slice routed again from release 1.3's tree database with the M6 adjustment at 0
+     - tlsrx_slice
+     - final database (repair and finish stages)
+     - +8.4 (flow report)
+     - 0.0
+     - +8.0 (flow report)
+     - 0
+     - 0 from the router
+     - clock-net rule 3,575 pieces (release 1.3: 4,124)
+     - slice_clock_stacks.rst
+   * - as above, with via stacks on every upper clock pin
+     - tlsrx_slice
+     - final database (repair and finish stages)
+     - +9.0 (flow report)
+     - 0.0
+     - +8.0 (flow report)
+     - 0
+     - 0 from the router; 0 antenna violations
+     - clock-net rule 842 pieces; all 1,471 stacks reached; sign-off DRC, LVS and slack pass (setup +9.0, hold +5.3)
+     - slice_clock_stacks.rst
+   * - engine detailed-routed again from release 1.3's global routes with via stacks on every upper clock pin
+     - tlsrx_engine
+     - repair stage (on the derated slice views)
+     - +31.7 (flow report)
+     - 0.0
+     - +6.3 (flow report)
+     - 0
+     - 0 from the router; 0 antenna violations
+     - clock-net rule 348 pieces before and after the repair stage (release 1.3: 2,070); all 918 stacks reached
+     - slice_clock_stacks.rst

@@ -82,13 +82,20 @@ each slice's current on its centre line (4.99% and 5.17% in release 1.0,
 (`make ir-hierarchy`) spreads it over the slice and passes.
 
 Open at both levels: the clock-net rule (slice 4,124 pieces, engine 2,070 in
-release 1.3), all of them pin access on M2 to M4 where the router leaves a
-tree buffer or clock gate for a free M5 track. Four attempts have missed it:
-a designed tree, guides cut to the cells' outlines (DRT-0218), routing
-keep-outs around the cells (runs/slice_third_route.rst,
+release 1.3), pin access and steps on M2 to M4 where the routers leave a
+tree buffer or clock gate for M5 or come down from M5 and M6. Four attempts
+missed it: a designed tree, guides cut to the cells' outlines (DRT-0218),
+routing keep-outs around the cells (runs/slice_third_route.rst,
 runs/slice_fourth_route.rst), and guides cut to the cell rows on a one-row
-gcell grid (runs/slice_clock_access.rst, 2,930 pieces on the clock tree
-alone).
+gcell grid (runs/slice_clock_access.rst). A fifth is in the flow since
+release 1.3 (runs/slice_clock_stacks.rst): every upper clock pin gets a via
+stack to M5 inside its cell, and M6 keeps the capacity that the reserved
+tracks took twice at global routing. On release 1.3's databases it routed
+clean and left 842 pieces in the slice and 348 in the engine, most of them
+the detailed router's own steps down to M4 partway along a route, so the
+rule stays open. The sign-off tool's DRC, LVS and slack pass on the slice
+with the stacks (setup +9.0 ps, hold +5.3 ps); no release has run them yet,
+and the engine with the stacks has not been through DRC and LVS.
 
 ## Using it
 
