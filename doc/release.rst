@@ -6,6 +6,11 @@ checkout of its commit: both levels built to GDS, the hand-off views
 gathered, the sign-off tool run with its release bars at both levels, and
 the project's own checks on the routed databases.
 
+A first run for release 1.4, from commit ``2a21e05``, made no release. The
+slice failed the sign-off routing item on its clock stacks and the engine's
+repair stage stopped on a stack joint, both mended since (runs: First
+release 1.4 run; Clock stacks under the router's rules).
+
 Release 1.3
 -----------
 

@@ -18,6 +18,12 @@ foreach name {VIA12 VIA23 VIA34 VIA45} { set via($name) [$tech findVia $name] }
 set edge_margin {M2 9 M3 9 M4 12 M5 12}
 set strap_clearance 72
 set same_cell_spacing {M2 18 M3 18 M4 24 M5 24}
+
+# Between stacks, and from a stack to the supply's small shapes, the
+# clearance covers the end-of-line keep-out (31 nm forward on M2 and M3,
+# 48 nm on M4 and M5) and the convex corner spacing (40 nm on M4 and M5),
+# since the router takes the pads as obstructions and checks neither.
+set stack_spacing {M2 32 M3 32 M4 48 M5 48}
 set min_length {M2 38 M3 38 M4 84 M5 84}
 
 # walk from the port: every net that reaches a buffer or clock gate input
@@ -70,7 +76,7 @@ proc tracks_between {name low high} {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc add_supply {name x1 y1 x2 y2} {
   global supply row_height strap_clearance
-  set clearance [expr {min($x2 - $x1, $y2 - $y1) >= 100 ? $strap_clearance : [dict get $::same_cell_spacing $name]}]
+  set clearance [expr {min($x2 - $x1, $y2 - $y1) >= 100 ? $strap_clearance : [dict get $::stack_spacing $name]}]
   for {set row [expr {$y1 / $row_height}]} {$row * $row_height < $y2} {incr row} {
     lappend supply($row) [list $name $x1 $y1 $x2 $y2 $clearance]
   }
@@ -103,6 +109,30 @@ proc supply_near {cell} {
   for {set row [expr {$cy1 / $row_height - 1}]} {$row <= $cy2 / $row_height} {incr row} {
     if {![info exists supply($row)]} { continue }
     foreach shape $supply($row) {
+      lassign $shape name x1 y1 x2 y2
+      if {$x2 > $cx1 - 200 && $x1 < $cx2 + 200 && $y2 > $cy1 - 200 && $y1 < $cy2 + 200} { lappend result $shape }
+    }
+  }
+  return $result
+}
+
+# Stacks already placed, by row, each shape with its clearance
+array set stack_index {}
+proc add_stack_shapes {shapes} {
+  global stack_index row_height
+  foreach shape $shapes {
+    lassign $shape name x1 y1 x2 y2
+    if {$name eq "M1"} { continue }
+    lappend stack_index([expr {$y1 / $row_height}]) [list $name $x1 $y1 $x2 $y2 [dict get $::stack_spacing $name]]
+  }
+}
+proc stacks_near {cell} {
+  global stack_index row_height
+  lassign $cell cx1 cy1 cx2 cy2
+  set result {}
+  for {set row [expr {$cy1 / $row_height - 1}]} {$row <= $cy2 / $row_height} {incr row} {
+    if {![info exists stack_index($row)]} { continue }
+    foreach shape $stack_index($row) {
       lassign $shape name x1 y1 x2 y2
       if {$x2 > $cx1 - 200 && $x1 < $cx2 + 200 && $y2 > $cy1 - 200 && $y1 < $cy2 + 200} { lappend result $shape }
     }
@@ -204,7 +234,7 @@ proc find_stack {iterm taken} {
   set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   lassign $cell cx1 cy1 cx2 cy2
   lassign [cell_shapes $inst [[$iterm getMTerm] getName]] own other
-  set blocked [concat $other $taken [supply_near $cell]]
+  set blocked [concat $other $taken [supply_near $cell] [stacks_near $cell]]
 
   # pin entries: V1 on a vertical M1 bar, or V2 straight on an M2 pin
   set entries {}
@@ -296,7 +326,9 @@ if {![info exists clock_stack_flip] || $clock_stack_flip} {
     foreach iterm $iterms {
       set stack [find_stack $iterm $taken]
       if {$stack eq {}} { return 0 }
-      lappend taken {*}[lindex $stack 6]
+      foreach shape [lindex $stack 6] {
+        if {[lindex $shape 0] ne "M1"} { lappend taken [list {*}$shape [dict get $::stack_spacing [lindex $shape 0]]] }
+      }
     }
     return 1
   }
@@ -316,16 +348,147 @@ if {![info exists clock_stack_flip] || $clock_stack_flip} {
       orient_in_place $inst $orient
     }
   }
+  puts "clock stacks: [llength $flipped] tree cells mirrored in place to make room"
+
+  # A cell that finds no room in either orientation, mostly one under a
+  # pair of M5 straps and their stacks to the rails, is moved along its row
+  # by up to 16 sites to where it does. Neighbours keep their padding, and
+  # check_placement judges the result.
+  if {[info commands pad_cells] eq ""} { source $root/flow/place_common.tcl }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  proc padded {master} {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
+    }
+    return [expr {$signals >= $::padding_pin_count || [string match ICG* [$master getName]]}]
+  }
+  set unfit {}
+  dict for {inst iterms} $clock_pins {
+    if {[lsearch -exact $flipped $inst] < 0 && ![cell_fits $iterms]} { lappend unfit $inst }
+  }
+  array unset row_cells
+  if {[llength $unfit]} {
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height < [$box yMax]} {incr row} { lappend row_cells($row) $other }
+    }
+  }
+  set hard_blockages {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} { lappend hard_blockages [$blockage getBBox] }
+  }
+  proc spot_free {inst x occupied} {
+    global row_cells row_height site_width block hard_blockages
+    set box [$inst getBBox]
+    set x2 [expr {$x + [$box getDX]}]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set in_row 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMin] == $y1 && [$row_box xMin] <= $x && [$row_box xMax] >= $x2} { set in_row 1 }
+    }
+    if {!$in_row} { return 0 }
+    foreach blockage $hard_blockages {
+      if {[$blockage xMin] < $x2 && [$blockage xMax] > $x && [$blockage yMin] < $y2 && [$blockage yMax] > $y1} { return 0 }
+    }
+    set own_pad [padded [$inst getMaster]]
+    for {set row [expr {$y1 / $row_height}]} {$row * $row_height < $y2} {incr row} {
+      if {![info exists row_cells($row)]} { continue }
+      foreach other $row_cells($row) {
+        if {$other eq $inst} { continue }
+        # cells that the placer may not move aside
+        if {!$occupied && ![dict exists $::clock_pins $other] && [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { continue }
+        set other_box [$other getBBox]
+        if {[[$other getMaster] getType] eq "BLOCK"} {
+          set gap 0
+        } else {
+          set gap [expr {($own_pad + [padded [$other getMaster]]) * $site_width}]
+        }
+        if {[$other_box xMin] < $x2 + $gap && [$other_box xMax] + $gap > $x} { return 0 }
+      }
+    }
+    return 1
+  }
+  proc place_for_stacks {inst iterms x0 y0 orient occupied} {
+    for {set k 1} {$k <= 16} {incr k} {
+      foreach step [list $k [expr {-$k}]] {
+        set x [expr {$x0 + $step * $::site_width}]
+        if {![spot_free $inst $x $occupied]} { continue }
+        foreach candidate [list $orient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]] {
+          $inst setOrient $candidate
+          $inst setLocation $x $y0
+          if {[cell_fits $iterms]} { return 1 }
+        }
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    return 0
+  }
+
+  # First a free spot, else the nearest spot with room, held there while
+  # the detailed placer moves the neighbours aside.
+  set moved {}
+  set forced {}
+  foreach inst $unfit {
+    lassign [$inst getLocation] x0 y0
+    set orient [$inst getOrient]
+    set iterms [dict get $clock_pins $inst]
+    if {[place_for_stacks $inst $iterms $x0 $y0 $orient 1]} {
+      lappend moved $inst
+    } elseif {[place_for_stacks $inst $iterms $x0 $y0 $orient 0]} {
+      lappend forced $inst
+    }
+  }
+  set displaced {}
+  set max_shift 0
+  if {[llength $forced]} {
+    set before [dict create]
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      dict set before $other [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # the placer would also undo the mirroring above
+    set held [lsort -unique [concat [dict keys $clock_pins] $forced]]
+    foreach inst $held { $inst setPlacementStatus FIRM }
+    pad_cells $block $padding_pin_count
+    detailed_placement
+    set max_shift 0
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if {[dict get $before $other] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] || [lsearch -exact $forced $other] >= 0} { continue }
+      lappend displaced $other
+      set old_box($other) [dict get $before $other]
+      lassign $old_box($other) x1 y1 x2 y2
+      set shift [expr {abs($x1 - [$box xMin]) + abs($y1 - [$box yMin])}]
+      if {$shift > $max_shift} { set max_shift $shift }
+    }
+  }
+  puts "clock stacks: [llength $moved] of [llength $unfit] tree cells without room moved to a free spot, [llength $forced] with [llength $displaced] neighbours moved aside (at most $max_shift nm)"
+  if {[llength $moved] || [llength $forced]} {
+    pad_cells $block $padding_pin_count
+    check_placement -verbose
+  }
+  lappend flipped {*}$moved {*}$forced {*}$displaced
+
+  # a neighbour's guides span its old and new places
   foreach inst $flipped {
     set box [$inst getBBox]
+    set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[info exists old_box($inst)]} {
+      lassign $old_box($inst) x1 y1 x2 y2
+      set span [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $upper_nets $net] >= 0} { continue }
-      set rect [gcell_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set rect [gcell_box {*}$span]
       foreach {name up} {M1 M2 M2 M3 M3 M4 M4 M5} { odb::dbGuide_create $net $layer($name) $layer($up) $rect 0 }
     }
   }
-  puts "clock stacks: [llength $flipped] tree cells mirrored in place to make room"
 }
 
 # The router treats a net that holds wiring as routed and leaves it alone,
@@ -342,9 +505,7 @@ foreach net $upper_nets {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} { continue }
-    set taken {}
-    if {[info exists cell_taken($inst)]} { set taken $cell_taken($inst) }
-    set stack [find_stack $iterm $taken]
+    set stack [find_stack $iterm {}]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     if {$stack eq {}} {
       lappend without "$pin ([[$inst getMaster] getName])"
@@ -352,7 +513,7 @@ foreach net $upper_nets {
       continue
     }
     lassign $stack entry_layer xp y2 x3 y4 x5 shapes
-    lappend cell_taken($inst) {*}$shapes
+    add_stack_shapes $shapes
     lappend stacked_iterms $iterm
 
     set box [$inst getBBox]
@@ -434,6 +595,31 @@ dict for {net cells} $stacked_cells {
   }
 }
 puts "clock stacks: $moved_guides guides below M5 moved up"
+
+# A change of M5 track needs a horizontal step, and a way round an M6
+# obstacle a vertical one. Where the net's guides hold only one of the two
+# clock layers, both steps lie outside the guides on either layer, and the
+# detailed router takes them on M4, which is empty. Every box of an upper
+# clock net on M5 or M6 is therefore guided on both layers.
+set both_layers 0
+foreach net $upper_nets {
+  set on [dict create M5 {} M6 {}]
+  foreach guide [$net getGuides] {
+    set name [[$guide getLayer] getName]
+    if {$name ni {M5 M6}} { continue }
+    set box [$guide getBox]
+    dict set on $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+  foreach {from to} {M5 M6 M6 M5} {
+    foreach key [dict keys [dict get $on $from]] {
+      if {[dict exists [dict get $on $to] $key]} { continue }
+      odb::dbGuide_create $net $layer($to) $layer(M6) [odb::new_Rect {*}$key] 0
+      dict set on $to $key 1
+      incr both_layers
+    }
+  }
+}
+puts "clock stacks: $both_layers guides added so that every clock guide box holds M5 and M6"
 
 # The router stops on guides that do not join up (DRT-0218), so they are
 # checked here: every stacked net's guides and pins must form one piece.

@@ -90,6 +90,14 @@ foreach bterm [$block getBTerms] {
   $encoder addPoint $x5 $y4 [end_extension M4 $x3 $x5 12]
   $encoder addTechVia $via(VIA45)
   $encoder addPoint $x5 $y5 0
+
+  # The router may have met the block pin anywhere on its box, so the M5
+  # centre line spans the whole box. A wire that ends on the pad but off the
+  # centre line counts as open in the router's connectivity check, which
+  # stopped a later incremental routing with DRT-0206.
+  $encoder newPath $layer(M5) ROUTED
+  $encoder addPoint $x5 $y4
+  $encoder addPoint $x5 [expr {$y5 < $y4 ? $y4 + 23 : $y4 - 23}] 0
   $encoder end
   incr joined
 }

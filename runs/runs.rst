@@ -511,7 +511,7 @@ estimate.
      - +8.0 (flow report)
      - 0
      - 0 from the router; 0 antenna violations
-     - clock-net rule 842 pieces; all 1,471 stacks reached; sign-off DRC, LVS and slack pass (setup +9.0, hold +5.3)
+     - clock-net rule 842 pieces; all 1,471 stacks reached; sign-off DRC, LVS and slack pass (setup +9.0, hold +5.3); the routing item, not run here, fails on the stacks (first release 1.4 run)
      - slice_clock_stacks.rst
    * - engine detailed-routed again from release 1.3's global routes with via stacks on every upper clock pin
      - tlsrx_engine
@@ -523,3 +523,33 @@ estimate.
      - 0 from the router; 0 antenna violations
      - clock-net rule 348 pieces before and after the repair stage (release 1.3: 2,070); all 918 stacks reached
      - slice_clock_stacks.rst
+   * - first release 1.4 run, slice (commit 2a21e05, clean clone)
+     - tlsrx_slice
+     - sign-off
+     - +9.0 (sign-off)
+     - 0.0
+     - +5.3 (sign-off)
+     - 0
+     - 0 from the router; sign-off routing item 161 markers on the stacks
+     - SIGNOFF FAIL (routing, record); clock-net rule 842 pieces
+     - release_1_4_run.rst
+   * - first release 1.4 run, engine
+     - tlsrx_engine
+     - repair stage, stopped by DRT-0206 in the inserted cells' routing
+     - +15.7 (flow report)
+     - 0.0
+     - +4.9 (flow report)
+     - 0
+     - 0 from the router before the repair stage
+     - no release; 928 stacks, 11 pins without one
+     - release_1_4_run.rst
+   * - slice detailed-routed from the release run's global routes with rule clearances, guides on both clock layers and cells moved for room
+     - tlsrx_slice
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 from the router; 0 antenna violations
+     - clock-net rule 486 pieces (842 before); 1,491 stacks, 1 pin without one
+     - clock_stack_rules.rst

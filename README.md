@@ -19,6 +19,13 @@ all pass but the clock-net rule at both levels, a listed miss after four
 attempts. The layout picture is release 1.3's routed engine, drawn by
 scripts/layout_boxes.tcl and scripts/layout_picture.py.
 
+A first release run of the next code (commit `2a21e05`, runs/release_1_4_run.rst)
+made no release: the slice failed the sign-off routing item on 161 markers
+between its clock stacks, and the engine's repair stage stopped on a stack
+joint that the router read as open. Both are mended in the flow since
+(runs/clock_stack_rules.rst), but no sign-off run has judged the mended
+stacks yet.
+
 ## Targets and results
 
 The release column comes from release 1.3, commit `bc83908`, built and judged
@@ -87,15 +94,16 @@ tree buffer or clock gate for M5 or come down from M5 and M6. Four attempts
 missed it: a designed tree, guides cut to the cells' outlines (DRT-0218),
 routing keep-outs around the cells (runs/slice_third_route.rst,
 runs/slice_fourth_route.rst), and guides cut to the cell rows on a one-row
-gcell grid (runs/slice_clock_access.rst). A fifth is in the flow since
-release 1.3 (runs/slice_clock_stacks.rst): every upper clock pin gets a via
-stack to M5 inside its cell, and M6 keeps the capacity that the reserved
-tracks took twice at global routing. On release 1.3's databases it routed
-clean and left 842 pieces in the slice and 348 in the engine, most of them
-the detailed router's own steps down to M4 partway along a route, so the
-rule stays open. The sign-off tool's DRC, LVS and slack pass on the slice
-with the stacks (setup +9.0 ps, hold +5.3 ps); no release has run them yet,
-and the engine with the stacks has not been through DRC and LVS.
+gcell grid (runs/slice_clock_access.rst). The fifth is in the flow
+(runs/slice_clock_stacks.rst, runs/clock_stack_rules.rst): every upper
+clock pin gets a via stack to M5 inside its cell, clear of the router's
+end-of-line and corner rules; a cell without room moves along its row; M6
+keeps the capacity that the reserved tracks took twice at global routing;
+and the clock nets' guides hold both M5 and M6. From the first release 1.4
+run's global route, the slice routes clean with 486 pieces (842 in that
+run), most of them the detailed router's steps down to M4 where another
+clock net or a stack holds the M5 track, so the rule stays open. The
+sign-off tool has not yet run on a level with the mended stacks.
 
 ## Using it
 
