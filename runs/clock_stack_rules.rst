@@ -32,9 +32,11 @@ stack's M5 centre line from the via to that end only, so a router wire that
 met the box on the other side of the via overlapped the stack but did not
 touch its centre line, and the router's connectivity check reads that as an
 open net. ``scripts/probes/clock_stacks/stack_joints.tcl`` counts such wire
-ends. It found 266 on a slice routed with the old join. The join now adds a
+ends. It found 261 on a slice routed with the old join. The join now adds a
 second M5 path from the via over the rest of the box, so every wire end
-that met the box lies on the centre line.
+that met the box lies on the centre line, and the probe finds none on the
+slice routed again with the new join (the last run below, on seven
+threads, with the same 486 pieces).
 
 Guides on both clock layers
 ---------------------------
@@ -115,14 +117,20 @@ Pieces are the rule report's.
 
 In the last run the padding and reserved-track reports stayed at 0, the
 antenna check found no violation and the router reached all 1,491 stacks.
-It still had the old join.
+Routed again with the new join on seven threads, it gave the same 486
+pieces in 50 minutes, with 0 violations.
 
 Not checked yet: the sign-off tool's routing, DRC and LVS items on a slice
 or engine with these stacks, the engine's repair stage with the new join,
-and timing after the moved cells. A whole-die run of the router's checker
-on the last run's routed database (``drt::check_drc``) gave 271 markers,
-most of them between signal nets; how that checker, run on a database
-straight from the flow, compares with the sign-off item was not settled, so
-the count is not judged here. The clock-first pass (the upper clock nets
-routed alone with M4 closed) routed the tree alone with 20 um of M4, but
-the router crashed while writing the held nets' pin access back.
+and timing after the moved cells. The router's checker
+(``drt::check_drc``), run by hand on a database straight from the flow,
+reads more than the sign-off item does. On the release run's final slice,
+over the strip x < 52 um, it gave 72 markers where the sign-off item had
+found 6: the same 6 M2 end-of-line markers between stacks, and 66 others,
+mostly between signal nets. Over the same strip of the last run above it
+gave 58, none of them between stacks on M2, and the other kinds in similar
+numbers. Over that run's whole die it gave 271. These counts only show that
+the stack-to-stack markers are gone; the sign-off item has to judge the
+rest. The clock-first pass (the upper clock nets routed alone with M4
+closed) routed the tree alone with 20 um of M4, but the router crashed while
+writing the held nets' pin access back.

@@ -62,7 +62,7 @@ router's M5 wire begins 4 nm further on (y 168.352 um), where it met the
 block pin that stood for the stack during routing. The metal overlaps, but
 the router's connectivity check follows centre lines, so the buffer's pin
 and the stack count as cut off once the router reads the joined wiring
-again. The routed slice of this run has 266 such joints
+again. The routed slice of this run has 261 such joints
 (``scripts/probes/clock_stacks/stack_joints.tcl``). The flow's report before
 the stop read setup +15.7 ps and hold +4.9 ps after the inserted cells.
 

@@ -56,7 +56,18 @@ foreach net [$block getNets] {
     set high [expr {max($y4 + 23, $y5)}]
     set line_low [expr {min($y4, $y5)}]
     set line_high [expr {max($y4, $y5)}]
+    # a path of its own from the via over the rest of the box (newer join)
+    set rest {}
     foreach item $others {
+      lassign $item kind name x1 y1 x2 y2
+      if {$kind eq "wire" && $name eq "M5" && ($x1 + $x2) / 2 == $x5 && $y1 <= $y4 && $y2 >= $y4 && $y1 >= $low - 12 && $y2 <= $high + 12} {
+        set line_low [expr {min($line_low, max($low, $y1))}]
+        set line_high [expr {max($line_high, min($high, $y2))}]
+        continue
+      }
+      lappend rest $item
+    }
+    foreach item $rest {
       set points {}
       if {[lindex $item 0] eq "via" && [lindex $item 1] eq "VIA56"} { lappend points [lrange $item 2 3] }
       if {[lindex $item 0] eq "wire" && [lindex $item 1] eq "M5"} {
