@@ -118,7 +118,15 @@ Pieces are the rule report's.
 In the last run the padding and reserved-track reports stayed at 0, the
 antenna check found no violation and the router reached all 1,491 stacks.
 Routed again with the new join on seven threads, it gave the same 486
-pieces in 50 minutes, with 0 violations.
+pieces in 50 minutes, with 0 violations, and the repair stage then ended at
+setup +8.7 ps and hold +8.1 ps in the flow's report (+9.0 and +8.0 in the
+release run).
+
+The engine, detailed-routed with the new code from the release run's global
+route on seven threads, reached all 939 stacks with 0 violations in 53
+minutes. Its clock-net report reads 207 pieces (VIA45 128, M4 70, VIA34 6,
+M3 3), against 2,070 in release 1.3 and 348 with the first stacks, with
+padding and reserved tracks at 0, and the joint probe finds no open joint.
 
 Not checked yet: the sign-off tool's routing, DRC and LVS items on a slice
 or engine with these stacks, the engine's repair stage with the new join,

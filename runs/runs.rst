@@ -553,3 +553,13 @@ estimate.
      - 0 from the router; 0 antenna violations
      - clock-net rule 486 pieces (842 before); 1,491 stacks, 1 pin without one
      - clock_stack_rules.rst
+   * - engine detailed-routed from the first release 1.4 run's global routes with the same stack changes and the new join
+     - tlsrx_engine
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 from the router
+     - clock-net rule 207 pieces (release 1.3: 2,070); 939 stacks, none open at the joints
+     - clock_stack_rules.rst

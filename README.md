@@ -100,8 +100,8 @@ clock pin gets a via stack to M5 inside its cell, clear of the router's
 end-of-line and corner rules; a cell without room moves along its row; M6
 keeps the capacity that the reserved tracks took twice at global routing;
 and the clock nets' guides hold both M5 and M6. From the first release 1.4
-run's global route, the slice routes clean with 486 pieces (842 in that
-run), most of them the detailed router's steps down to M4 where another
+run's global routes, the slice routes clean with 486 pieces (842 in that
+run) and the engine with 207 (2,070 in release 1.3), most of them the detailed router's steps down to M4 where another
 clock net or a stack holds the M5 track, so the rule stays open. The
 sign-off tool has not yet run on a level with the mended stacks.
 
