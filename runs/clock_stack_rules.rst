@@ -127,10 +127,13 @@ route on seven threads, reached all 939 stacks with 0 violations in 53
 minutes. Its clock-net report reads 207 pieces (VIA45 128, M4 70, VIA34 6,
 M3 3), against 2,070 in release 1.3 and 348 with the first stacks, with
 padding and reserved tracks at 0, and the joint probe finds no open joint.
+Its repair stage then ran through, with the inserted cells' incremental
+routing that had stopped the release run (0 routing violations, 4 rerouted
+nets, none open), and ended at setup +15.5 ps and hold +2.3 ps in the flow's
+report, on the release run's slice views.
 
-Not checked yet: the sign-off tool's routing, DRC and LVS items on a slice
-or engine with these stacks, the engine's repair stage with the new join,
-and timing after the moved cells. The router's checker
+Not checked yet: the sign-off tool's routing, DRC, LVS and slack items on a
+slice or engine with these stacks. The router's checker
 (``drt::check_drc``), run by hand on a database straight from the flow,
 reads more than the sign-off item does. On the release run's final slice,
 over the strip x < 52 um, it gave 72 markers where the sign-off item had

@@ -555,10 +555,10 @@ estimate.
      - clock_stack_rules.rst
    * - engine detailed-routed from the first release 1.4 run's global routes with the same stack changes and the new join
      - tlsrx_engine
-     - detailed routing
-     - not timed
-     - not timed
-     - not timed
+     - repair stage (on the release run's slice views)
+     - +15.5 (flow report)
+     - 0.0
+     - +2.3 (flow report)
      - 0
      - 0 from the router
      - clock-net rule 207 pieces (release 1.3: 2,070); 939 stacks, none open at the joints
