@@ -50,11 +50,12 @@ endef
 
 # Views of a routed level: abstract LEF, and Liberty for each corner, each
 # written in a session with that corner alone and timed from the functional
-# SDC without its driving cell, with the level's derate in every arc. The
-# three sessions run side by side.
+# SDC without its driving cell and without the case analysis on scan_en, so
+# that scan enable gets its setup and hold arcs for the level above, with
+# the level's derate in every arc. The three sessions run side by side.
 define views_rule
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/abstract.tcl scripts/view_arcs.py flow/$(1).tcl $(SDC_$(1))
-	grep -v set_driving_cell constraints/$(1)_func.sdc > $(BUILD)/$(1)/views.sdc
+	grep -v -e set_driving_cell -e 'set_case_analysis.*scan_en' constraints/$(1)_func.sdc > $(BUILD)/$(1)/views.sdc
 	for corner in slow typical fast; do \
 	  (cd $(BUILD)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner FLOW_THREADS=4 openroad -exit -no_init \
 	    $(ROOT)/flow/abstract.tcl > abstract_$$$$corner.log 2>&1; echo $$$$? > abstract_$$$$corner.status) & \

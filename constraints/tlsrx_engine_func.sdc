@@ -5,8 +5,9 @@ create_clock -name clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan shift is off in functional operation. The flow lifts this so that
-# the shift paths get their hold repair with the functional ones.
+# Scan shift is off in functional operation. Mode shift times scan enable,
+# and the flow lifts this to repair its tree and the shift paths with the
+# functional ones.
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

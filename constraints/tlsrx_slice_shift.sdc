@@ -5,8 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Chains shift in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is data in this mode, timed from its port to every scan
+# flop's SE pin and clock gate's test enable against the shift clock.
 
 # on-chip variation
 set_timing_derate -early 0.95

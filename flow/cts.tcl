@@ -7,8 +7,7 @@ source $root/flow/checks.tcl
 read_db $build/3_3_place.odb
 set_wire_estimates
 read_sdc_strictly [dict get $sdc_files func]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
@@ -80,8 +79,7 @@ if {[info exists scan_restitch] && $scan_restitch} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc_strictly [dict get $sdc_files func]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew

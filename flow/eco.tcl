@@ -11,6 +11,7 @@ read_db $build/5_2_route.odb
 set_wire_estimates
 set ::clock_tree_built 1
 read_sdc_strictly [dict get $sdc_files func]
+time_scan_enable
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

@@ -19,6 +19,19 @@ proc pad_cells {block pin_count} {
   return [llength $masters]
 }
 
+# Scan enable as data, as mode shift times it: from its port to every scan
+# flop's SE pin and clock gate's test enable, with the chains' own shift
+# paths timed and repaired beside the functional ones. It changes only
+# between shift and capture, under the 10,000 ps shift clock, so its setup
+# check moves to the tenth functional edge (9,430 ps, still inside one shift
+# period) and its hold check stays at the launch edge. Mode shift in
+# sign-off times the same paths with no exception.
+proc time_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # Worst setup slack falls at the slow corner and worst hold at the fast one.
 proc report_placed_timing {label} {
   puts "timing $label"

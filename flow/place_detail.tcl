@@ -7,10 +7,7 @@ source $root/flow/checks.tcl
 read_db $build/3_2_stitched.odb
 set_wire_estimates
 read_sdc_strictly [dict get $sdc_files func]
-
-# scan enable free, its fanout left to the shift mode, as in global placement
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

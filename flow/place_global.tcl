@@ -7,13 +7,7 @@ source $root/flow/checks.tcl
 read_db $build/2_3_scan.odb
 set_wire_estimates
 read_sdc_strictly [dict get $sdc_files func]
-
-# Scan enable is left free here, so that the shift paths from one flop to
-# the next are timed and repaired with the functional ones. Its own fanout
-# to the scan flops and clock gates settles within a shift period, which the
-# shift mode times, so the flow does not time it against the functional one.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

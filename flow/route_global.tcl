@@ -8,8 +8,7 @@ read_db $build/4_1_cts.odb
 set_wire_estimates
 set ::clock_tree_built 1
 read_sdc_strictly [dict get $sdc_files func]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+time_scan_enable
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
