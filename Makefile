@@ -73,7 +73,7 @@ SDC_tlsrx_slice := constraints/tlsrx_slice_func.sdc
 SDC_tlsrx_engine := constraints/tlsrx_engine_func.sdc
 
 .PHONY: all handoff handoff-tracks handoff-tracks-test view-timing view-timing-test integration-doc integration-doc-test own-checks utilization scan-shift four-state flat-timing ir-hierarchy vectors model model-test bench synth-slice place-slice route-slice route-engine abstract-slice synth-engine place-engine early \
-  check-floorplan ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff signoff-tlsrx_slice signoff-tlsrx_engine clean
+  check-floorplan check-floorplan-slice check-floorplan-engine ci ci-model ci-bench-slice ci-bench-engine ci-early-slice ci-early-engine ci-floorplan signoff signoff-tlsrx_slice signoff-tlsrx_engine clean
 
 all: handoff
 
@@ -153,8 +153,18 @@ early: $(BUILD)/tlsrx_slice/3_3_place.odb $(BUILD)/tlsrx_engine/synth.v
 	signoff run signoff/tlsrx_slice.toml --early $(BUILD)/tlsrx_slice/3_3_place.odb
 	signoff run signoff/tlsrx_engine.toml --early $(BUILD)/tlsrx_engine/synth.v
 
-check-floorplan: $(BUILD)/tlsrx_slice/3_3_place.odb
+check-floorplan: check-floorplan-slice check-floorplan-engine
+
+check-floorplan-slice: $(BUILD)/tlsrx_slice/3_3_place.odb
 	LEVEL=tlsrx_slice openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# CI builds the engine only as far as synthesis, so its chains are planned
+# from the netlist there. A placed engine is checked like the slice as well.
+check-floorplan-engine: $(BUILD)/tlsrx_engine/synth.v
+	python3 scripts/scan_chain_plan.py $(BUILD)/tlsrx_engine/synth.v
+	if [ -e $(BUILD)/tlsrx_engine/3_3_place.odb ]; then \
+	  LEVEL=tlsrx_engine DB=$(BUILD)/tlsrx_engine/3_3_place.odb openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl; \
+	fi
 
 # What every landing runs. The steps are independent, so they run side by
 # side, each one runs to its end, and any failure fails the whole.
@@ -176,6 +186,7 @@ ci-early-engine: $(BUILD)/tlsrx_engine/synth.v
 	signoff run signoff/tlsrx_engine.toml --early $(BUILD)/tlsrx_engine/synth.v
 
 ci-floorplan: check-floorplan integration-doc-test
+	CASES=$(BUILD)/scan_chains/cases tests/cases/scan_chains/run.sh
 
 # Hand-off views of both levels in one folder: GDS, abstract LEF, Liberty
 # at SS, TT and FF with the clock latency behind the pin (for an ideal edge,

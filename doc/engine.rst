@@ -58,7 +58,9 @@ row, column 0 at the west end. There are ``NUM_COLUMNS = ceil(NUM_SLICES / 2)``
 columns. With an odd slice count the last column has no south slice. Slice ``s`` is
 ``gen_slice[s].u_slice`` and gets scan bits ``[TOP_CHAINS + s*SLICE_CHAINS +:
 SLICE_CHAINS]``. The top's own ``scan_out[TOP_CHAINS-1:0]`` is tied low in the RTL
-and stitched by the flow.
+and stitched by the flow. Synthesis gives the top 8,836 flops of its
+own, so at 450 flops a chain it needs 20 chains (``TOP_CHAINS``) of 441 and 442
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,7 @@ and stitched by the flow.
      - 13 cycles after the west reset ends
      - 16-cycle rule at ``s_axis_tready``
    * - output queue depth
-     - ``NUM_COLUMNS + 4`` (8 for 7 or 8 slices, 7 for 6)
+     - ``NUM_COLUMNS + 5`` (9 for 7 or 8 slices, 8 for 6)
      - grant round trip
    * - grant delay of column ``c``
      - ``2c`` cycles
@@ -304,7 +306,7 @@ Credits, and why no queue can overflow
      - 64 beats
      - the merge grants only reported beats
    * - output queue
-     - ``NUM_COLUMNS + 4``
+     - ``NUM_COLUMNS + 5`` (9 for 7 or 8 slices, 8 for 6)
      - one credit per entry, spent per grant, back when the beat leaves the queue
 
 Credits are spent when the steer sends and come back as pulses on the west-bound
@@ -377,17 +379,8 @@ A credit comes back ``R = 2 * NUM_COLUMNS + 9`` cycles after it was spent, when
 (see Output port). One slice gets at most one grant every two cycles, so a
 packet streams at one beat every two cycles only if ``R / 2`` credits, rounded
 up, are in flight, which gives ``NUM_COLUMNS + 5`` entries: 9 for 7 or 8 slices
-and 8 for 6. Before the credit was registered, ``R`` was ``2 * NUM_COLUMNS + 8``
-and the queue had ``NUM_COLUMNS + 4`` entries; a stream of 1,514-byte packets
-from one slice then left with exactly two cycles between beats, and with one
-entry less it showed 4-cycle gaps. With the registered credit and 8 entries,
-the engine bench at 6 slices took as many cycles as the unregistered credit
-with 7 entries, or fewer, in eleven of its twelve runs (workload_aes128
-32,535 against 32,545, workload_aes256 32,177 against 32,185, jumbo and
-small_packets equal); corners, which holds ``m_axis_tready`` high only 10% of
-the time, took 34,869 against 34,552. With the registered credit and 7
-entries, nine runs took more cycles than with 8 (workload_aes128 32,589). Packets from alternating slices can
-leave at up to one beat per cycle while the queue has credits.
+and 8 for 6. Packets from alternating slices can leave at up to one beat per
+cycle while the queue has credits.
 
 Output port
 -----------

@@ -93,11 +93,11 @@ Engine ports
      - scan shift enable, low in mode ``func``
    * - ``scan_in``
      - in
-     - TOP_CHAINS + NUM_SLICES x SLICE_CHAINS
+     - TOP_CHAINS + NUM_SLICES x SLICE_CHAINS (158 at 20 + 6 x 23)
      - scan chain inputs
    * - ``scan_out``
      - out
-     - TOP_CHAINS + NUM_SLICES x SLICE_CHAINS
+     - TOP_CHAINS + NUM_SLICES x SLICE_CHAINS (158 at 20 + 6 x 23)
      - scan chain outputs
 
 Receive sideband
@@ -141,8 +141,8 @@ Configuration packets
 ---------------------
 
 A packet with ``cfg`` set is a configuration packet. Its command is in the
-packet bytes from byte 0; ``flow_index``, ``tcp_seq``, ``payload_offset`` and
-``payload_length`` of the sideband are ignored.
+packet bytes from byte 0; ``flow_valid``, ``flow_index``, ``tcp_seq``,
+``payload_offset`` and ``payload_length`` of the sideband are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +155,7 @@ packet bytes from byte 0; ``flow_index``, ``tcp_seq``, ``payload_offset`` and
      - opcode: 1 install, 2 evict, 3 resync answer
    * - 0
      - [15:8]
-     - flags: install bit 0 AES-256, bit 1 TLS 1.3; answer bit 0 reject
+     - flags: install bit 0 AES-256, bit 1 TLS 1.3; answer bit 0 reject; all other flag bits are ignored
    * - 0
      - [31:16]
      - flow index, bits [8:0] used, bits [15:9] zero
@@ -227,16 +227,16 @@ Status word
      - records whose last tag byte is in this segment and whose tag was checked, saturating at 15
    * - [22]
      - ``resync_request``
-     - the flow confirmed a header in this segment; [63:32] hold its TCP sequence
+     - the flow confirmed a header in this segment and ends the segment in wait; [63:32] hold the TCP sequence of the header that the flow waits on
    * - [23]
      - ``resume``
-     - decryption restarted in this segment after an answer; [45:32] hold the payload offset of the header where it restarts
+     - the segment holds the first byte of the header at which decryption restarts after an answer, whether or not that header then proves plausible; [45:32] hold that byte's payload offset
    * - [31:24]
      - zero
      -
    * - [63:32]
      - ``sequence``
-     - as given by ``resync_request`` or ``resume``; for a completion, the command's TCP sequence; zero otherwise
+     - as given by ``resync_request`` or ``resume`` (with both set, the request's); for a completion, the command's TCP sequence; zero otherwise
 
 Decryption and authentication
 -----------------------------
@@ -370,7 +370,7 @@ Details that a checker needs:
   every kind, evict and rejected included; bytes missing from a short command
   read as zero. A rejected command's ``flow_index`` is bits [8:0] of bytes 2
   and 3.
-- Install flag bits 2 to 7 are ignored. The record number wraps at 2^64.
+- Flag bits that the flags row does not define are ignored. The record number wraps at 2^64.
 - A header that is not plausible in confirm or wait moves the flow to search
   and drops any request, as in offload.
 

@@ -60,8 +60,8 @@ spine with one register stage per column. A packet starts only with a
 descriptor credit for its slice and a free order-queue entry, and each beat
 needs a beat credit, so no queue can overflow. A slice takes at most one beat
 every two cycles, because its ingress buffer writes 16 bytes per cycle. The
-engine input therefore carries 16 bytes per cycle for one packet stream
-(135.7 Gb/s), against 113 Gb/s for a 100GbE stream of 1,514-byte frames.
+engine input therefore carries at most 16 bytes per cycle for one packet
+stream (135.7 Gb/s), against 113 Gb/s for a 100GbE stream of 1,514-byte frames.
 
 In the slice, the segment scheduler pops a descriptor once its tail is in,
 reads the flow's context, compares the TCP sequence with the expected one in
@@ -203,11 +203,18 @@ A 16 KiB TLS 1.2 record holds 1,024 data blocks and needs E_K(J0) as well:
 1,025 AES blocks, or 10,250 cycles at AES-128. That gives
 16,384 x 8 x 1.06 GHz / 10,250 = 13.55 Gb/s per slice, against the goal of
 13.5 Gb/s per slice, or 81.3 Gb/s for the engine at six slices (108.4 Gb/s
-at eight). The margin is 42 cycles per
+at eight). These engine figures need each slice's packets to arrive spaced
+out, as in turn over the slices. A packet whose slice's ingress buffer is full
+holds the input for every slice, so other orders give less: two 1,514-byte
+frames in a row to each slice give about 34 Gb/s whatever the slice count.
+
+The margin is 42 cycles per
 record, about 3.7 cycles per 1,448-byte segment, so a segment switch must cost
 no AES cycle. The tracker runs ahead of the AES engine and the next context is
 read while the current segment is still being tracked, so the AES request queue
-never runs dry at a switch. At AES-256, 1,025 blocks take 14,350 cycles: 9.68
+does not run dry at a switch between segments of 144 bytes or more. Shorter
+AES-128 segments cost AES cycles at each switch (13.37 Gb/s per slice at 128
+bytes, 11.06 at 64). At AES-256, 1,025 blocks take 14,350 cycles: 9.68
 Gb/s per slice against the goal of 9.64.
 
 The sustained workload in the engine bench measures these figures. A second run
@@ -262,14 +269,19 @@ The slice count follows the first synthesis. The slice came to 50,794 cells
 (9,793 flops) and the top without slices to about 25,700, so six slices give
 about 330,000 cells, seven about 381,000 and eight about 432,000. Six is
 nearest the planned 206,000 and is the count the design ships at. The engine
-then decrypts 81 Gb/s of AES-128 records, and the per-slice goals are
-unchanged. The RTL works at 6, 7 and 8 slices.
+then decrypts 81 Gb/s of AES-128 records when each slice's packets arrive
+spaced out, as in turn over the slices (about 34 Gb/s with two frames in a row
+to each slice, see Throughput), and the per-slice goals are unchanged. The
+RTL works at 6, 7 and 8 slices.
 
 Design for test
 ---------------
 
 Scan is full scan with muxed scan flops. Every clock gate is the kit's
-integrated clock gate, with its test enable on ``scan_en``. Each level stitches
+integrated clock gate, with its test enable on ``scan_en``. In mode ``shift``
+``scan_en`` is timed as data from its port to every scan flop's SE pin and
+every test enable, for setup against the 10 ns shift clock and for hold, at
+both levels; in mode ``func`` it is held low. Each level stitches
 its own chains of at most 450 flops, which leaves room for ECO flops under the
 500-flop limit. ``SLICE_CHAINS`` and ``TOP_CHAINS`` follow the flop counts of
 the first synthesis and are declared in the RTL.
@@ -361,7 +373,7 @@ Manufacturability rules
    * - rule
      - how it is met
    * - clock nets on M5 or higher
-     - every clock net except the leaf nets into register and macro clock pins is routed on M5 to M6 in a slice and M5 to M7 at the top; a lower segment is an exception unless it is the via stack or pin access inside the footprint of a cell on the net
+     - every clock net except the leaf nets into register and SRAM macro clock pins is routed on M5 to M6 in a slice and M5 to M7 at the top, the nets into the slices' clock pins included; a lower segment is an exception unless it is the via stack or pin access inside the footprint of a cell on the net, or on a block's pin
    * - padding
      - one site on each side of every cell with five or more signal pins (clock pins count) and of every clock gate, set before every legalization
    * - reserved tracks

@@ -26,7 +26,15 @@ set same_cell_spacing {M2 18 M3 18 M4 24 M5 24}
 set stack_spacing {M2 32 M3 32 M4 48 M5 48}
 set min_length {M2 38 M3 38 M4 84 M5 84}
 
-# walk from the port: every net that reaches a buffer or clock gate input
+# The leaf nets end at register and SRAM macro clock pins. A hardened
+# block's clock pin leads to its own tree, so the net into it is judged
+# like any other above the leaves.
+proc is_sram {name} {
+  return [expr {[string match fakeram* $name] || [string match fakeregfile* $name]}]
+}
+
+# walk from the port: every net that reaches a buffer, a clock gate or a
+# hardened block
 set bterm [$block findBTerm $clock_port]
 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no clock port $clock_port" }
 set upper_nets {}
@@ -43,7 +51,11 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
-    if {[$master isBlock] || ($clock_pin && ![string match ICG* [$master getName]])} { continue }
+    if {[$master isBlock]} {
+      if {![is_sram [$master getName]]} { set leaf 0 }
+      continue
+    }
+    if {$clock_pin && ![string match ICG* [$master getName]]} { continue }
     set leaf 0
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
@@ -638,6 +650,13 @@ proc guide_islands {net} {
     lappend items [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set box [$iterm getBBox]
+      set level [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getRoutingLevel]
+      lappend items [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
     set box [[$iterm getInst] getBBox]
     lappend items [list 1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

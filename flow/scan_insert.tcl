@@ -40,8 +40,10 @@ proc stitch_scan_chains {block chain_count chain_limit order} {
     lappend flops [list $inst $x $y]
   }
   set total [llength $flops]
-  if {$total > $chain_count * $chain_limit} {
-    puts "WARNING: $total scan flops need more than the $chain_count chains of $chain_limit that the ports give"
+  if {$total && $chain_count < 1} { error "no free scan_in port for $total scan flops" }
+  set longest [expr {$chain_count ? ($total + $chain_count - 1) / $chain_count : 0}]
+  if {$longest > $chain_limit} {
+    error "$total scan flops in $chain_count chains make chains of $longest flops, more than $chain_limit"
   }
   set flops [lsort -integer -index [expr {$order eq "west_east" ? 2 : 1}] $flops]
   set lengths {}

@@ -8,7 +8,7 @@
 module tlsrx_engine #(
   parameter int NUM_SLICES   = 6,
   parameter int SLICE_CHAINS = 23,
-  parameter int TOP_CHAINS   = 19
+  parameter int TOP_CHAINS   = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,

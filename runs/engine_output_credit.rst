@@ -15,13 +15,24 @@ RTL change
 
 ``u_output_queue.freed`` now registers the pop, and the queue has
 ``NUM_COLUMNS + 5`` entries (8 at six slices) instead of ``NUM_COLUMNS + 4``.
+The register lengthens the credit's round trip ``R`` from
+``2 * NUM_COLUMNS + 8`` to ``2 * NUM_COLUMNS + 9`` cycles, hence the extra
+entry (Engine document, section Merge timing). With the unregistered credit and ``NUM_COLUMNS + 4``
+entries, a stream of 1,514-byte packets from one slice left with exactly two
+cycles between beats, and with one entry less it showed 4-cycle gaps.
+
 The engine bench passed all 12 runs with the same throughput figures as
 release 1.0 (81.336 Gb/s AES-128, 58.084 Gb/s AES-256, 149.29 Mpps of
-64-byte frames); cycle counts are in the Engine document. Mutants (986 s,
-both items pass, five survivors, all listed in the verification document),
-coverage and the early checks on the synthesized netlist passed. With 7
-entries the bench also passed, but took more cycles in nine of the twelve
-runs (workload_aes128 32,589 against 32,535).
+64-byte frames). At six slices, with the registered credit and 8 entries, it
+took as many cycles as the unregistered credit with 7 entries, or fewer, in
+eleven of its twelve runs (workload_aes128 32,535 against 32,545,
+workload_aes256 32,177 against 32,185, jumbo and small_packets equal);
+corners, which holds ``m_axis_tready`` high only 10% of the time, took 34,869
+against 34,552. Mutants (986 s, both items pass, five survivors, all listed
+in the verification document), coverage and the early checks on the
+synthesized netlist passed. With the registered credit and 7 entries the
+bench also passed, but took more cycles in nine of the twelve runs
+(workload_aes128 32,589 against 32,535).
 
 ``m_axis_tready`` then reaches only the queue's registers and gate. At
 global routing the worst setup paths are the queue's own, with no credit

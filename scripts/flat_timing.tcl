@@ -87,24 +87,8 @@ foreach vt {L R SL} {
   }
 }
 
-# OpenSTA turns off the clock gates' CLK to GCLK arc under the condition
-# (ENA) + (!ENA * SE) once scan_en is tied high, so that in mode shift no
-# clock passes a gate. We read a copy of the flop views without that
-# condition, which leaves mode func as it was.
-set work [setting WORK build/flat]
-file mkdir $work/liberty
 foreach vt {L R SL} {
-  set name asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-  set channel [open [input_file $kit/$name]]
-  set text [read $channel]
-  close $channel
-  set gates [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
-  if {!$gates} { stop "no clock gate arc with a scan_en condition in $name" }
-  set channel [open $work/liberty/$name.[pid] w]
-  puts -nonewline $channel $text
-  close $channel
-  file rename -force $work/liberty/$name.[pid] $work/liberty/$name
-  read_liberty $work/liberty/$name
+  read_liberty [input_file $kit/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
 }
 read_liberty [input_file $kit/fakeram7_64x256.lib]
 read_liberty [input_file $kit/fakeregfile_128x64.lib]

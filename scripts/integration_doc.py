@@ -215,6 +215,11 @@ def reset_arc(build, figures):
 
 # --- scan ----------------------------------------------------------------------
 
+def rtl_parameter(name):
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "tlsrx_engine.sv")
+    return int(one(rf"\bparameter\s+int\s+{name}\s*=\s*(\d+)", read(path), path).group(1))
+
+
 def scan(build, figures, top_chains, slice_chains, slices):
     text = read(os.path.join(build, "reports", "scan_shift.rpt"))
     chains = {}
@@ -241,6 +246,7 @@ def scan(build, figures, top_chains, slice_chains, slices):
     figures["scan_slice_lengths"] = lengths(range(top_chains, total))
     figures["scan_slice_chains"] = str(slice_chains)
     figures["scan_slice_last"] = str(slice_chains - 1)
+    figures["scan_slices_last"] = str(slices - 1)
     figures["scan_inverting"] = str(sum(1 for _, inverting, _ in chains.values() if inverting))
     figures["scan_flops"] = group(sum(length for length, _, _ in chains.values()))
     figures["scan_chains_both"] = str(2 * total)
@@ -369,9 +375,9 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--template", default="doc/integration.rst.in")
     parser.add_argument("--out", default="doc/integration.rst")
-    parser.add_argument("--top-chains", type=int, default=19)
-    parser.add_argument("--slice-chains", type=int, default=23)
-    parser.add_argument("--slices", type=int, default=6)
+    parser.add_argument("--top-chains", type=int, help="default: TOP_CHAINS of the engine's RTL")
+    parser.add_argument("--slice-chains", type=int, help="default: SLICE_CHAINS of the engine's RTL")
+    parser.add_argument("--slices", type=int, help="default: NUM_SLICES of the engine's RTL")
     args = parser.parse_args()
     figures = {"release": args.release, "commit": args.commit}
     try:
@@ -379,7 +385,10 @@ def main():
         engine_abstract(args.build, figures)
         latency(args.build, figures)
         reset_arc(args.build, figures)
-        scan(args.build, figures, args.top_chains, args.slice_chains, args.slices)
+        top_chains = rtl_parameter("TOP_CHAINS") if args.top_chains is None else args.top_chains
+        slice_chains = rtl_parameter("SLICE_CHAINS") if args.slice_chains is None else args.slice_chains
+        slices = rtl_parameter("NUM_SLICES") if args.slices is None else args.slices
+        scan(args.build, figures, top_chains, slice_chains, slices)
         flat(args.build, figures)
         power_ir(args.build, figures)
         rules(args.build, figures)

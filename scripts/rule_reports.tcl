@@ -84,8 +84,15 @@ set clock_kinds [dict create]
 set bterm [$block findBTerm $clock_port]
 if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no clock port $clock_port on $::env(LEVEL)" }
 
-# Walk the tree from the port. A net whose sinks are all register or macro
-# clock pins is a leaf net and exempt; every other net is judged.
+# Walk the tree from the port. A net whose sinks are all register or SRAM
+# macro clock pins is a leaf net and exempt; every other net is judged.
+# The leaf nets end at register and SRAM macro clock pins. A hardened
+# block's clock pin leads to its own tree, so the net into it is judged
+# like any other above the leaves.
+proc is_sram {name} {
+  return [expr {[string match fakeram* $name] || [string match fakeregfile* $name]}]
+}
+
 set judged {}
 set leaves 0
 set queue [list [$bterm getNet]]
@@ -101,7 +108,11 @@ while {[llength $queue]} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
-    if {[$master isBlock] || ($clock_pin && ![string match ICG* [$master getName]])} { continue }
+    if {[$master isBlock]} {
+      if {![is_sram [$master getName]]} { set leaf 0 }
+      continue
+    }
+    if {$clock_pin && ![string match ICG* [$master getName]]} { continue }
     set leaf 0
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
@@ -116,9 +127,11 @@ foreach net $judged {
     lappend unrouted [$net getName]
     continue
   }
+  # A cell's footprint, but only the pin of a block, whose outline holds
+  # no wiring of this level.
   set footprints {}
   foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
+    set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
     lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach shape [net_shapes $net] {

@@ -62,7 +62,7 @@ def read_netlist(netlists, top, work):
     script = [f"read_liberty -lib {path}" for path in liberty_files()] + [f"read_verilog -lib {stubs}"]
     script += [f"read_verilog {path}" for path in netlists]
     script += [f"hierarchy -check -top {top}", "flatten",
-               "select -set keep t:SDF* t:DFF* t:ASYNC_DFF* t:BUF* t:HB* t:INV* t:CKINV*",
+               "select -set keep t:SDF* t:DFF* t:ASYNC_DFF* t:BUF* t:HB* t:INV* t:CKINV* t:$scopeinfo",
                "delete @keep %n t:* %i", "opt_clean", f"write_json {netlist_json}"]
     result = run(["yosys", "-q", "-p", "; ".join(script)], 3600, f"{work}/yosys.log")
     if result.returncode != 0 or not os.path.exists(netlist_json):
@@ -103,10 +103,12 @@ def trace_chains(module):
         return found
 
     chains = []
+    levels = {}
     on_chain = set()
     for index, bit in enumerate(ports["scan_in"]["bits"]):
         length = 0
         inverted = False
+        scopes = set()
         while True:
             found = endpoints(bit, inverted)
             if len(found) != 1:
@@ -120,18 +122,46 @@ def trace_chains(module):
             if flop in on_chain:
                 fail(f"chain {index} runs through {flop} twice")
             on_chain.add(flop)
+            scopes.add(" ".join(module["cells"][flop]["attributes"].get("hdlname", flop).split()[:-1]))
             length += 1
             output = "QN" if "QN" in module["cells"][flop]["connections"] else "Q"
             if output not in module["cells"][flop]["connections"]:
                 fail(f"chain {index} stops at {flop}: its output is not connected")
             inverted ^= output == "QN"
             bit = module["cells"][flop]["connections"][output][0]
+        if len(scopes) > 1:
+            fail(f"chain {index} runs through the flops of {sorted(scopes)}")
+        levels[index] = scopes.pop() if scopes else ""
 
     outputs = [chain[1] for chain in chains]
     if len(set(outputs)) != len(outputs):
         fail(f"two chains end at one scan_out: {outputs}")
     flops = [name for name, cell in module["cells"].items() if FLOP.match(cell["type"])]
-    return chains, len(flops) - len(on_chain)
+    return chains, levels, len(flops) - len(on_chain)
+
+
+# A chain belongs to the level whose instance holds its flops: the top, or
+# a block that flattening named in each flop's hdlname.
+def level_lengths(module, top, chains, levels):
+    blocks = {cell["attributes"].get("hdlname", name): cell["attributes"].get("module", name)
+              for name, cell in module["cells"].items() if cell["type"] == "$scopeinfo"}
+    lengths = {}
+    for scan_in, _, length, _ in chains:
+        scope = levels[scan_in]
+        lengths.setdefault(blocks.get(scope, scope) if scope else top, []).append(length)
+    return lengths
+
+
+def chain_limit(level, given):
+    if given is not None:
+        return given
+    settings = f"{ROOT}/flow/{level}.tcl"
+    if not os.path.isfile(settings):
+        fail(f"no {settings} for the chain limit of {level}; give --chain-limit")
+    match = re.search(r"^set scan_chain_limit (\d+)", open(settings).read(), flags=re.M)
+    if not match:
+        fail(f"{settings} sets no scan_chain_limit")
+    return int(match.group(1))
 
 
 # Kit cell models for every Vt flavor. Flop outputs get 50 ps so that no
@@ -194,6 +224,7 @@ def main():
     parser.add_argument("--model", action="append", default=None, help="macro models (default tb/models/*.sv)")
     parser.add_argument("--work", default=f"{ROOT}/build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chain-limit", type=int, help="flops a chain at every level (default: scan_chain_limit in flow/<level>.tcl)")
     args = parser.parse_args()
 
     for path in args.netlists:
@@ -204,10 +235,17 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     module = read_netlist([os.path.abspath(path) for path in args.netlists], args.top, work)
-    chains, unstitched = trace_chains(module)
+    chains, levels, unstitched = trace_chains(module)
     longest = max(chain[2] for chain in chains)
     cycles = longest + EXTRA_BITS + 1
     print(f"{len(chains)} chains, {sum(chain[2] for chain in chains)} flops, lengths {min(chain[2] for chain in chains)} to {longest}")
+
+    too_long = []
+    for level, lengths in level_lengths(module, args.top, chains, levels).items():
+        limit = chain_limit(level, args.chain_limit)
+        print(f"  level {level}: {len(lengths)} chains, longest {max(lengths)} flops, at most {limit}")
+        if max(lengths) > limit:
+            too_long.append(f"{level} {max(lengths)} > {limit}")
 
     # Random bits into every chain, one vector per shift cycle
     generator = random.Random(args.seed)
@@ -255,8 +293,12 @@ def main():
     figure = f"{len(chains) - len(failed)} of {len(chains)} chains shift intact, each over at least {cycles - longest} bits"
     if unstitched:
         figure += f", {unstitched} flops on no chain"
-    if failed or unstitched:
-        fail(f"{figure}; failing chains {failed}")
+    if too_long:
+        figure += f", chains too long: {', '.join(too_long)}"
+    if failed:
+        figure += f"; failing chains {failed}"
+    if failed or unstitched or too_long:
+        fail(figure)
     print(f"PASS scan_shift_sim: {figure}")
 
 

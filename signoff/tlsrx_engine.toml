@@ -77,9 +77,9 @@ reason = "scan data for the slices' chains; with scan_en held low the first scan
 
 [[crossing]]
 scheme = "static"
-from = ["gen_slice[*].u_slice.egr_keep"]
-to = ["gen_column[*].u_column.merge_keep_out"]
-reason = "every egress beat carries its first byte, so the slice ties egr_keep[0] high and its timing view gives that pin no clock arc"
+from = ["gen_slice[*].u_slice.egr_keep[0]"]
+to = ["gen_column[*].u_column.merge_keep_out[0]"]
+reason = "every egress beat carries its first byte, so the slice ties egr_keep[0] high and its timing view gives that pin no clock arc; it reaches bit 0 of its column's merge register alone"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -40,12 +40,12 @@ estimate.
 | core clock, engine | as above | setup +27.9 ps, hold +6.6 ps | sign-off, slack |
 | flat timing across the levels | setup at SS, hold at FF | +19.8 ps, +6.6 ps (mode shift: +8626.2 ps, +6.6 ps) | make flat-timing |
 | clock skew | 100 ps across the hierarchy | 58.9 ps at SS, 52.0 ps at FF; the top's registers 21.3 ps ahead of the slices' mean and 16.9 ps behind at SS (35 and 20 allowed), 18.8 and 16.6 ps at FF; the slices' registers 24.2 ps ahead (25) | make flat-timing; doc/clocking.rst |
-| AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices) | engine bench, workload_aes128 |
-| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s) | engine bench, workload_aes256 |
+| AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices, with each slice's packets spaced out as in turn over the slices; about 34 Gb/s with two frames in a row to each slice) | engine bench, workload_aes128 |
+| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s, packets in turn over the slices; 29 to 31 Gb/s with a random flow per frame) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
 | cells | about 206,000 in all (estimate) | 58,485 placed cells per slice and 38,468 at the top, about 389,000 at six slices | sign-off figures |
 | SLVT share | at most 25% of cells | slice 0.00%, engine 0.04% | scripts/vt_mix.py |
-| scan chains | at most 500 flops | slice 23 chains of 442 and 443 flops; 157 at the engine's ports, all shifting intact | scripts/scan_shift_sim.py |
+| scan chains | at most 450 flops a chain at each level, under the 500-flop limit | slice 23 chains of 442 and 443 flops (release 1.3); top 20 chains of at most 442 flops (planned from synthesis, not yet laid out); 158 at the engine's ports | scripts/scan_chain_plan.py; scripts/scan_shift_sim.py |
 | slice utilization | 56% | 55.77% | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1) | floorplan stage, sign-off goals |
 | hold buffers | under 10% of cell area | slice 2.44%, engine 2.72% | scripts/hold_buffer_area.tcl |
