@@ -20,15 +20,15 @@ tlsrx_engine,timed_endpoints,41919
 tlsrx_engine,wire_length_um,819958
 tlsrx_slice,bench_slice_aes128_gbps,13.558
 tlsrx_slice,bench_slice_aes256_gbps,9.681
-tlsrx_slice,cell_area_um2,9001.62
+tlsrx_slice,cell_area_um2,8936.8
 tlsrx_slice,core_area_um2,29468.9
 tlsrx_slice,die_area_um2,29613.6
 tlsrx_slice,excepted_endpoints,0
-tlsrx_slice,exceptions,2
-tlsrx_slice,hold_slack_ns,0.006154
+tlsrx_slice,exceptions,1
+tlsrx_slice,hold_slack_ns,0.006084
 tlsrx_slice,period_ns,0.943
-tlsrx_slice,power_mw,72.0907
-tlsrx_slice,setup_slack_ns,0.010477
+tlsrx_slice,power_mw,71.933
+tlsrx_slice,setup_slack_ns,0.006027
 tlsrx_slice,synth_cells,51501
-tlsrx_slice,timed_endpoints,44348
-tlsrx_slice,wire_length_um,550339
+tlsrx_slice,timed_endpoints,54583
+tlsrx_slice,wire_length_um,535618

@@ -65,8 +65,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the reset pin is asynchronous and enters a two-stage synchronizer"
+reason = "the reset pin is asynchronous and enters a two-stage synchronizer, in mode shift too, where scan_en is not held"
 
 [[crossing]]
 scheme = "other"
