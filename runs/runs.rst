@@ -563,3 +563,33 @@ estimate.
      - 0 from the router
      - clock-net rule 207 pieces (release 1.3: 2,070); 939 stacks, none open at the joints
      - clock_stack_rules.rst
+   * - development run of 2fda3f7: scan enable timed in mode shift, 20 top chains, stacks on the nets into the slices' clock pins
+     - tlsrx_slice
+     - sign-off (SIGNOFF PASS)
+     - +6.0 (sign-off)
+     - 0.0
+     - +6.1 (sign-off)
+     - 0
+     - 0 from the router; DRC and LVS pass
+     - 8937
+     - scan_enable_and_block_clocks.rst
+   * - development run of 2fda3f7, as above
+     - tlsrx_engine
+     - sign-off (ir open, a fault of the tool)
+     - +28.4 (sign-off)
+     - 0.0
+     - +3.3 (sign-off)
+     - 0
+     - 0 from the router; DRC and LVS pass
+     - 6523
+     - scan_enable_and_block_clocks.rst
+   * - the engine's global route of that run, routed again with the stack script of 402847e
+     - tlsrx_engine
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 from the router
+     - not read
+     - scan_enable_and_block_clocks.rst

@@ -5,19 +5,19 @@ tlsrx_engine,bench_aes128_gbps,81.336
 tlsrx_engine,bench_aes256_gbps,58.084
 tlsrx_engine,bench_slices,6
 tlsrx_engine,bench_small_packet_mpps,149.29
-tlsrx_engine,cell_area_um2,6524.8
+tlsrx_engine,cell_area_um2,6522.6
 tlsrx_engine,core_area_um2,217399
 tlsrx_engine,die_area_um2,219715
-tlsrx_engine,excepted_endpoints,299
-tlsrx_engine,exceptions,8
-tlsrx_engine,hold_slack_ns,0.006626
+tlsrx_engine,excepted_endpoints,300
+tlsrx_engine,exceptions,7
+tlsrx_engine,hold_slack_ns,0.003266
 tlsrx_engine,max_delays_ns,10.943
 tlsrx_engine,period_ns,0.943
-tlsrx_engine,power_mw,451.507
-tlsrx_engine,setup_slack_ns,0.027935
-tlsrx_engine,synth_cells,27912
-tlsrx_engine,timed_endpoints,41919
-tlsrx_engine,wire_length_um,819958
+tlsrx_engine,power_mw,450.496
+tlsrx_engine,setup_slack_ns,0.028412
+tlsrx_engine,synth_cells,27913
+tlsrx_engine,timed_endpoints,50775
+tlsrx_engine,wire_length_um,821695
 tlsrx_slice,bench_slice_aes128_gbps,13.558
 tlsrx_slice,bench_slice_aes256_gbps,9.681
 tlsrx_slice,cell_area_um2,8936.8

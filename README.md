@@ -7,52 +7,56 @@ engine (`tlsrx_engine`) holds six identical flow slices (`tlsrx_slice`, 64
 resident flows each, hardened once) in two rows of three, with the shared
 parser, header search, steer and merge on a spine between the rows.
 
-![The routed engine of release 1.3: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
+![The routed engine of commit 2fda3f7: six slices (grey) in two rows, the top logic on the spine by unit](runs/tlsrx_engine_routed.png)
 
-Release 1.3 is commit `bc83908`, built and judged by one
-`make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout. The slice
-is signed off: SIGNOFF PASS with the release bars. The engine passes 29
-sign-off checks, DRC, LVS, slack, clocks and record among them, and fails
-only ir, the sign-off tool's fault (below); with the release bars that
-verdict reads FAIL, so the engine is not signed off. The project's own checks
-all pass but the clock-net rule at both levels, a listed miss after four
-attempts. The layout picture is release 1.3's routed engine, drawn by
-scripts/layout_boxes.tcl and scripts/layout_picture.py.
+The figures below come from a development run of commit `2fda3f7`, built by
+`make` from a clean clone and judged with the sign-off configuration of
+commit `e6ca9e9`, which differs from `2fda3f7` only in that configuration,
+the pending list and runs/signoff.csv (runs/scan_enable_and_block_clocks.rst).
+In that run the slice is signed off (SIGNOFF PASS). The engine passes 26
+sign-off checks, DRC, LVS, slack in both modes, crossings and clocks among
+them; ir fails as a fault of the sign-off tool (below), and its first run
+also failed levels and record, since it read the slice's first sign-off run
+(failed on a stale pending row) and the figures recorded from release 1.3.
+The project's own checks all pass but the clock-net rule at both levels, a
+listed miss after five attempts. The layout picture is this run's routed
+engine, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py.
 
-A first release run of the next code (commit `2a21e05`, runs/release_1_4_run.rst)
-made no release: the slice failed the sign-off routing item on 161 markers
-between its clock stacks, and the engine's repair stage stopped on a stack
-joint that the router read as open. Both are mended in the flow since
-(runs/clock_stack_rules.rst), but no sign-off run has judged the mended
-stacks yet.
+The last release is 1.3, commit `bc83908`, made by one
+`make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
+(doc/release.rst). A first release run of later code (commit `2a21e05`,
+runs/release_1_4_run.rst) made no release. Since release 1.3, mode shift
+times `scan_en` as data at both levels, the top stitches 20 chains of at
+most 442 flops (158 scan ports, 157 before), the clock-net rule judges the
+nets into the slices' clock pins, the clock tree's pins carry via stacks to
+M5, and the Liberty views carry each level's derate.
 
 ## Targets and results
 
-The release column comes from release 1.3, commit `bc83908`, built and judged
-by one `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout
-(doc/release.rst, Release 1.3; runs/release_1_3.rst). Timing on the SRAM
+Figures from the development run of `2fda3f7` (above). Timing on the SRAM
 macros rests on their typical-only Liberty with a 10% derate and is an
-estimate.
+estimate. Release 1.3's figures are in doc/release.rst.
 
-| target | specification | release 1.3 | measured by |
+| target | specification | commit 2fda3f7 | measured by |
 |---|---|---|---|
-| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +10.5 ps, hold +6.2 ps | sign-off, slack |
-| core clock, engine | as above | setup +27.9 ps, hold +6.6 ps | sign-off, slack |
-| flat timing across the levels | setup at SS, hold at FF | +19.8 ps, +6.6 ps (mode shift: +8626.2 ps, +6.6 ps) | make flat-timing |
-| clock skew | 100 ps across the hierarchy | 58.9 ps at SS, 52.0 ps at FF; the top's registers 21.3 ps ahead of the slices' mean and 16.9 ps behind at SS (35 and 20 allowed), 18.8 and 16.6 ps at FF; the slices' registers 24.2 ps ahead (25) | make flat-timing; doc/clocking.rst |
+| core clock, slice | 943 ps at SS with 5% OCV, hold at FF | setup +6.0 ps, hold +6.1 ps (mode shift: +7300.4 ps, +6.1 ps) | sign-off, slack |
+| core clock, engine | as above | setup +28.4 ps, hold +3.3 ps (mode shift: +6339.5 ps, +3.3 ps) | sign-off, slack |
+| flat timing across the levels | setup at SS, hold at FF | +9.1 ps, +3.3 ps (mode shift: +6310.2 ps, +3.3 ps) | make flat-timing |
+| scan enable | 425 ps after the edge at the engine, in modes func and shift | timed in mode shift to 8,855 endpoints at the top (13 clock gates, 6 slice pins) and 10,235 in each slice: slice +7302.5 ps and +24.9 ps, engine +6360.3 ps and +9.5 ps | scripts/probes/scan_enable/timed.tcl; sign-off, slack |
+| clock skew | 100 ps across the hierarchy | 60.4 ps at SS, 40.5 ps at FF; the top's registers 25.8 ps ahead of the slices' mean and 16.6 ps behind at SS (35 and 20 allowed), 13.1 and 16.8 ps at FF; the slices' registers 24.7 ps ahead (25) | make flat-timing; doc/clocking.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices, with each slice's packets spaced out as in turn over the slices; about 34 Gb/s with two frames in a row to each slice) | engine bench, workload_aes128 |
 | AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s, packets in turn over the slices; 29 to 31 Gb/s with a random flow per frame) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
-| cells | about 206,000 in all (estimate) | 58,485 placed cells per slice and 38,468 at the top, about 389,000 at six slices | sign-off figures |
-| SLVT share | at most 25% of cells | slice 0.00%, engine 0.04% | scripts/vt_mix.py |
-| scan chains | at most 450 flops a chain at each level, under the 500-flop limit | slice 23 chains of 442 and 443 flops (release 1.3); top 20 chains of at most 442 flops (planned from synthesis, not yet laid out); 158 at the engine's ports | scripts/scan_chain_plan.py; scripts/scan_shift_sim.py |
-| slice utilization | 56% | 55.77% | scripts/utilization.tcl |
+| cells | about 206,000 in all (estimate) | 58,110 placed cells per slice and 38,511 at the top, about 387,000 at six slices | sign-off figures |
+| SLVT share | at most 25% of cells | slice 0.00%, engine 0.05% | scripts/vt_mix.py |
+| scan chains | at most 450 flops a chain at each level, under the 500-flop limit | slice 23 chains of 442 and 443 flops, top 20 chains of 441 and 442; all 158 chains at the engine's ports shift intact | scripts/scan_chain_plan.py; scripts/scan_shift_sim.py |
+| slice utilization | 56% | 55.55% | scripts/utilization.tcl |
 | outline | 2:1 landscape, two rows, spine between | slice 209.088 x 141.632 um, engine 663.264 x 331.264 um (2.00:1) | floorplan stage, sign-off goals |
-| hold buffers | under 10% of cell area | slice 2.44%, engine 2.72% | scripts/hold_buffer_area.tcl |
-| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.384%; top 1.41% and 0.93% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.79% and 1.28%; the sign-off tool's check reads 4.98% and 5.15% (its fault, see below) | sign-off ir; make ir-hierarchy |
-| port registers | within 47 ps of the mean clock | slice 23.1 ps, engine 20.5 ps | sign-off, clocks |
-| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 37.7 ps, engine 43.3 ps | sign-off, clocks |
-| manufacturability rules | zero exceptions per level | clock nets: slice 4,124, engine 2,070 (missed); padding and reserved tracks: 0 | scripts/rule_reports.tcl |
+| hold buffers | under 10% of cell area | slice 2.37%, engine 2.78% | scripts/hold_buffer_area.tcl |
+| static IR drop | 0.5% in the slice, 1.5% at the top, 2% in all | slice 0.420%; top 1.40% and 0.89% with each slice's current spread over 8 x 8 tiles; both levels at the worst slice 1.82% and 1.31%; the sign-off tool's check reads 4.97% and 5.14% (its fault, see below) | sign-off ir; make ir-hierarchy |
+| port registers | within 47 ps of the mean clock | slice 23.8 ps, engine 30.4 ps | sign-off, clocks |
+| clock pin slew | 60 ps at TT (the sign-off tool's bar on ASAP7) | slice 38.4 ps, engine 48.7 ps | sign-off, clocks |
+| manufacturability rules | zero exceptions per level | clock nets: slice 530, engine 173 (missed); padding and reserved tracks: 0 | scripts/rule_reports.tcl |
 | four-state reset check | no control output unknown after reset | 0 unknown in 200 cycles | scripts/four_state_sim.py |
 | coverage | 90% of lines and branches | slice 99.1% and 99.1%, engine 99.4% and 99.3% | sign-off coverage |
 
@@ -64,46 +68,49 @@ pipeline; the Python reference model; the full RTL at six slices; both
 self-checking benches (12 runs each, all passing, 99% line and branch
 coverage); mutants at both levels (the four survivors at the slice change no
 output that the interface fixes, see doc/verification.rst). The slice is
-signed off in releases 1.0 to 1.3. Every flat-timing window is met in release
-1.3. Releases 1.0 to 1.3 are recorded in doc/release.rst.
+signed off in releases 1.0 to 1.3 and in the development run of `2fda3f7`.
+Every flat-timing window is met in that run. Releases 1.0 to 1.3 are
+recorded in doc/release.rst.
 
 The hand-off views are built by `make handoff`: abstracts that leave the
 reserved M6 and M7 tracks open, with a check of the openings against the
 routed layout, Liberty at SS, TT and FF written one corner a session, netlist,
-SPEF and SDC, and each level's clock latency by pin slew. doc/integration.rst,
-the notes for chip integration, is generated by `make integration-doc` from
-its template (doc/integration.rst.in) and the figures of a release's build;
-it holds release 1.3's. Since release 1.3 the Liberty views carry each
-level's own derate in their arcs (runs/view_derate.rst): written from
-release 1.3's routed levels, they read from 14.0 ps less to 4.4 ps more
-slack than the routed levels at every port, corner and check, where release
-1.3's views read up to 51.0 ps more, and `make view-timing` holds them to
-5 ps more and 20 ps less. A top times them with no late derate and the early
-derate that each view states (the engine's SDCs do so for the slices). The
-notes of release 1.3 still describe its underated views; the views and the
-notes of the next release come from this code, which no release has run yet.
+SPEF and SDC, and each level's clock latency by pin slew. The Liberty views
+carry each level's own derate in their arcs (runs/view_derate.rst) and keep
+the setup and hold arcs of `scan_en`. In the development run of `2fda3f7`
+they read from 13.8 ps less to 4.9 ps more slack than the routed levels at
+every port, corner and check of mode func, and `make view-timing` holds them
+to 5 ps more and 20 ps less. That comparison times mode func only, where
+`scan_en` is held low, so the views' `scan_en` arcs are not compared with
+the level. A top times the views with no late derate and the early derate
+that each view states (the engine's SDCs do so for the slices).
+doc/integration.rst, the notes for chip integration, is generated by
+`make integration-doc` from its template (doc/integration.rst.in) and the
+figures of a release's build. It holds release 1.3's, with 157 scan ports,
+19 top chains of 465 and 466 flops, `scan_en` held high in mode shift and
+underated views; the notes of the next release come from this code.
 
 Open at the engine: the IR check, a fault of the sign-off tool, which puts
 each slice's current on its centre line (4.99% and 5.17% in release 1.0,
-4.98% and 5.15% in releases 1.1 to 1.3); the project's own check
-(`make ir-hierarchy`) spreads it over the slice and passes.
+4.98% and 5.15% in releases 1.1 to 1.3, 4.97% and 5.14% in the development
+run of `2fda3f7`); the project's own check (`make ir-hierarchy`) spreads it
+over the slice and passes. The engine's hold slack is thinner than in
+release 1.3 (+3.3 ps against +6.6 ps); the cause was not looked into.
 
-Open at both levels: the clock-net rule (slice 4,124 pieces, engine 2,070 in
-release 1.3), pin access and steps on M2 to M4 where the routers leave a
-tree buffer or clock gate for M5 or come down from M5 and M6. Four attempts
+Open at both levels: the clock-net rule (slice 530 pieces, engine 173 in the
+development run of `2fda3f7`; 4,124 and 2,070 in release 1.3), steps on M2
+to M4 where the detailed router leaves M5 beside another clock net or stack
+that holds the M5 track, and four pins without a stack. Four attempts
 missed it: a designed tree, guides cut to the cells' outlines (DRT-0218),
 routing keep-outs around the cells (runs/slice_third_route.rst,
 runs/slice_fourth_route.rst), and guides cut to the cell rows on a one-row
 gcell grid (runs/slice_clock_access.rst). The fifth is in the flow
 (runs/slice_clock_stacks.rst, runs/clock_stack_rules.rst): every upper
-clock pin gets a via stack to M5 inside its cell, clear of the router's
-end-of-line and corner rules; a cell without room moves along its row; M6
-keeps the capacity that the reserved tracks took twice at global routing;
-and the clock nets' guides hold both M5 and M6. From the first release 1.4
-run's global routes, the slice routes clean with 486 pieces (842 in that
-run) and the engine with 207 (2,070 in release 1.3), most of them the detailed router's steps down to M4 where another
-clock net or a stack holds the M5 track, so the rule stays open. The
-sign-off tool has not yet run on a level with the mended stacks.
+clock pin, the drivers of the nets into the slices' clock pins included,
+gets a via stack to M5 inside its cell, clear of the router's end-of-line
+and corner rules; a cell without room moves along its row; M6 keeps the
+capacity that the reserved tracks took twice at global routing; and the
+clock nets' guides hold both M5 and M6.
 
 ## Using it
 
