@@ -130,8 +130,8 @@ Results
      - setup +6.0 ps, hold +7.5 ps
      - setup +23.1 ps, hold +3.3 ps
    * - sign-off
-     - SIGNOFF PASS (second run, after the pending rows and the record below)
-     - see below
+     - SIGNOFF PASS (after the pending rows and the record below)
+     - SIGNOFF OPEN, ir alone open (the tool's fault, 4.97% and 5.14%)
    * - clock-net rule
      - 530 pieces (VIA45 325, M4 179, VIA34 17, M3 9), 318 nets judged
      - 173 pieces (VIA45 97, M4 60, VIA34 10, M3 6), 226 nets judged
@@ -148,6 +148,16 @@ and left the record item open on the figures above. With the row gone and
 ``runs/signoff.csv`` taken from this run, the second run gave SIGNOFF PASS
 with 28 checks passed (lock is not applicable in a clone without the locked
 limits beside it; ``signoff run --only lock`` in the checkout passes).
+The engine's first run failed levels, since it read the slice's first run,
+and record, on the figures recorded from release 1.3 (exceptions 8 to 7 and
+timed endpoints 41,919 to 50,775, the 8,855 endpoints of ``scan_en``).
+With the slice's sign-off run again in its place and the engine's figures
+in ``runs/signoff.csv``, the second run read::
+
+    OPEN  ir           0 of 2 items passed, 806 s
+            fail drop/VDD: 4.9673 % (at most 1.5), 34.8 mV at gen_slice[4].u_slice (548.64, 260.384) [open: tool: ...]
+            fail drop/VSS: 5.1403 % (at most 1.5), 36 mV at gen_slice[2].u_slice (331.632, 260.512) [open: tool: ...]
+    SIGNOFF OPEN tlsrx_engine (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The engine's global route of this run, routed again in detail with the
 stack script of ``402847e`` (same global routes, tap drivers unstacked), and
@@ -172,3 +182,53 @@ judged by the rule report of ``402847e`` and by the present one:
      - 226
      - 173 (VIA45 97, M4 60, VIA34 10, M3 6)
      - 0
+
+Own checks
+----------
+
+``make own-checks`` on the run's databases and sign-off outputs, every
+check to its end::
+
+    FAIL rule_reports: tlsrx_slice: clock nets 530, padding 0, reserved tracks 0 exceptions
+    PASS hold_buffer_area: 2.37% of cell area (limit 10%)
+    PASS vt_mix: SLVT 0.00% of cells (limit 25%)
+    FAIL rule_reports: tlsrx_engine: clock nets 173, padding 0, reserved tracks 0 exceptions
+    PASS hold_buffer_area: 2.78% of cell area (limit 10%)
+    PASS vt_mix: SLVT 0.05% of cells (limit 25%)
+    PASS utilization: 55.55% (specification 56%)
+    PASS scan_shift_sim: 158 of 158 chains shift intact, each over at least 65 bits
+    PASS four_state_sim: 0 unknown control outputs in 200 cycles after a 16-cycle reset, 6 input beats taken, 6 output beats checked (RTL)
+    PASS setup: worst slack 9.1 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS hold: worst slack 3.3 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS setup: worst slack 6310.2 ps, TNS 0.0 ps, 0 violating endpoints
+    PASS hold: worst slack 3.3 ps, TNS 0.0 ps, 0 violating endpoints
+    IR VDD 1.40 % (at most 1.5)
+    IR VSS 0.89 % (at most 1.5)
+    IR VDD both levels 1.82 % at the worst slice (at most 2.0)
+    IR VSS both levels 1.31 % at the worst slice (at most 2.0)
+    PASS view_timing: tlsrx_engine SS: the view reads at most 5.0 ps more and 20.0 ps less slack than the routed level at every port
+
+The flat timing lines stand in the order mode func at SS and FF, then mode
+shift at SS and FF; every skew window passed in each (60.4 ps across the
+levels at SS, 40.5 ps at FF). The shift simulation gave the longest chain
+of each level: 442 flops at the top and 443 in the slice. The views read
+from 13.8 ps less to 4.9 ps more slack than the routed levels over all six
+comparisons, which all passed.
+
+Not done, or weak
+-----------------
+
+- The views' comparison (``make view-timing``) times mode func, where
+  ``scan_en`` is held low, so the new ``scan_en`` arcs of the views are not
+  compared with the level. Flat timing in mode shift, which reads the
+  slices as netlists, times the same paths and passed.
+- The slice's ``scan_en`` tree is a chain of 40 buffers built for slew. It
+  meets the shift clock with 7.3 ns to spare, but its delay (2.2 ns at SS)
+  would not allow a capture at the functional clock.
+- The engine's hold slack fell from +6.6 ps (release 1.3) to +3.3 ps, at
+  the flow's report as at sign-off; the cause was not looked into.
+- A clean ``make -j2 signoff`` of ``e6ca9e9`` was started after the engine's
+  build and stopped by hand at the slice's detailed routing, since it could
+  not end in this session. The figures here are the development run's.
+- The integration notes were not generated from this run, since their
+  template states a release; doc/integration.rst still holds release 1.3's.

@@ -13,11 +13,10 @@ The figures below come from a development run of commit `2fda3f7`, built by
 `make` from a clean clone and judged with the sign-off configuration of
 commit `e6ca9e9`, which differs from `2fda3f7` only in that configuration,
 the pending list and runs/signoff.csv (runs/scan_enable_and_block_clocks.rst).
-In that run the slice is signed off (SIGNOFF PASS). The engine passes 26
-sign-off checks, DRC, LVS, slack in both modes, crossings and clocks among
-them; ir fails as a fault of the sign-off tool (below), and its first run
-also failed levels and record, since it read the slice's first sign-off run
-(failed on a stale pending row) and the figures recorded from release 1.3.
+In that run the slice is signed off (SIGNOFF PASS). The engine's verdict is
+SIGNOFF OPEN: 28 checks passed, DRC, LVS, slack in both modes, crossings
+and clocks among them, and only ir fails, a fault of the sign-off tool
+listed in signoff/pending (below), so the engine is not signed off.
 The project's own checks all pass but the clock-net rule at both levels, a
 listed miss after five attempts. The layout picture is this run's routed
 engine, drawn by scripts/layout_boxes.tcl and scripts/layout_picture.py.
