@@ -213,8 +213,8 @@ record, about 3.7 cycles per 1,448-byte segment, so a segment switch must cost
 no AES cycle. The tracker runs ahead of the AES engine and the next context is
 read while the current segment is still being tracked, so the AES request queue
 does not run dry at a switch between segments of 144 bytes or more. Shorter
-AES-128 segments cost AES cycles at each switch (13.37 Gb/s per slice at 128
-bytes, 11.06 at 64). At AES-256, 1,025 blocks take 14,350 cycles: 9.68
+AES-128 segments cost AES cycles at each switch (about 13.4 Gb/s per slice at
+128 bytes and 11.0 at 64). At AES-256, 1,025 blocks take 14,350 cycles: 9.68
 Gb/s per slice against the goal of 9.64.
 
 The sustained workload in the engine bench measures these figures. A second run
