@@ -44,7 +44,7 @@ estimate. Release 1.3's figures are in doc/release.rst.
 | scan enable | 425 ps after the edge at the engine, in modes func and shift | timed in mode shift to 8,855 endpoints at the top (13 clock gates, 6 slice pins) and 10,235 in each slice: slice +7302.5 ps and +24.9 ps, engine +6360.3 ps and +9.5 ps | scripts/probes/scan_enable/timed.tcl; sign-off, slack |
 | clock skew | 100 ps across the hierarchy | 60.4 ps at SS, 40.5 ps at FF; the top's registers 25.8 ps ahead of the slices' mean and 16.6 ps behind at SS (35 and 20 allowed), 13.1 and 16.8 ps at FF; the slices' registers 24.7 ps ahead (25) | make flat-timing; doc/clocking.rst |
 | AES-128 throughput | 13.5 Gb/s per slice | 13.556 Gb/s per slice (81.3 Gb/s, 6 slices, with each slice's packets spaced out as in turn over the slices; about 34 Gb/s with two frames in a row to each slice) | engine bench, workload_aes128 |
-| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s, packets in turn over the slices; 29 to 31 Gb/s with a random flow per frame) | engine bench, workload_aes256 |
+| AES-256 throughput | 9.64 Gb/s per slice | 9.681 Gb/s per slice (58.1 Gb/s, packets in turn over the slices; 28 to 29 Gb/s on average with a random flow per frame) | engine bench, workload_aes256 |
 | 64-byte frames at line rate | no loss, no backpressure | 149.3 Mpps, no backpressure | engine bench, small_packets |
 | cells | about 206,000 in all (estimate) | 58,110 placed cells per slice and 38,511 at the top, about 387,000 at six slices | sign-off figures |
 | SLVT share | at most 25% of cells | slice 0.00%, engine 0.05% | scripts/vt_mix.py |
