@@ -229,7 +229,7 @@ the engine and in the slice bench.
      - 2,138, 2,122, 1,158, 1,150
      - R7, C2
    * - ``resync``
-     - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body. After them a seventh flow in slice 0 takes a header pattern in ciphertext whose length lands on a true header, confirms it and requests it, and then a chain of two patterns that ends on a true header. The driver rejects both requests, the flow resynchronizes and resumes, and a duplicate of one of its offloaded segments then costs it exactly one more resync.
+     - Six scripted flows: loss before and during wait, a mismatching segment that holds the true header, a true header 1,200 bytes into a 1,514-byte packet behind a short candidate and one that fails to confirm, four short candidates hiding the true header, candidates in the padding of 1- and 2-byte segments, a malformed segment, answers late, repeated, stale, with a wrong sequence and after a new mismatch, and applied answers at a record boundary, inside a header and inside a body. After them a seventh flow in slice 0 takes a header pattern in ciphertext whose length lands on a true header, confirms it and requests it, and then a chain of two patterns that ends on a true header. The driver rejects both requests, the flow resynchronizes and resumes, and a duplicate of one of its offloaded segments then costs it exactly one more resync. Last, an eighth flow in slice 0 loses a segment inside a 16,401-byte TLS 1.3 record, and the first candidate that it sees is the header of the next 16,401-byte record, a length with bit 14 set. It confirms that header 16,406 bytes on, requests its sequence and resumes after the answer.
      - 2,121, 2,107, 1,155, 1,147
      - R1, R5, flow protocol model
    * - ``config``

@@ -1137,6 +1137,35 @@ def run_resync(sc):
             and story[-1].status.decrypted and sum(o.status.resume for o in story) == 2
             and sum(o.status.tags_checked for o in story[resumed:]) >= 3, "resync: flow %d after its answers" % g.index)
 
+    # H runs last. After a loss inside a record of 16,401 bytes, the first
+    # candidate is the header of the next record of 16,401 bytes, so the length
+    # that the search hands on has bit 14 set. The flow confirms it only if the
+    # next header is checked 16,406 bytes on, and the request carries its
+    # sequence.
+    h = TlsStream(rng, (0 << 6) | 17, aes256=True, tls13=True, header_bytes=54)
+    h.add_record(600)
+    h.add_record(16385)
+    long_candidate = h.add_record(16385)
+    for _ in range(12):
+        h.add_record(rng.randrange(300, 1300))
+    sc.send(h.install(0))
+    first = len(sc.outputs)
+    script_h = FlowScript(sc, h, h.cuts(), ["seg", "skip", "seg", "until_request", "answer", "rest"])
+    run_scripts(sc, [script_h])
+    story = [o for o in sc.outputs[first:] if o.source.flow_valid or o.status.flow_index == h.index]
+    carrier = [o for o in story if o.source.flow_valid and o.tail is not None
+               and any(h.offset_of(o.source.tcp_seq) + offset == long_candidate.start
+                       for offset, _ in o.tail.candidates)]
+    require(long_candidate.length >= 1 << 14 and len(carrier) == 1
+            and carrier[0].tail.candidates[0] == (long_candidate.start - h.offset_of(carrier[0].source.tcp_seq),
+                                                  long_candidate.length), "resync: flow %d must see the long header "
+            "as its packet's first candidate" % h.index)
+    requests = [h.offset_of(o.status.sequence) for o in story if o.status.resync_request]
+    require(requests == [long_candidate.start], "resync: flow %d must request the long record's header, not %s"
+            % (h.index, requests))
+    require(story[-1].status.state == model.OFFLOAD and story[-1].status.decrypted
+            and not any(o.status.auth_fail for o in story), "resync: flow %d after its answer" % h.index)
+
 
 CONFIG_PAYLOAD = 300
 
